@@ -1,0 +1,210 @@
+============================
+Harleston-SSA design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and then reviewed a second time. Each row gives a case that they worked through to a
+failure, the fix now in *Harleston-SSA specification*, and the testbench run (``+test=NAME``) or
+flow run that covers it. Results are entered as the runs are made.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - Replay frees a tag's last page while it is still the tail. The page goes to another tag,
+       and the next Data FIS for the first tag writes its link entry into the other tag's chain.
+     - serious
+     - Freeing the tail empties the chain in the same context update. The next append starts a
+       new chain, and the link entry is written before tail and count move.
+     - ``+test=ncq``
+     - not run yet
+   * - R2
+     - DMA Activate was dropped as an unknown type, so every host DMA write hung.
+     - serious
+     - Every good non-Data FIS of up to seven dwords is queued inline. Only longer ones are
+       dropped and counted.
+     - ``+test=writes``
+     - not run yet
+   * - R3
+     - The host never learned the smaller queue depth, and a DMA Setup with a tag at or above
+       ``TAG_COUNT`` indexed past the tag file.
+     - serious
+     - Replay rewrites IDENTIFY word 75 and the word 255 checksum. ``CAPABILITY`` reports
+       ``TAG_COUNT``. A tag out of range is counted and never used.
+     - ``+test=ncq``
+     - not run yet
+   * - R4
+     - Four ports at Gen2 deliver more than the streams drain, so a long workload must hold the
+       drives, and a figure taken only from SOF to EOF would hide throttling between frames.
+     - serious
+     - The Gen2 burst bound is derived and stated. The workload stays within it, Gen1 shows
+       sustained line rate, and the figure counts from X_RDYp.
+     - ``+test=workload``, ``+test=gen1``, ``+test=full``
+     - not run yet
+   * - R5
+     - Near full, writers took every slot of a shared bank and replay starved.
+     - serious
+     - At most three writes in a row per bank, a read that has waited three cycles takes the
+       next slot, and each port has a two-entry write buffer.
+     - ``+test=full``
+     - not run yet
+   * - R6
+     - After an emulator reset, replay restarted a Data FIS whose first pages had already been
+       freed and reused.
+     - serious
+     - The FIS under replay is abandoned, its pages read and freed up to its end without being
+       sent, and counted. FISes flushed from the lclk half are counted as lost.
+     - ``+test=resets``
+     - not run yet
+   * - R7
+     - An lclk reset left both streams mid-frame. The rest of a host frame went out as a new
+       frame, and the next device FIS was joined to an open one.
+     - serious
+     - Each emulator half keeps frame state through an lclk reset. An open d2h frame is ended
+       with an aborted last beat, and the rest of a host frame is discarded.
+     - ``+test=resets``
+     - not run yet
+   * - R8
+     - R_ERRp or a SYNC escape on a host frame was neither reported nor cleaned up.
+     - serious
+     - Every host frame returns its end status, and the rest of an aborted frame is discarded.
+       The adapter does not resend, because retry belongs to the host transport layer.
+     - ``+test=writes``
+     - not run yet
+   * - R9
+     - hresetn in a settings handshake could commit a wrong value, and a synchronized release
+       lost the first access after reset.
+     - serious
+     - The holding registers have no reset and the request drops only after the acknowledge.
+       The slave uses hresetn directly, with recovery and removal timed at the port.
+     - ``+test=resets``
+     - not run yet
+   * - R10
+     - In shift mode the port registers were clocked about 1.3 ns before the core flops, against
+       0.6 ns of scan_clk skew.
+     - serious
+     - The scan feeds of the port, emu_clk and hclk roots pass a shift-only delay, the scan_clk
+       pin is at the south centre, and skew is judged over all scan flops.
+     - insertion and skew script in shift mode, shift-mode hold at sign-off
+     - not run yet
+   * - R11
+     - The mux stack and the spread of the PHY pins put port insertion at 1.07 to 1.17 ns
+       against 1.1 ns.
+     - serious
+     - The port branch has its own final gate, and the PHY pins and port registers are packed
+       within 0.15 mm of it.
+     - insertion and skew script after the clock tree, port budgets at sign-off
+     - not run yet
+   * - m1
+     - The HOLD figure counted events that met an ALIGN insertion, and the FIFO threshold left
+       no room for an ALIGN pair.
+     - minor
+     - The figure is taken over uncontended events with the others reported beside it, and the
+       threshold allows for the ALIGN pair.
+     - ``+test=hold``, ``+test=overrun``
+     - not run yet
+   * - m2
+     - An lclk reset returns the rate to Gen1 and switches the clock.
+     - minor
+     - Specified so. The links are down after the reset and software runs OOB again.
+     - ``+test=resets``, ``+test=rate``
+     - not run yet
+   * - m3
+     - In shift mode the select synchronizers had no clock, and reset synchronizers would clear
+       their domains.
+     - minor
+     - Test muxes put scan_clk on the synchronizers, and in test_mode each reset comes from its
+       port.
+     - scan shift simulation
+     - not run yet
+   * - m4
+     - Hold into the SRAM inputs is 1.04 ns at the slow corner, more than planned.
+     - minor
+     - The SRAM clock is taken about 0.4 ns early, and about one delay cell is budgeted for each
+       of the 1,668 input pins.
+     - hold at sign-off, slow and fast
+     - not run yet
+   * - m5
+     - The size estimate left out read ports, hold cells, ties and the clock tree, and the die
+       could not hold the plan's own core.
+     - minor
+     - The estimate and floorplan are corrected, ``TAG_COUNT`` is expected near 24, the
+       replay-side tag read is narrowed, and corridors carry the north-south wires.
+     - first synthesis, floorplan check script
+     - not run yet
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - With all four ports writing one bank, port 3's write waits in its buffer while its
+       replay, counting that word as written, is granted first and sends the page's old data
+       under a good CRC.
+     - serious
+     - Replay compares only with writes granted at the bank. The stored count advances with
+       the grant, for the writer and the replay engine alike.
+     - ``+test=full``
+     - not run yet
+   * - S2
+     - A second Data FIS appends page Q to tag 5 while replay frees the tail P. The free empties
+       the chain, the append then moves the tail to Q with the head never set, and Q is lost.
+     - serious
+     - Append and free are serialized for each tag, from the context read to the context
+       update.
+     - ``+test=ncq``
+     - not run yet
+   * - S3
+     - At Gen1 with replay caught up and an ALIGN pair between the CRC and EOFp, the last payload
+       dword left without its last flag, and only the CRC remained to end the frame.
+     - serious
+     - The link withholds the two newest dwords until the next data dword or EOFp, so the CRC
+       never leaves it and the last payload dword carries last and the status. Replay needs no
+       lag, so a quota of one page stays legal.
+     - ``+test=gen1``
+     - not run yet
+   * - S4
+     - Case analysis on the mux enables removed the checks on their paths, so an enable that
+       arrives late could chop a pulse into lclk unseen by timing and by the zero-delay
+       simulation.
+     - serious
+     - The enables stay live. In each mode the unused clock is stopped at its gates by a
+       clock-sense constraint, and clock-gating checks apply to the live leg at both roots.
+     - sign-off timing in ``gen2`` and ``gen1``, rate-switch simulation
+     - not run yet
+   * - S5
+     - An lclk reset lost the status of a host frame already accepted, so the emulator waited
+       for ever. After an emulator reset, the status of an earlier frame was taken as that of
+       the next one.
+     - serious
+     - After an lclk reset the emulator half reports every accepted frame without status as
+       aborted. After an emulator reset the lclk side drops the status of every earlier frame.
+     - ``+test=resets``
+     - not run yet
+   * - S6
+     - In shift mode the mux enables follow the scan data, so a PHY clock running or parked
+       high corrupts the chains. A shift simulation with the PHY clocks at 0 would not show it.
+     - serious
+     - test_mode forces the functional legs off at both roots. The shift simulation runs with
+       the PHY clocks toggling and again with them held high.
+     - scan shift simulation
+     - not run yet

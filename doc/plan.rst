@@ -1,0 +1,944 @@
+===========================
+Harleston-SSA specification
+===========================
+
+Harleston-SSA is a four-port SATA speed adapter for an emulator storage bridge. It is the host
+link layer towards four real drives at Gen2 (3 Gb/s, 150 MHz word clock) or Gen1 (1.5 Gb/s,
+75 MHz). Each drive's Data FISes are taken at line rate into a shared page buffer of 24 KB and
+replayed, with every other FIS the drive sends, in arrival order to an emulated host that runs
+on its own slow clock. Host FISes from the emulator pass the other way to the drives. The block
+is implemented flat as one level, ``harleston_ssa``, in IHP SG13G2, with the size parameter
+``TAG_COUNT`` (tag contexts per port, 8 to 32).
+
+The ports and registers are specified in *Harleston-SSA interface*.
+
+
+Data flow
+=========
+
+Each port (0 to 3) has the following path from its PHY lane to the emulator.
+
+1. PHY port registers take the 16-bit word, the two K flags and the status on a short clock
+   branch of their own.
+2. The link pipe assembles dwords, decodes primitives (ALIGN dropped, CONT honoured),
+   descrambles, checks the CRC, runs the host link state machine with HOLD and HOLDA in both
+   directions, and buffers received dwords in a 32-dword receive FIFO.
+3. The FIS router decodes the type of each received frame. Non-Data FISes are held whole and
+   queued inline in the port's order queue. Data FIS payload is written to pages of the tag
+   named by the last DMA Setup, and an order-queue entry is opened for it at its first dword.
+4. The page buffer holds 48 pages of 512 bytes in twelve single-port SRAMs, with a page-link
+   table, a free list and one arbiter per bank.
+5. The replay engine takes the order queue in order. An inline FIS is sent as it stands. A Data
+   FIS is sent as its header dword followed by its payload, read from the tag's pages as soon as
+   each word is stored (cut-through), and each page is freed once it has been replayed.
+6. Asynchronous FIFOs of 16 x 34 bits, one each way per port, cross between lclk and emu_clk.
+
+Host FISes from the emulator's h2d stream pass through their FIFO to the transmit side of the
+link pipe, which adds SOF, CRC, EOF and the primitives, scrambles and splits dwords into words.
+The end status of every host frame returns to the emulator on ``fis_h2d_status_N``.
+
+Frames handled
+--------------
+
+A received frame is classified by the type byte of its first dword. The handling is the same at
+both rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 50
+
+   * - FIS
+     - Type
+     - Dwords
+     - Handling
+   * - Register, device to host
+     - 34h
+     - 5
+     - inline
+   * - Set Device Bits
+     - A1h
+     - 2
+     - inline
+   * - DMA Activate
+     - 39h
+     - 1
+     - inline
+   * - DMA Setup
+     - 41h
+     - 7
+     - inline, and sets the current tag (below)
+   * - PIO Setup
+     - 5Fh
+     - 5
+     - inline, and sets the current tag to 0
+   * - BIST Activate
+     - 58h
+     - 3
+     - inline
+   * - any other type
+     - 
+     - 1 to 7
+     - inline
+   * - any other type
+     - 
+     - 8 or more
+     - dropped and counted in ``DROPPED_N``, R_OKp still returned when its CRC is good
+   * - Data
+     - 46h
+     - 1 + payload
+     - header kept with the order-queue entry, payload paged (up to 2048 dwords, 8 KB)
+
+An inline FIS is queued only once its CRC has been checked good. A non-Data FIS with a bad CRC
+is answered with R_ERRp, counted in ``RX_CRC_ERROR_N`` and not forwarded, and the drive may
+then repeat it. A Data FIS leaves by cut-through before its CRC is known, so its end status travels
+with its last dword (see `End status and the CRC dword`_).
+
+The current tag is a per-port register. A DMA Setup with a good CRC loads it from bits [4:0] of
+dword 1 (DMA Buffer Identifier Low) when that tag is below ``TAG_COUNT``. A DMA Setup with a
+larger tag is counted in ``BAD_TAG_N``, leaves the current tag unchanged and never indexes the
+tag file. A PIO Setup sets the current tag to 0, and so does a non-queued command seen on the
+host side. A host Register FIS (27h with the C bit, dword 0 bit 15) is queued when its command
+(dword 0 bits [23:16]) is 60h, 61h, 63h, 64h or 65h. Every other command is non-queued.
+
+Tag contexts
+------------
+
+Each port has a tag file of ``TAG_COUNT`` contexts of 96 bits. A context holds the state, the
+DMA transfer count remaining, the dwords received and replayed, the page head and tail, the write
+and replay offsets and the page count. The file is built from flip-flops with three registered
+read ports (link side, buffer side, replay side) and write ports from the link and replay sides.
+The replay-side read port carries only the fields that replay uses (about 40 bits).
+
+Every field has one writer. The page count, which both sides change, is kept by one owner that
+takes an increment and a decrement in the same cycle. The result of a read and a write, or of two
+writes, to one context in the same cycle is given in *Harleston-SSA interface*, section
+Concurrent requests.
+
+Page buffer
+-----------
+
+A page is 512 bytes, which is 128 dwords or 64 words of 64 bits. Page p (0 to 47) lies in bank
+p/4 at SRAM address {p mod 4, word[5:0]}. Payload dword 2k of a page is bits [31:0] of word k and
+dword 2k+1 is bits [63:32]. Dwords are packed in pairs, and a single last dword is written with
+its dword mask.
+
+The page-link table (48 entries of 6 bits) chains each tag's pages from head to tail. The free
+list prefers, for each writing port, a page in a bank that no other port is writing. Where no
+such page is free it falls back to a shared bank.
+
+Each port may hold at most its quota of pages (``QUOTA_N``, 1 to 48, default 12). Allocation for
+a port is refused while its pages held are at or above its quota, so a quota written below the
+pages held takes effect as pages are freed. The quotas may add up to more than 48. The free list
+can then run empty, which holds the drives in the same way.
+
+Chain rules
+~~~~~~~~~~~
+
+The writer appends and replay frees. Both act on a tag's head, tail and page count, so for each
+tag they are serialized from the context read to the context update. Neither starts on a tag
+while the other is in progress on it. When both are requested for one tag in the same cycle the
+order between them is free, and either order leaves a correct chain.
+
+* An append to an empty chain (page count 0) sets head and tail to the new page.
+* An append to a non-empty chain writes link[tail] to the new page first. Tail and page count
+  move afterwards, so replay never follows a link that has not been written.
+* A free of a page that is not the tail moves the head to link[head] and lowers the page count.
+* A free of the page that is also the tail empties the chain in the same context update. The
+  next append starts a new chain and never writes the old tail's link entry.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank has its own arbiter for the pipe writes of the four ports and the replay reads of the
+four ports. The rules are:
+
+* a write wins over a read,
+* a bank grants at most three writes in a row while a read is waiting,
+* a read that has waited three cycles takes the next slot,
+* among writers, and among readers, the ports are served in rotation (round robin).
+
+Each port has a two-entry write buffer to cover deferred writes. A write counts as stored only
+when its bank grants it. The bank performs its accesses in grant order, so a read granted after
+a write to the same word returns the new data.
+
+At line rate each port writes one 64-bit word every four lclk cycles (0.25 accesses a cycle),
+and each replay stream reads one word every two emu_clk cycles (0.167 accesses per lclk cycle at
+Gen2). One writer and four readers on one bank load it to 0.25 + 4 x 0.167 = 0.92 accesses a
+cycle. Four writers on one bank load it to 1.0, which happens only near full, when allocation
+falls back to shared banks. The writer cap then keeps replay draining.
+
+Replay
+------
+
+Replay takes the order-queue entries of its port strictly in order and sends each FIS as a
+sequence of beats on the d2h stream. The first beat is dword 0 of the FIS. The last beat carries
+``fis_d2h_last_N`` and ``fis_d2h_error_N``. No CRC dword is ever sent.
+
+A Data FIS is read from its tag's head page at the replay offset. Replay reads only words whose
+write its bank has granted. The count it compares against is advanced by the grant at the bank,
+not by the entry of the word into the write buffer. This applies to the writer's count and to the
+replay engine alike. A page is freed as soon as its last word has been replayed.
+
+Store-and-forward would deadlock. Four 8 KB FISes would need 64 pages, and the buffer holds 48.
+
+End status and the CRC dword
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The CRC dword can be recognized only when EOFp arrives, and an ALIGN pair may come between the
+CRC and EOFp. The link therefore withholds the two most recent dwords of a frame until the next
+data dword or EOFp arrives. At EOFp the newer withheld dword is the CRC, which is dropped, and the
+older one is passed to the router as the last payload dword with its end status (CRC good or
+bad). The CRC dword never leaves the link, so every dword that reaches the page buffer is
+payload, and replay may follow the writer up to the last stored word.
+
+A frame ended by a SYNC escape or a frame error is passed on with its withheld payload dword
+marked last and aborted. A frame that ends before its first dword has left the link is not seen
+by the router. Every frame that the router has opened therefore ends at the emulator with exactly
+one last beat, and ``fis_d2h_error_N`` is 1 on it for a bad CRC or an abort.
+
+Queue depth
+-----------
+
+When the host side sends IDENTIFY DEVICE (a Register FIS 27h with the C bit and command ECh),
+the port marks the next PIO Data-In Data FIS for rewriting. Replay then changes word 75 (bits
+[31:16] of payload dword 37) so that bits [4:0] become min(drive's value, ``TAG_COUNT`` - 1),
+with the other bits kept. When word 255 (payload dword 127, bits [31:16]) holds the signature A5h
+in its low byte, replay corrects its high byte, the checksum, so that the 512 bytes again sum to
+0 modulo 256. The checksum comes later in the same FIS, so the rewrite needs no buffering. A
+rewritten FIS with a bad CRC still ends with the error flag. The mark is cleared once the FIS has
+been replayed, and by a reset of the lclk side. The capability register reports ``TAG_COUNT``
+as well.
+
+Host frames
+-----------
+
+A host frame is sent when the link is up and a whole FIS, or the start of one, is in the h2d
+FIFO. If the FIFO runs dry inside a frame, the transmitter sends HOLDp until data returns. On an
+X_RDYp collision the adapter, being the host, backs off and receives the drive's frame first.
+
+The end status of every host frame goes back to the emulator, one strobe per frame in frame
+order: R_OKp, R_ERRp, a SYNC escape by the drive, or aborted by the adapter on a reset. The
+adapter never resends a frame, because retry is the host transport layer's decision. After a SYNC
+escape the rest of the frame is discarded up to its last dword.
+
+
+Link timing rules
+=================
+
+The link follows SATA's primitives, scrambler and CRC. A dword is two PHY words, the first word
+being bits [15:0], and dword alignment is taken from the K character in byte 0. The transmitter
+sends an ALIGN pair at least every 256 dwords and uses CONT for repeated primitives. With
+``link_enable`` at 0 it sends ALIGNp and the link is down. With ``link_enable`` at 1 it sends SYNCp
+when idle, and the link is up once SYNCp is received from the drive.
+
+The rules below are those that verification checks. One dword takes two lclk cycles at either
+rate, so every bound is given in lclk cycles. "Uncontended" means that no ALIGN insertion is
+under way at the transmitter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Rule
+     - From and to
+     - Bound
+   * - HOLD response
+     - first word of HOLDp at ``phy_rx_data_N`` to first word of HOLDAp at ``phy_tx_data_N``,
+       uncontended
+     - 10 lclk cycles
+   * - R_RDYp response
+     - first word of X_RDYp at ``phy_rx_data_N`` to first word of R_RDYp at ``phy_tx_data_N``,
+       uncontended, router accepting
+     - 10 lclk cycles
+   * - Drive run-on allowed
+     - first HOLDp dword at ``phy_tx_data_N`` to the last data dword at ``phy_rx_data_N``
+     - 20 dwords
+   * - ALIGN insertion
+     - between ALIGN pairs sent by the adapter
+     - at most 256 dwords
+
+The HOLD bound applies in both directions of transfer. HOLDp from a drive that is receiving a
+host frame is answered with HOLDAp and the data stops. HOLDp from a drive whose own transmit data
+has run dry is answered with HOLDAp as well.
+
+Receive FIFO threshold
+----------------------
+
+The receive side sends HOLDp while the receive FIFO fill is at or above its threshold T, while
+the port has used its page quota, or while the free list is empty. The two withheld dwords are
+counted in the fill and in the 32 entries, wherever the link keeps them. T is the largest value at
+which no dword is lost with the router taking nothing.
+
+After the FIFO write that reaches T, dwords still arrive from three sources:
+
+* the dwords already in the receive pipeline between ``phy_rx_data_N`` and the FIFO, at most
+  ceil(L\ :sub:`rx` / 2),
+* the dwords that reach the RX pin while HOLDp is prepared and while an ALIGN pair that may be
+  under way is finished, at most ceil(L\ :sub:`tx` / 2) + 2,
+* the drive's run-on, at most 20.
+
+With 32 entries, T = 32 - 20 - 2 - ceil(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2), which is
+10 - ceil(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2). The withheld pair stays in the FIFO for the
+whole of a frame, so T must be at least 3, and ceil(L\ :sub:`rx` / 2) + ceil(L\ :sub:`tx` / 2)
+must not exceed 7. Each step of T above 2 lets the FIFO absorb two more lclk cycles of router
+stall, so a stall of up to 2 x (T - 2) lclk cycles passes without HOLDp. The write buffer and the bank arbiter must stay within this for the workload to
+run without a stall. HOLDp ends when the fill is below T again and the other causes are gone.
+
+The pipeline figures are supplied by the link design and filled in here.
+
+.. list-table:: Link pipeline figures (to be measured)
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Symbol
+     - Path
+     - lclk cycles
+   * - L\ :sub:`rx`
+     - first word of a dword at ``phy_rx_data_N`` to the write of that dword into the receive
+       FIFO
+     - to be measured
+   * - L\ :sub:`tx`
+     - the FIFO write that reaches T to the first word of HOLDp at ``phy_tx_data_N``, including
+       the wait for a dword boundary, uncontended
+     - to be measured
+   * - L\ :sub:`hold`
+     - HOLD response, as in the rules above (bound 10)
+     - to be measured
+   * - L\ :sub:`rrdy`
+     - R_RDYp response, as in the rules above (bound 10)
+     - to be measured
+   * - T
+     - 10 - ceil(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2)
+     - to be measured
+
+If a drive runs on beyond the allowed 20 dwords and a dword arrives with the FIFO full, that
+dword is discarded, the frame ends with a bad CRC status at the emulator, and R_ERRp is returned.
+
+Gen2 burst bound
+----------------
+
+At Gen2 a drive delivers one dword every two lclk cycles, 4 B x 75 MHz = 300 MB/s, and a replay
+stream drains at most one dword per emu_clk cycle, 4 B x 50 MHz = 200 MB/s. A busy port therefore
+fills its pages at 100 MB/s net, and the drive must be held once its quota is used.
+
+A page is freed only when it has been fully replayed, so the head page under cut-through replay
+stays held while it is partly drained. Up to one page of the quota can thus hold no unreplayed
+data, and a port with quota Q is certain to store (Q - 1) x 512 B before it needs a page beyond
+its quota. With Q = 12:
+
+* stored before HOLD: 11 x 512 B = 5,632 B,
+* time to fill at 100 MB/s: 5,632 B / 100 MB/s = 56.3 us,
+* received meanwhile at 300 MB/s: 300 MB/s x 56.3 us = 16,896 B = 16.5 KB.
+
+Line rate therefore holds on all four ports at once for a burst of 16.5 KB per port, and the
+general bound is 3 x (Q - 1) x 512 B. The default quotas use all 48 pages, so the bound per port
+does not depend on how many ports are busy. The receive FIFO and the write buffer add a little
+and are not counted. The bound counts payload only. Framing on the drive side (SOF, CRC, EOF,
+ALIGN pairs and handshakes) lowers the inflow, and Data FIS headers and inline FISes take beats
+from the drain. For 8 KB Data FISes each effect is below 2%, and the first is the larger. With an
+emulator clock f\ :sub:`emu` below 50 MHz the net fill rate becomes 300 MB/s - 4 B x f\ :sub:`emu`
+and the bound scales accordingly.
+
+At Gen1 a drive delivers 150 MB/s against a drain of 200 MB/s, so line rate is sustained without
+limit.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 22 38
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Source
+     - Reaches
+   * - pclk_g2
+     - 6.666
+     - 0.200
+     - PHY PLL
+     - the glitch-free mux and its own select synchronizers
+   * - pclk_g1
+     - 13.332
+     - 0.400
+     - same PLL
+     - the glitch-free mux and its own select synchronizers
+   * - lclk
+     - that of the live PHY clock
+     - as its source
+     - glitch-free mux inside the block, two roots
+     - port registers (port root), everything else on the lclk side (core root)
+   * - emu_clk
+     - 20 (at most 50 MHz)
+     - 0.600
+     - emulator cable, asynchronous
+     - emulator halves of the FIFOs, north port registers
+   * - hclk
+     - 10
+     - 0.300
+     - fabric, asynchronous
+     - AHB slave and its side of the register handshakes
+   * - scan_clk
+     - 20
+     - 0.600
+     - test controller
+     - every scan flop in shift mode
+
+The setup uncertainty is 3% of each period and the hold uncertainty is 50 ps. Both PHY clocks are
+assumed to have a 50% duty cycle.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Clocks defined
+     - Conditions
+   * - ``gen2`` (main)
+     - pclk_g2, pclk_g1, emu_clk, hclk
+     - lclk is pclk_g2. pclk_g1 is stopped at its gates in both lclk roots by a clock-sense
+       constraint. test_mode and scan_en are 0.
+   * - ``gen1``
+     - pclk_g2, pclk_g1, emu_clk, hclk
+     - lclk is pclk_g1. pclk_g2 is stopped at its gates in both lclk roots by a clock-sense
+       constraint. test_mode and scan_en are 0.
+   * - ``shift``
+     - scan_clk
+     - test_mode and scan_en are 1. Every flop shifts on scan_clk.
+
+lclk is not a clock of its own in the constraints. It is the live PHY clock propagated through
+the mux. Both PHY clocks exist in both functional modes, because the select synchronizers run on
+each of them. The leg enables are not held by case analysis. They stay live, so their paths to
+the gates are timed, and clock-gating checks apply to the live leg's gates at both roots. The
+PHY budgets, the emulator and AHB budgets apply in ``gen2`` and ``gen1``.
+
+Glitch-free mux and rate switch
+-------------------------------
+
+The mux makes two roots, ``lclk_port`` for the PHY port registers only and ``lclk_core`` for
+everything else on the lclk side, the twelve SRAMs included. Each root is its own final gate, an
+OR of three legs: pclk_g2 gated by its enable, pclk_g1 gated by its enable, and scan_clk gated by
+test_mode. The functional legs are forced off by test_mode at both roots, so shift data in the
+select synchronizers can never switch a PHY clock into lclk.
+
+The rate register (``RATE``, on the lclk side, written from AHB) drives the select. The select
+and the other leg's enable pass through two-flop synchronizers in each PHY clock domain. A switch
+closes the old leg while its clock is low and opens the new leg only after the old enable has
+fallen, again while the new clock is low. The last pulse of the old clock and the first of the new
+are therefore whole, and lclk has no high or low phase shorter than half the Gen2 period,
+6.666 / 2 = 3.333 ns. The sinks' own minimum pulse widths (0.4 ns at the SRAM clock) are far
+below this.
+
+``RATE_STATUS`` shows which leg is live. Both bits are 0 during the gap of a switch. Software
+switches the rate only with every link idle, after OOB and before speed negotiation completes
+(see *Harleston-SSA integration notes*, section Rate switch). lclk keeps the pulse rule for any
+sequence of writes to ``RATE``.
+
+Clock tree
+----------
+
+The mux sits at the centre of the south edge beside the PHY clock pins and the scan_clk pin.
+Insertion is measured from the clock's port, for lclk from pclk_g2 in ``gen2`` and from pclk_g1
+in ``gen1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 10 34
+
+   * - Group
+     - Sinks
+     - Insertion limit (ns)
+     - Skew limit (ns)
+     - Plan at the slow corner
+   * - lclk port
+     - PHY port registers of all four lanes (172)
+     - 1.1
+     - 0.5
+     - own final gate and a two-level buffer branch, about 0.84 ns (derived below)
+   * - lclk core
+     - all other lclk flops and the twelve SRAM clock pins
+     - 3.0
+     - 0.8
+     - balanced tree aimed at 2.4 ns, SRAM clock pins about 0.4 ns early
+   * - emu_clk
+     - emulator-side flops
+     - 2.7
+     - 0.6
+     - from the north pin
+   * - hclk
+     - AHB-side flops
+     - 2.7
+     - 0.6
+     - from the west pin
+   * - scan_clk
+     - every scan flop, through the scan feed of each root
+     - 2.7
+     - 0.6 over all scan flops
+     - near 2.4 ns in every group
+
+In shift mode scan_clk reaches the lclk core tree through the core root's scan feed, so the tree
+below that root must stay within 2.7 ns less the scan_clk path to the root. The scan feeds of the
+port, emu_clk and hclk roots pass a delay that acts only in shift mode, so every group lands near
+the core's latency of about 2.4 ns and the port-to-core paths, which are timed on scan_clk in
+shift mode, stay within the 0.6 ns skew. The select synchronizers of the mux take scan_clk
+through test muxes of their own in test_mode.
+
+Port branch latency
+~~~~~~~~~~~~~~~~~~~
+
+The port branch is estimated from the kit's slow-corner tables at an input slew of about 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Stage
+     - Load
+     - Delay (ns)
+   * - clock gate (sg13g2_slgcp_1)
+     - one OR input and a short wire, 4.5 fF
+     - 0.17
+   * - root OR (sg13g2_or2_2)
+     - one sg13g2_buf_16 input and wire, 19 fF
+     - 0.19
+   * - sg13g2_buf_16
+     - four sg13g2_buf_8 and 350 um of wire, 100 fF
+     - 0.16
+   * - sg13g2_buf_8, one per lane
+     - 43 port registers and 150 um of wire, 146 fF
+     - 0.22
+   * - wires
+     - 
+     - 0.07
+   * - total
+     - 
+     - 0.80
+   * - with 5% late derate
+     - 
+     - 0.84
+
+This leaves 1.1 - 0.84 = 0.26 ns against the port insertion limit. The same stages give about
+0.42 ns at the fast corner. The full core tree could not serve the port registers. An output
+launched from it at 2.4 ns with 0.46 ns clock to output would reach the pin at about 2.9 ns, while
+the PHY budget leaves 6.666 - 4.3 - 0.2 = 2.17 ns.
+
+Resets
+------
+
+Each domain has its own reset port. lclk_reset_n and emu_reset_n are asserted asynchronously
+and released through two-flop synchronizers, so each side leaves reset at the second rising edge
+of its clock after the port is released. hresetn follows AHB and is used directly. In test_mode
+each domain's reset comes straight from its port, so shift never clears a domain. No port accepts
+a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Reset
+     - Resets
+     - Effect seen from the other domains
+   * - lclk_reset_n
+     - link pipes, routers, tag files, page buffer and free list, replay, the lclk halves of the
+       FIFOs, the lclk-side settings and counters. ``RATE`` returns to 0 and lclk switches to
+       pclk_g1 through the glitch-free mux. The links are down, and software runs OOB again.
+     - The emulator halves of the FIFOs are held empty, and ``fis_h2d_ready_N`` is low until the
+       lclk side is out of reset. A d2h frame that is open at the port is ended with one beat
+       carrying last and error. Each host frame that was accepted whole and has no status yet is
+       reported as aborted (status 11), in frame order. A host frame that was interrupted is
+       discarded after release up to its last dword and is then reported as aborted. An AHB
+       access to an lclk-side register ends with ERROR while the lclk side is in reset.
+   * - emu_reset_n
+     - the emulator halves of the FIFOs, their frame-state bits and the count of host frames
+       awaiting status
+     - The lclk halves are flushed. A FIS that had begun to leave replay and was not taken whole
+       is counted once, in ``ABANDONED_N`` when it is a Data FIS whose replay had not finished and
+       in ``LOST_N`` otherwise. An abandoned Data FIS has its remaining words read and its pages
+       freed up to its end without being sent. The stream resumes with the next FIS in arrival
+       order. A host frame being sent is ended with a SYNC escape, frames waiting in the lclk half
+       are dropped, and the status of every host frame begun before the reset is dropped, so the
+       first status after the reset belongs to the first frame accepted after it.
+   * - hresetn
+     - the AHB slave and its side of the handshakes
+     - The lclk-side settings (rate, quotas, controls) keep their values, so an AHB reset never
+       switches the rate. A write that the lclk side has begun commits whole, because the
+       handshake's holding registers have no reset and the request drops only after its
+       acknowledge returns. An access in the first hclk cycle after release is served.
+
+While the lclk side is in reset its transmitters send electrical idle (``phy_tx_control_N`` at
+001), and ``phy_tx_data_N`` and ``phy_tx_k_N`` are 0 from the first lclk_port edge after the
+reset has reached the link registers. The PHY port registers themselves have no reset.
+
+Scan
+----
+
+The design has full scan with 16 chains on scan_clk, balanced in length. Clock gates are the
+kit's gate with test enable. The scan shift simulation runs every chain with both PHY clocks
+toggling and again with both held high, and each run must shift the patterns unchanged.
+
+
+Memories
+========
+
+Each SRAM (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 x 118.78 um, pins on one long edge)
+stands behind a bank wrapper. The bank's address, data, mask and enables are registered in the
+channel beside its pins, and the read data is registered at once beside the pins. The BIST pins
+are tied inactive and A_DLY is tied high, as the kit's datasheet asks.
+
+SRAM read path
+--------------
+
+The read path runs from the SRAM clock pin to the read-data register. The kit gives an access of
+5.15 ns at the slow corner with the smallest slew and load, and 5.20 ns with a clock slew of 0.1 ns
+and a load of 5 fF, which the derivation uses with the OCV derate of 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - ns
+   * - lclk period at Gen2
+     - 6.666
+   * - setup uncertainty
+     - -0.200
+   * - clock to A_DOUT, 5.203 ns with 5% late derate
+     - -5.463
+   * - setup of the capture register (sg13g2_sdfrbpq_1)
+     - -0.320
+   * - slack left for the wire from A_DOUT and clock OCV
+     - 0.683
+
+The SRAM clock is taken about 0.4 ns early to ease hold into the macro. That gains about 0.4 ns
+on this path, which is not counted above.
+
+Hold into the macro is 1.04 ns on A_DIN and A_BM and 0.93 ns on A_ADDR at the slow corner, and
+about 0.40 ns at the fast corner. Even with the SRAM clock 0.4 ns early, each of the 1,668 input
+pins (139 on each SRAM) needs about one delay cell, and the channels keep room for them.
+
+
+Timing budgets
+==============
+
+The timing-critical paths at 6.666 ns are the SRAM read, the tag file read ports (32:1 of 96 bits,
+registered), the crossbar's 12:1 read return, and the TX-to-port path across the latency
+difference. Each is registered at both ends, and no multicycle path is planned. RTL is pipelined to
+about 20 gate levels between registers.
+
+PHY ports
+---------
+
+The PHY budgets are the PHY's absolute clock-to-output and setup, and count from the PHY clock at
+the block's pin. They are the same at both rates, 65% of the Gen2 period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Check (slow corner unless noted)
+     - Slack (ns)
+     - Derivation
+   * - input setup
+     - 2.56
+     - data at 4.3 + 0.05 wire, captured at 6.666 + 0.76 (early port clock) - 0.2 - 0.32
+   * - input hold
+     - 0.26
+     - data at 1.2, against 0.84 (late port clock) + 0.05 + 0.05 hold time
+   * - output setup
+     - 0.77
+     - launched at 0.84, 0.53 clock to output at 39 fF, 0.03 wire, needed by 6.666 - 4.3 - 0.2
+   * - output hold (fast)
+     - 0.17
+     - launched at 0.40 (early port clock), 0.22 clock to output, needed after 0.4 + 0.05
+
+Crossing the latency difference
+-------------------------------
+
+The port registers sit at about 0.8 ns and the core flops at about 2.4 ns, so every path between
+them carries a difference of about 1.6 ns at the slow corner and about 0.9 ns at the fast corner,
+at both rates.
+
+On the TX side the last core register feeds the port register with no logic between them. It is
+launched at 2.4 x 1.05 = 2.52 ns with 0.46 ns clock to output and captured at 6.666 + 0.76 - 0.2 -
+0.32 = 6.91 ns, which leaves 3.93 ns for the wire at Gen2 and 10.4 ns at Gen1. Hold on this path
+is met by the difference itself.
+
+On the RX side the port register feeds a core register directly. The new data leave the port
+register at 0.76 + 0.44 = 1.20 ns, while the core register holds until 2.52 + 0.05 + 0.05 =
+2.62 ns, so about 1.42 ns of delay is needed at the slow corner and about 0.87 ns at the fast one.
+That is about three delay cells (sg13g2_dlygate4sd3_1) per RX bit, 264 cells for the 88 RX bits,
+and setup on these paths keeps more than 5 ns.
+
+Emulator and AHB ports
+----------------------
+
+The emulator streams have 10 ns in and out against emu_clk, and AHB-Lite has 4.5 ns in and out
+against hclk, with minimum delays of 0. An emulator input leaves 20 - 10 - 0.6 = 9.4 ns, and an
+AHB input 10 - 4.5 - 0.3 = 5.2 ns, to the first register after clock insertion is taken into
+account. Both are registered at the port.
+
+IR drop
+-------
+
+Static IR drop is at most 3% per rail, which is 36 mV at 1.20 V on VDD and on VSS. In a hierarchy
+this limit is shared out between the levels, since their drops add. This block is flat, so it is
+judged as one level, with sources where its TopMetal1 straps cross the chip's TopMetal2. The drop
+in the chip's grid above those points is the chip's share and is not part of the block's figure.
+
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle with the long edges north and south, within 7 mm\ :sup:`2`, so at most
+3.24 x 2.16 mm. The outline is fixed at RTL freeze from the measured area.
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Unit
+     - Flops at 32
+     - Cells at 32
+     - Flops at 24
+     - Cells at 24
+   * - tag files, 4 x ``TAG_COUNT`` x 96 bits, three registered read ports
+     - 13,400
+     - 57,000
+     - 10,330
+     - 42,750
+   * - link pipes with receive FIFOs
+     - 6,600
+     - 24,000
+     - 6,600
+     - 24,000
+   * - FIS routers and order queues
+     - 1,500
+     - 10,000
+     - 1,500
+     - 10,000
+   * - page buffer control, crossbar, bank registers
+     - 2,400
+     - 12,000
+     - 2,400
+     - 12,000
+   * - replay engines
+     - 800
+     - 8,000
+     - 800
+     - 8,000
+   * - asynchronous FIFOs
+     - 4,400
+     - 7,500
+     - 4,400
+     - 7,500
+   * - AHB slave, settings, counters, clocking, resets
+     - 1,000
+     - 4,500
+     - 1,000
+     - 4,500
+   * - SRAM and RX hold cells, ties, clock tree
+     - 
+     - 6,000
+     - 
+     - 6,000
+   * - total
+     - 30,100
+     - 129,000
+     - 27,030
+     - 114,750
+
+The tag files scale with ``TAG_COUNT``. Each context removed saves 4 x 96 = 384 flops and about
+1,780 cells, while the read-port registers stay. At ``TAG_COUNT`` 8 the total falls to about 86,000
+cells, a third less than at 32.
+
+A scan flop (sg13g2_sdfrbpq_1) takes 63.5 um\ :sup:`2` and other cells about 11 um\ :sup:`2` on
+average. Each SRAM takes 784.48 x 118.78 um = 0.0932 mm\ :sup:`2`, and the twelve 1.118 mm\ :sup:`2`.
+Utilization counts the SRAMs, and the core sits inside a margin of 20 um on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``TAG_COUNT`` 32
+     - ``TAG_COUNT`` 24
+   * - flops
+     - 30,100 x 63.5 = 1.911 mm\ :sup:`2`
+     - 27,030 x 63.5 = 1.716 mm\ :sup:`2`
+   * - other cells
+     - 98,900 x 11 = 1.088 mm\ :sup:`2`
+     - 87,720 x 11 = 0.965 mm\ :sup:`2`
+   * - SRAMs
+     - 1.118 mm\ :sup:`2`
+     - 1.118 mm\ :sup:`2`
+   * - total placed
+     - 4.117 mm\ :sup:`2`
+     - 3.799 mm\ :sup:`2`
+   * - core at 62%
+     - 6.641 mm\ :sup:`2`, 3.166 x 2.098 mm
+     - 6.128 mm\ :sup:`2`, 3.042 x 2.015 mm
+   * - die, 3:2, core margin 20 um
+     - 3.206 x 2.138 mm = 6.85 mm\ :sup:`2`
+     - 3.082 x 2.055 mm = 6.33 mm\ :sup:`2`
+   * - below 7 mm\ :sup:`2` by
+     - 2.1%
+     - 9.5%
+
+``TAG_COUNT`` is set after the first synthesis to the value that comes nearest 115,000 cells,
+which the estimate puts at 24. The queue depth reported to the host follows it. The measured
+counts are entered in `Measured figures`_.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents and placement
+   * - SRAM band
+     - The twelve SRAMs in three columns of four rows. The rows pair back to back, R0 above MX, so
+       that each pair's pins face a shared channel of about 100 um. The channel holds the bank
+       registers, the SRAM hold cells and the crossbar's wide buses. The band is 4 x 118.78 +
+       2 x 100 = 675 um high and 3 x 784.48 = 2,353 um wide.
+   * - corridors
+     - Two corridors of about 200 um between the columns carry the north-south wires: the
+       replay-side tag reads, the host streams, the order queues and the read data. The remaining
+       width, about 144 um on each side of the band, carries the same kind of wiring.
+   * - south region
+     - The four link pipes along the south edge in lane order, lane 0 west, and each port's router
+       and tag file between its pipe and the band. The PHY port registers sit at the packed PHY
+       pins in the middle of the south edge, beside the mux.
+   * - north region
+     - The replay engines and the FIFO halves along the north edge in port order, port 0 west.
+   * - west edge
+     - The AHB slave and the register file.
+   * - east edge
+     - The scan ports.
+
+The band's position follows from the areas at ``TAG_COUNT`` 24. The south region needs about
+1.81 mm\ :sup:`2` of cells, 2.92 mm\ :sup:`2` at 62%, which is 0.96 mm of the core's height. The
+north region needs about 0.44 mm\ :sup:`2`, 0.71 mm\ :sup:`2` at 62%, which is 0.24 mm. With the
+band's 0.675 mm this is 1.875 mm of the 2.015 mm core, so the band's lower edge lies about 1.0 mm
+above the core's south edge and 0.14 mm remains spare.
+
+About 840 wires cross the band north to south (about 210 for each port). On Metal2 and Metal4 at
+0.42 um pitch with half the tracks usable they need 840 x 0.42 / (2 x 0.5) = 353 um of width.
+The corridors and the two sides give about 690 um.
+
+The PHY pins of all four lanes and the four clock and reset pins at the south centre, 176 pins at
+a pitch of four Metal2 tracks (1.68 um), span 294 um, so every one lies within 0.15 mm of the mux.
+Their order is given in *Harleston-SSA interface*, section PHY pin order.
+
+Layers and power
+----------------
+
+Metal1 to Metal5 and TopMetal1 carry signals and power. TopMetal2 is left to the chip. Metal5
+stripes cross the SRAMs' upright Metal4 supply pins. The block's supply pins are TopMetal1 straps,
+which the chip feeds from TopMetal2, and IR drop is judged with sources where those straps cross
+the chip's.
+
+
+Verification figures
+====================
+
+The testbench runs listed below are named as ``+test=NAME``. Each drive model is connected at the
+PHY pins with no delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Purpose
+   * - workload
+     - Gen2, all four drives at line rate with bursts within the Gen2 burst bound (at most 16 KB
+       of Data FIS payload per port), the emulator draining every port at 50 MHz. Prints
+       ``FIGURE rx_line_rate_pct`` and gives the activity for power.
+   * - gen1
+     - Gen1, sustained line rate on all four ports, replay caught up with the writer, ALIGN pairs
+       between the CRC and EOFp.
+   * - overrun
+     - run-on of 20 dwords after HOLDp with the receive FIFO at its threshold, no dword lost,
+       and a run-on beyond the limit, which ends the frame with a bad CRC status.
+   * - hold
+     - HOLDp from the drives in both directions of transfer. Prints ``FIGURE hold_response_lclk``.
+   * - ncq
+     - interleaved queued reads with replay lagging, reuse of tags, IDENTIFY with word 75 and its
+       checksum, DMA Setup with a tag of ``TAG_COUNT``.
+   * - writes
+     - queued and non-queued host writes with DMA Activate, R_ERRp and SYNC escape on host frames.
+   * - full
+     - Gen2 past the burst bound, all ports writing one bank near full, replay progress and HOLD
+       with no data lost.
+   * - resets
+     - each reset alone in mid-traffic, with an access in the first cycle after it ends.
+   * - rate
+     - four rate switches with the links idle, then traffic with clean CRC.
+   * - registers
+     - every register field, its reset value and access, and the ERROR cases.
+
+``FIGURE rx_line_rate_pct`` is the smallest over the four ports of 100 times the unstalled dword
+slots over all slots, rounded down. Each drive model counts the slots from its first X_RDYp to its
+last EOFp. A slot is stalled when it is sent in answer to the adapter's HOLDp, or when it is an
+X_RDYp slot that starts more than 10 lclk cycles after the first X_RDYp of that frame. The figure
+is 100 exactly when the adapter never stalls a drive.
+
+``FIGURE hold_response_lclk`` is the largest over the four ports of L\ :sub:`hold` over all
+uncontended events. Contended events are reported beside it and are not part of the figure.
+
+
+Measured figures
+================
+
+The figures below come from runs and are entered here as they become available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Plan
+     - Measured
+   * - ``TAG_COUNT`` chosen
+     - 24
+     - to be measured
+   * - cells after synthesis
+     - 114,750
+     - to be measured
+   * - flops after synthesis
+     - 27,030
+     - to be measured
+   * - standard-cell area
+     - 2.681 mm\ :sup:`2`
+     - to be measured
+   * - die outline
+     - 3.082 x 2.055 mm
+     - to be measured
+   * - utilization at placement
+     - 62%
+     - to be measured
+   * - lclk port insertion, slow
+     - 0.84 ns
+     - to be measured
+   * - lclk core insertion, slow
+     - 2.4 ns
+     - to be measured
+   * - SRAM read slack, slow
+     - 0.68 ns
+     - to be measured
+   * - PHY output setup slack, slow
+     - 0.77 ns
+     - to be measured
+   * - static IR drop, worst rail
+     - at most 3%
+     - to be measured
