@@ -1,0 +1,74 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 12} {
+  error "expected twelve $sram_master instances, found [llength $banks]"
+}
+
+set sram_width 784.48
+set sram_height 118.78
+set row_height 3.78
+set site_width 0.48
+
+# band geometry
+# Three columns share the width equally with the two corridors and both
+# edges. Each pair of rows faces its pins across a 113 um channel for the bank
+# registers, hold cells and the buses of two banks, which enter it from the
+# corridors. The pairs stand 22.7 um apart, back to back, which leaves room
+# for the supply straps and a few cells.
+set pin_channel [expr {30 * $row_height}]
+set back_gap [expr {6 * $row_height}]
+set gap [expr {($core_width - 3 * $sram_width) / 4.0}]
+set band_height [expr {4 * $sram_height + 2 * $pin_channel + $back_gap}]
+set band_y [expr {$core_y + round(($core_height - $band_height) / 2.0 / $row_height) * $row_height}]
+
+set row_y [list \
+  $band_y \
+  [expr {$band_y + $sram_height + $pin_channel}] \
+  [expr {$band_y + 2 * $sram_height + $pin_channel + $back_gap}] \
+  [expr {$band_y + 3 * $sram_height + 2 * $pin_channel + $back_gap}]]
+set row_orientation {MX R0 MX R0}
+
+# banks by name order, 0 to 3 in the west column from the south
+set halo 10.0
+set index 0
+foreach name $banks {
+  set column [expr {$index / 4}]
+  set row [expr {$index % 4}]
+  set x [expr {$core_x + round(($gap + $column * ($sram_width + $gap)) / $site_width) * $site_width}]
+  set y [lindex $row_y $row]
+  place_macro -macro_name $name -location [list $x $y] -orientation [lindex $row_orientation $row]
+
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [ord::microns_to_dbu $halo]}] [expr {[$box yMin] - [ord::microns_to_dbu $halo]}] \
+    [expr {[$box xMax] + [ord::microns_to_dbu $halo]}] [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+  incr index
+}
+
+# corridor keep-outs
+# The SRAMs block Metal2 and Metal3, so every north-south wire and every bus
+# into a pin channel passes the corridors and the edge strips beside the band.
+# Soft blockages keep the placer from filling them with cells.
+set band_top [expr {[lindex $row_y 3] + $sram_height}]
+for {set strip 0} {$strip <= 3} {incr strip} {
+  set left [expr {$core_x + $strip * ($sram_width + $gap)}]
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $left] [ord::microns_to_dbu $band_y] \
+    [ord::microns_to_dbu [expr {$left + $gap}]] [ord::microns_to_dbu $band_top]]
+  $blockage setSoft
+}

@@ -1,0 +1,4 @@
+# setup repair under ideal clocks
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement

@@ -1,0 +1,92 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_root.tcl]
+set block [ord::get_db_block]
+
+proc mean_latency {pins} {
+  set times {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne ""} { lappend times $arrival }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# scan clock pins by root, every 25th register
+set sinks {}
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set root [file dirname [clock_group $inst]]
+  if {[incr count] % 25 == 0 || ![dict exists $sinks $root]} {
+    dict lappend sinks $root [get_pins "[$inst getName]/CLK"]
+  }
+}
+
+# The pin of each root that scan_clk reaches: A1 of a test mux, or the clock
+# pin of the scan leg that drives a root OR.
+proc scan_feed {block root} {
+  set inst [$block findInst $root]
+  if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+    return [get_pins "$root/A1"]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set leg [$driver getInst]
+        set clock_net [[$leg findITerm CLK] getNet]
+        foreach source [$clock_net getBTerms] {
+          if {[$source getName] eq "scan_clk"} {
+            return [get_pins "[$leg getName]/CLK"]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# scan feed delays
+# In shift every register runs on scan_clk, and the latency of the lclk core
+# tree is the aim. Each other root's feed gets delay cells until it lands
+# within half a cell of that aim; these cells act only in shift.
+set core_root [lindex [lsort -real -decreasing -index 1 [lmap {root pins} $sinks {list $root [llength $pins]}]] 0 0]
+set aim [mean_latency [dict get $sinks $core_root]]
+puts "scan balance: aim [format %.3f $aim] ns at $core_root"
+dict for {root pins} $sinks {
+  if {$root eq $core_root} continue
+  set feed [scan_feed $block $root]
+  if {$feed eq ""} {
+    puts "scan balance: no scan feed found for $root"
+    continue
+  }
+  set latency [mean_latency $pins]
+  set added 0
+  while {$aim - $latency > 0.35 && $added < 8} {
+    set cell [expr {$aim - $latency > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    insert_buffer -buffer_cell $cell -load_pins [list $feed] -buffer_name scan_balance -net_name scan_balance
+    estimate_parasitics -placement
+    set latency [mean_latency $pins]
+    incr added
+  }
+  puts "scan balance: $root [format %.3f $latency] ns after $added delay cells"
+}
+detailed_placement
+
+# shift hold
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+write_db $::env(DB)
