@@ -1,0 +1,24 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+DESIGN := harleston_ssa
+CONFIG := signoff/$(DESIGN).toml
+BUILD := build
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include scripts/checks.mk
+
+.PHONY: help ci bench early lint signoff
+
+help:
+	@echo "make ci        what continuous integration runs"
+	@echo "make bench     lock, design and bench checks of the sign-off"
+	@echo "make signoff   every level from a clean checkout, then the whole sign-off"
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+ci:
+	scripts/ci.sh

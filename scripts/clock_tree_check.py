@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+import simulation
+
+CORNERS = ("slow", "fast")
+ROOTS = {"PORT_ROOT": "u_clock_mux.u_port_root.u_cell", "CORE_ROOT": "u_clock_mux.u_core_root.u_cell",
+         "EMU_ROOT": "u_emu_clock_root.u_cell", "HOST_ROOT": "u_host_clock_root.u_cell"}
+
+
+def openroad(script, log, **variables):
+    environment = dict(os.environ, **{key: str(value) for key, value in variables.items()})
+    with open(log, "w") as handle:
+        return subprocess.run(["timeout", "600", "openroad", "-threads", "1", "-no_init", "-exit", str(script)],
+                              env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock insertion and skew by group, mode and corner")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="layout after the clock tree")
+    parser.add_argument("--spef", default="", help="parasitics in place of the placement estimate")
+    parser.add_argument("--limits", default=str(simulation.SCRIPTS / "clock_tree_limits.tsv"))
+    parser.add_argument("--bad", action="store_true", help="move one SRAM clock pin onto the core root first")
+    parser.add_argument("--root", action="append", default=[], help="NAME=INSTANCE, to override a root")
+    arguments = parser.parse_args()
+
+    build = Path(arguments.build)
+    build.mkdir(parents=True, exist_ok=True)
+    roots = dict(ROOTS)
+    for item in arguments.root:
+        key, value = item.split("=", 1)
+        roots[key] = value
+    failures = []
+
+    try:
+        if not Path(arguments.def_path).is_file():
+            raise RuntimeError(f"missing {arguments.def_path}")
+        with open(arguments.limits) as handle:
+            limits = list(csv.DictReader(handle, delimiter="\t"))
+        if not limits:
+            raise RuntimeError(f"no limits in {arguments.limits}")
+        layout = arguments.def_path
+        if arguments.bad:
+            layout = build / "moved.def"
+            if openroad(simulation.SCRIPTS / "move_clock_sink.tcl", build / "move.log",
+                        DEF=arguments.def_path, MOVED_DEF=layout, **roots) != 0:
+                raise RuntimeError(f"sink not moved (see {build}/move.log)")
+            print(Path(build / "move.log").read_text().splitlines()[-1])
+    except (RuntimeError, OSError, KeyError) as error:
+        print(f"setup failed: {error}")
+        print("CLOCK TREE FAIL")
+        return 1
+
+    modes = sorted({mode for row in limits for mode in row["modes"].split()})
+    jobs = [(mode, corner) for mode in modes for corner in CORNERS]
+
+    def run(job):
+        mode, corner = job
+        log = build / f"{mode}_{corner}.log"
+        status = openroad(simulation.SCRIPTS / "clock_tree.tcl", log, DEF=layout, SPEF=arguments.spef,
+                          MODE=mode, CORNER=corner, **roots)
+        return job, status, log
+
+    results = {}
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        for (mode, corner), status, log in pool.map(run, jobs):
+            lines = simulation.tagged_lines(log, "CLOCKTREE")
+            if status != 0 or "done" not in lines:
+                failures.append(f"{mode} {corner}: openroad status {status}, see {log}")
+                print(*simulation.log_tail(log, 5), sep="\n")
+            for line in lines:
+                match = re.fullmatch(r"group (\w+) sinks (\d+) unclocked (\d+) latest (\S+) (\S*) "
+                                     r"earliest (\S+) (\S*)", line)
+                if match:
+                    group, sinks, unclocked, latest, latest_pin, earliest, earliest_pin = match.groups()
+                    results[(group, mode, corner)] = (int(sinks), int(unclocked), float(latest),
+                                                      latest_pin.replace("\\", ""), float(earliest))
+                elif line != "done" and not line.startswith("group "):
+                    failures.append(f"unparsed line: {line}")
+                elif line.startswith("group ") and not match:
+                    failures.append(f"{mode} {corner}: {line}")
+
+    for row in limits:
+        insertion_limit = float(row["insertion_ns"])
+        skew_limit = float(row["skew_ns"])
+        for mode in row["modes"].split():
+            for corner in CORNERS:
+                item = f"{row['group']} {mode} {corner}"
+                if (row["group"], mode, corner) not in results:
+                    print(f"{item:24} missing")
+                    failures.append(item)
+                    continue
+                sinks, unclocked, latest, latest_pin, earliest = results[(row["group"], mode, corner)]
+                skew = latest - earliest
+                good = sinks > 0 and unclocked == 0 and latest <= insertion_limit and skew <= skew_limit
+                print(f"{item:24} {'within limits' if good else 'over limit'}, {sinks} sinks, {unclocked} unclocked, insertion {latest:.3f} ns "
+                      f"(limit {insertion_limit}), skew {skew:.3f} ns (limit {skew_limit}), latest {latest_pin}")
+                if not good:
+                    failures.append(item)
+
+    for failure in failures:
+        if ":" in failure:
+            print(failure)
+    print("CLOCK TREE FAIL" if failures else "CLOCK TREE PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
