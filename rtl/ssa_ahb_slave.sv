@@ -175,8 +175,11 @@ module ssa_ahb_slave #(
       quota_bad_q <= write_q & quota_register_q & ((ahb_wdata[5:0] == 6'd0) | (ahb_wdata[5:0] > 6'(PAGE_COUNT)));
     end
 
+    // read data stays 0 through an error response
     if ((state_q == IDLE) & address_phase & ~lclk_register) begin
-      rdata_q <= ahb_write ? '0 : local_rdata;
+      rdata_q <= (ahb_write | size_error) ? '0 : local_rdata;
+    end else if ((state_q == IDLE) & address_phase) begin
+      rdata_q <= '0;
     end else if ((state_q == WAIT_ACK) & acknowledge_synced) begin
       rdata_q <= write_q ? '0 : reg_rdata;
     end

@@ -125,9 +125,10 @@ module ssa_lp_tx_framer
   end
 
   // word split
+  // the lane idles at zero in reset, while tx_control holds electrical idle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_q   <= PRIM_ALIGN[31:16];
+      word_q   <= '0;
       word_k_q <= 2'b00;
     end else if (phase_q) begin
       word_q   <= dword_q[31:16];

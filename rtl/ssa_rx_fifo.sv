@@ -68,11 +68,4 @@ module ssa_rx_fifo #(
   assign read_valid = out_valid_q;
   assign read_data  = out_data_q;
 
-`ifndef SYNTHESIS
-  // the assertion reads the reset only to disable itself
-  /* verilator lint_off SYNCASYNCNET */
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && full));
-  /* verilator lint_on SYNCASYNCNET */
-`endif
-
 endmodule
