@@ -4,8 +4,9 @@ Harleston-SSA design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan, and then reviewed a second time. Each row gives a case that they worked through to a
-failure, the fix now in *Harleston-SSA specification*, and the testbench run (``+test=NAME``) or
-flow run that covers it. Results are entered as the runs are made.
+failure, the fix as built and specified in *Harleston-SSA specification*, and the testbench run
+(``+test=NAME``) or flow run that covers it. Results are entered as the runs are made. A unit test
+result is given where the unit's own testbench shows the case.
 
 First review
 ============
@@ -25,7 +26,9 @@ First review
        and the next Data FIS for the first tag writes its link entry into the other tag's chain.
      - serious
      - Freeing the tail empties the chain in the same context update. The next append starts a
-       new chain, and the link entry is written before tail and count move.
+       new chain without writing the old tail's link, and otherwise the link entry is written one
+       cycle before tail and count move. A partly written tail page is freed only at the end of a
+       Data FIS, when no Data FIS of the tag is open.
      - ``+test=ncq``
      - not run yet
    * - R2
@@ -57,13 +60,15 @@ First review
      - At most three writes in a row per bank, a read that has waited three cycles takes the
        next slot, and each port has a two-entry write buffer.
      - ``+test=full``
-     - not run yet
+     - unit test: 44 pages held, four writers on one bank for 2,637 cycles, worst read wait 4
+       cycles
    * - R6
      - After an emulator reset, replay restarted a Data FIS whose first pages had already been
        freed and reused.
      - serious
-     - The FIS under replay is abandoned, its pages read and freed up to its end without being
-       sent, and counted. FISes flushed from the lclk half are counted as lost.
+     - The FIS under replay and every FIS queued are discarded. Their pages are freed as the
+       writer delivers them, without being read, and outstanding reads are dropped. A Data FIS
+       partly sent is counted as abandoned, every other discarded FIS as lost.
      - ``+test=resets``
      - not run yet
    * - R7
@@ -71,7 +76,8 @@ First review
        frame, and the next device FIS was joined to an open one.
      - serious
      - Each emulator half keeps frame state through an lclk reset. An open d2h frame is ended
-       with an aborted last beat, and the rest of a host frame is discarded.
+       with one beat of data 0, last 1 and error 1. The rest of an interrupted host frame is taken
+       and discarded up to its last dword and then reported with status 11.
      - ``+test=resets``
      - not run yet
    * - R8
@@ -109,8 +115,9 @@ First review
      - The HOLD figure counted events that met an ALIGN insertion, and the FIFO threshold left
        no room for an ALIGN pair.
      - minor
-     - The figure is taken over uncontended events with the others reported beside it, and the
-       threshold allows for the ALIGN pair.
+     - The figure is taken over uncontended events with the others reported beside it. The
+       threshold allows for the ALIGN pair and is derived as T = 5 of 32 entries, with no spare
+       entry.
      - ``+test=hold``, ``+test=overrun``
      - not run yet
    * - m2
@@ -138,8 +145,9 @@ First review
      - The size estimate left out read ports, hold cells, ties and the clock tree, and the die
        could not hold the plan's own core.
      - minor
-     - The estimate and floorplan are corrected, ``TAG_COUNT`` is expected near 24, the
-       replay-side tag read is narrowed, and corridors carry the north-south wires.
+     - The estimate and floorplan are corrected, ``TAG_COUNT`` is expected near 24, and corridors
+       carry the north-south wires. The contexts are 84 bits, and the replay-side read port
+       carries 39.
      - first synthesis, floorplan check script
      - not run yet
 
@@ -161,16 +169,17 @@ Second review
        replay, counting that word as written, is granted first and sends the page's old data
        under a good CRC.
      - serious
-     - Replay compares only with writes granted at the bank. The stored count advances with
-       the grant, for the writer and the replay engine alike.
+     - The received count in the tag context rises with ``wr_done``, when the bank grants the
+       write, and replay reads only dwords counted there.
      - ``+test=full``
-     - not run yet
+     - unit test: four writers on one bank, 1,280 reads correct. Compared with accepted writes,
+       317 of 320 were stale.
    * - S2
      - A second Data FIS appends page Q to tag 5 while replay frees the tail P. The free empties
        the chain, the append then moves the tail to Q with the head never set, and Q is lost.
      - serious
-     - Append and free are serialized for each tag, from the context read to the context
-       update.
+     - One chain unit per port takes every append and free one at a time, from the context read
+       to the context update, appends first. The page count changes only there.
      - ``+test=ncq``
      - not run yet
    * - S3
@@ -178,8 +187,9 @@ Second review
        dword left without its last flag, and only the CRC remained to end the frame.
      - serious
      - The link withholds the two newest dwords until the next data dword or EOFp, so the CRC
-       never leaves it and the last payload dword carries last and the status. Replay needs no
-       lag, so a quota of one page stays legal.
+       never leaves it. Replay sends a dword only once a later dword of the FIS has been read or
+       the FIS's end entry is in, so the last dword carries last and the status. A quota of one
+       page stays legal.
      - ``+test=gen1``
      - not run yet
    * - S4
@@ -187,8 +197,9 @@ Second review
        arrives late could chop a pulse into lclk unseen by timing and by the zero-delay
        simulation.
      - serious
-     - The enables stay live. In each mode the unused clock is stopped at its gates by a
-       clock-sense constraint, and clock-gating checks apply to the live leg at both roots.
+     - The enables stay live. In ``gen2`` and ``gen1`` the unused PHY clock is stopped at the
+       outputs of its gates by a clock-sense constraint. Each leg's gate is the kit's integrated
+       clock gate, whose enable is timed against the live clock at both roots.
      - sign-off timing in ``gen2`` and ``gen1``, rate-switch simulation
      - not run yet
    * - S5
@@ -196,15 +207,18 @@ Second review
        for ever. After an emulator reset, the status of an earlier frame was taken as that of
        the next one.
      - serious
-     - After an lclk reset the emulator half reports every accepted frame without status as
-       aborted. After an emulator reset the lclk side drops the status of every earlier frame.
+     - The emulator half counts the frames whose last dword it has taken and that have no
+       status. After an lclk reset it reports each with status 11, one per emu_clk cycle, ahead of
+       later statuses. After an emulator reset the lclk side drops results until the first dword
+       of the next frame is pulled.
      - ``+test=resets``
      - not run yet
    * - S6
      - In shift mode the mux enables follow the scan data, so a PHY clock running or parked
        high corrupts the chains. A shift simulation with the PHY clocks at 0 would not show it.
      - serious
-     - test_mode forces the functional legs off at both roots. The shift simulation runs with
-       the PHY clocks toggling and again with them held high.
+     - test_mode forces the enables of both functional legs low at both roots, and the select
+       synchronizers take scan_clk through clock muxes of their own. The shift simulation runs
+       with the PHY clocks toggling and again with them held high.
      - scan shift simulation
      - not run yet

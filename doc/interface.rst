@@ -59,7 +59,10 @@ are the same at both rates: inputs 4.3 ns maximum and 1.2 ns minimum, outputs 4.
 
 A dword is two consecutive words, the first being bits [15:0]. A word with a K character in byte 0
 starts a dword. While the lclk side is in reset, ``phy_tx_control_N`` is 001 and
-``phy_tx_data_N`` and ``phy_tx_k_N`` are 0.
+``phy_tx_data_N`` and ``phy_tx_k_N`` are 0. The port registers take these values at the last lclk
+edge after the reset is asserted, and lclk then stops, so the pins hold them until the reset
+ends. Outside reset ``phy_tx_control_N`` follows ``CONTROL_N`` one lclk cycle after the write
+reaches the lclk side.
 
 PHY pin order
 -------------
@@ -185,7 +188,7 @@ The stream ports lie on the north edge in port order, port 0 west, with ``emu_cl
    * - ``fis_d2h_error_N``
      - out
      - 1
-     - with last, 1 when the CRC was bad or the FIS was aborted. 0 on other beats.
+     - with last, 1 when the FIS did not end well (see below). 0 on other beats.
    * - ``fis_d2h_ready_N``
      - in
      - 1
@@ -198,6 +201,47 @@ A host FIS is sent as its dwords from dword 0, the last one marked with ``fis_h2
 1 to 2049 dwords. The adapter adds SOF, CRC and EOF. A device FIS arrives as its dwords from dword
 0 without CRC, the last one marked with ``fis_d2h_last_N``. Device FISes arrive in the order in
 which the drive sent them.
+
+A device FIS ends with ``fis_d2h_error_N`` at 1 in the cases below, and with 0 otherwise. A
+non-Data FIS with a bad end is never sent. The answer that the drive receives and the counter
+that the frame raises are given with each case.
+
+.. list-table:: Ends of a device FIS
+   :header-rows: 1
+   :widths: 46 18 20 16
+
+   * - End
+     - Answer to the drive
+     - Counter
+     - ``fis_d2h_error_N``
+   * - EOFp with a good CRC
+     - R_OKp
+     - ``RX_GOOD_N``
+     - 0
+   * - EOFp with a bad CRC, or a dword dropped at a full receive FIFO
+     - R_ERRp
+     - ``RX_CRC_ERROR_N``
+     - 1
+   * - EOFp after a decode error in the frame
+     - R_ERRp
+     - ``RX_CRC_ERROR_N``
+     - 1
+   * - SYNC escape by the drive, or loss of ``phy_rx_status_N[0]``
+     - none
+     - none
+     - 1
+   * - a Data FIS with a payload dword beyond its tag's transfer count (overrun)
+     - as its CRC
+     - as its CRC
+     - 1
+   * - a Data FIS cut after 2048 payload dwords
+     - as its CRC
+     - as its CRC
+     - 1
+   * - a d2h frame open at the port when the lclk side enters reset
+     - 
+     - 
+     - 1, on one beat with data 0
 
 Every host frame whose last dword has been taken receives exactly one status strobe, and the
 strobes come in frame order. Strobes may come in consecutive cycles. The emulator has no means to
@@ -566,19 +610,19 @@ Fields
      - [15:12]
      - link_state
      - 
-     - state of the link state machine, for diagnosis only. Its encoding is not specified, and
-       tests must not depend on it.
+     - state of the link state machine (table below)
    * - ``QUOTA_N``
      - [5:0]
      - quota
      - 12
-     - most pages the port may hold, 1 to 48. A write of 0 or above 48 ends with ERROR and keeps
-       the value. Bits [31:6] of the written word are ignored.
+     - most pages the port may hold, 1 to 48. A write of 0 or above 48 ends with ERROR after two
+       wait states and keeps the value. Bits [31:6] of the written word are ignored.
    * - ``PAGES_N``
      - [5:0]
      - pages
-     - 0
-     - pages held by the port now
+     - 0, then 1
+     - pages held by the port now, the router's spare page included. It reads 0 during reset,
+       and 1 at idle once the spare page has been granted a few cycles after reset.
    * - ``RX_GOOD_N``
      - [15:0]
      - count
@@ -623,7 +667,48 @@ Fields
      - [15:0]
      - count
      - 0
-     - HOLDp periods begun by the adapter
+     - HOLDp runs begun by the adapter (see below)
+
+``HOLD_SENT_N`` counts each dword slot in which the adapter sends HOLDp after having sent
+anything else. That happens while it receives a frame and holds the drive, and while it sends a
+host frame whose data has run dry. An ALIGN pair or a CONT run inside a HOLDp run does not start a
+new run. HOLDAp sent in between does, so the run that follows it is counted again.
+
+.. list-table:: ``STATUS_N.link_state``
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Value
+     - State
+   * - 0
+     - down (``link_enable`` at 0), ALIGNp sent
+   * - 1
+     - waiting for SYNCp from the drive
+   * - 2
+     - idle
+   * - 3
+     - drive frame announced, R_RDYp sent
+   * - 4
+     - receiving, R_IPp, HOLDp or HOLDAp sent
+   * - 5
+     - R_OKp sent
+   * - 6
+     - R_ERRp sent
+   * - 7
+     - host frame announced, X_RDYp sent
+   * - 8
+     - SOFp
+   * - 9
+     - host frame data
+   * - 10
+     - EOFp
+   * - 11
+     - WTRMp, waiting for the drive's answer
+   * - 12
+     - SYNC escape by the adapter
+
+``link_up`` is 1 in every state but 0 and 1. Loss of ``phy_rx_status_N[0]`` (rx_locked) returns
+the state machine to 1. Values 13 to 15 are never seen.
 
 The counters are 16 bits wide and wrap. They are reset by lclk_reset_n only. Every read of a
 counter is a snapshot of its own, so two counters read one after the other are not taken in the
@@ -645,22 +730,28 @@ that either order may occur and the test must accept both.
    * - read and write of one tag context in the same cycle
      - The read returns the context as it was before the write. A read in the next cycle returns
        the new value.
-   * - two writes to one tag context in the same cycle
-     - Each side writes only the fields it owns, so both writes take effect. The page count takes
-       the increment and the decrement together.
-   * - an append and a free of the tail page on one tag
-     - Serialized from the context read to the context update. The order is free, and either
-       order leaves a correct chain. A free of the tail empties the chain, and the append then
-       starts a new one.
+   * - writes to one tag context from several sides in the same cycle
+     - Every field has one writer (the router, the chain unit or replay), so all the writes take
+       effect.
+   * - an append and a free on the same port
+     - The port's chain unit takes them one at a time, from the context read to the context
+       update. When both are requested in one cycle the append goes first. The page count
+       changes only inside that unit, so an increment and a decrement never meet. A free of the
+       tail empties the chain, and the next append starts a new one.
    * - pipe writes and replay reads at one bank
      - A write wins. After three writes in a row with a read waiting, or after a read has waited
        three cycles, the read takes the next slot. Among writers, and among readers, ports are
-       served in rotation. A read granted after a write to the same word returns the new data.
+       served in rotation. When two reads have both waited three cycles, one of them can wait
+       four. A read granted in or after the cycle of the write's ``wr_done`` returns the new
+       data.
    * - replay reaching the writer
-     - Replay reads a word only after its write has been granted at the bank.
+     - Replay reads a dword only after its write has been granted at the bank. It sends a dword
+       only once a later dword of the FIS has been read or the FIS has ended, so the last dword
+       always carries last and its status.
    * - page allocation for several ports in one cycle
-     - Each grant is a distinct page. The order among ports is free. A page freed in one cycle
-       can be allocated from the next.
+     - One port is granted in each cycle, the ports in rotation, and each grant is a distinct
+       page. A page freed in one cycle is free from the next, and its grant is seen two cycles
+       after the free at the earliest.
    * - a quota written below the pages held
      - The pages held are kept. Allocation for the port resumes once they fall below the quota.
    * - an AHB access during a settings handshake
@@ -691,8 +782,14 @@ that either order may occur and the test must accept both.
    * - receive FIFO at its threshold
      - HOLDp is sent to the drive. No dword is lost while the drive keeps to its run-on.
    * - receive FIFO full
-     - The arriving dword is discarded, the frame ends with a bad CRC status at the emulator, and
-       R_ERRp is returned.
+     - The arriving dword is dropped, the FIS ends with ``fis_d2h_error_N`` at 1, and R_ERRp is
+       returned.
+   * - a drive FIS that sets the current tag and a host command in the same cycle
+     - The drive FIS takes effect.
+   * - a DMA Setup with a tag at or above ``TAG_COUNT``
+     - ``BAD_TAG_N`` counts it, and the next Data FIS goes to the tag that was current before.
+   * - a payload dword beyond its tag's transfer count
+     - The dword is stored and sent, and the FIS ends with ``fis_d2h_error_N`` at 1.
    * - X_RDYp from both sides
      - The adapter backs off, receives the drive's frame, and sends its own afterwards.
    * - a status strobe with no ready

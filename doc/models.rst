@@ -139,8 +139,11 @@ stored for that tag, port and position, so a stale, freed or unwritten word is a
 (replay follows the order queue and each FIS is read word by word), and that a port with nothing
 in flight holds no page. Deadlock is rumur's check that no state is left without a move.
 
-The model leaves out inline FISes, the Data FIS header, dword packing in words (a word is one
-unit), the read data latency, the d2h FIFO, emulator resets and the abandoning of a FIS, and
+Every Data FIS in the model starts at word 0 of a new page, and the page holding its last word
+is freed when that word is replayed. The model therefore leaves out page packing across FISes,
+by which the design continues a tag's next Data FIS in its partly written tail page, and the
+conditional free of that tail page at the end of a FIS. It also leaves out inline FISes, the
+Data FIS header, dword packing in words (a word is one unit), the read data latency, the d2h FIFO, emulator resets and the abandoning of a FIS, and
 ``TAG_COUNT`` checks. Port 1 carries one-word FISes on one tag, which is enough to collide with
 port 0 on a bank but not to keep a bank busy for three cycles. Only the append-first order of a
 same-cycle append and free is checked. Starvation is not checked: rumur's liveness check did not
@@ -231,20 +234,21 @@ at FFFFFFFFh must miss that value, which shows that the check can fail.
 Decisions
 ---------
 
-These rules were fixed while writing the models and are given in the specification.
+The models fix the rules below, which the specification states as the design's.
 
-* Every Data FIS starts at word 0 of a new page, so a FIS never shares a page with the one before
-  it, and the page holding its last word is freed when that word is replayed.
-* The count of words stored for a FIS is kept in its order-queue entry and rises when the bank
-  grants the write. Replay of a FIS reads word k only when that count exceeds k, also after the
-  FIS is closed.
-* The end of a FIS (its length and end status) is written into its order-queue entry when the
-  last word is accepted, before that word can be stored, so replay knows the last word when it
-  reads it.
+* The count of words stored rises when the bank grants the write. Replay reads word k only when
+  that count exceeds k, also after the FIS is closed. In the design the count is the received
+  field of the tag context.
+* The end of a FIS (its length and end status) reaches replay through its order-queue entry.
+  The model writes it when the last word is accepted. The design writes it once the last word's
+  write has been granted, and replay sends a dword only once a later dword of the FIS has been
+  read or the end entry is in, so the last word still carries last and the end status.
 * The receive FIFO threshold is compared with the fill after the write of the cycle, and HOLDp
   is sent while the fill is at or above it.
 * A drive's HOLDp run is not broken by an ALIGN pair. R_RDYp may still arrive during WTRMp of a
-  short frame, and R_OKp or R_ERRp for a short time after a state returns to idle. X_RDYp ends a
-  SYNC escape as well as SYNCp does.
-* After a DMA Setup with a tag at or above ``TAG_COUNT`` no tag is current, and a Data FIS that
-  arrives then is dropped and counted in BAD_TAG_N.
+  short frame, and R_OKp or R_ERRp for a short time after a state returns to idle. In the drive
+  model X_RDYp from the adapter ends the drive's SYNC escape as well as SYNCp does.
+* A DMA Setup with a tag at or above ``TAG_COUNT`` is counted in ``BAD_TAG_N`` and leaves the
+  current tag unchanged, so the next Data FIS goes to that tag. This is the design's rule, and
+  the buffer model has no bad tags. The reference model differs from it: it drops that Data FIS
+  and counts it a second time in ``BAD_TAG_N``.

@@ -95,71 +95,260 @@ with its last dword (see `End status and the CRC dword`_).
 
 The current tag is a per-port register. A DMA Setup with a good CRC loads it from bits [4:0] of
 dword 1 (DMA Buffer Identifier Low) when that tag is below ``TAG_COUNT``. A DMA Setup with a
-larger tag is counted in ``BAD_TAG_N``, leaves the current tag unchanged and never indexes the
-tag file. A PIO Setup sets the current tag to 0, and so does a non-queued command seen on the
-host side. A host Register FIS (27h with the C bit, dword 0 bit 15) is queued when its command
-(dword 0 bits [23:16]) is 60h, 61h, 63h, 64h or 65h. Every other command is non-queued.
+larger tag is counted in ``BAD_TAG_N`` and never indexes the tag file. It leaves the current tag
+unchanged, so the next Data FIS goes to the tag that was current before it. A PIO Setup sets the
+current tag to 0, and so does a non-queued command seen on the host side. A host Register FIS
+(27h with the C bit, dword 0 bit 15) is taken as queued when its command (dword 0 bits [23:16])
+is 60h or 61h. Every other command, 63h to 65h included, is non-queued. When a drive FIS that
+sets the current tag and a host command take effect in the same cycle, the drive FIS wins.
+
+A Data FIS longer than 2048 payload dwords (8 KB) is cut after its 2048th dword. The rest of the
+frame is discarded, and the FIS ends with the error flag.
+
+Order queue
+-----------
+
+Each port's order queue keeps the received FISes in arrival order for replay. It has a dword
+store and an entry queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Part
+     - Size
+     - Content
+   * - dword store
+     - 8 x 32 bits
+     - the dwords of inline FISes, and the header dword of each Data FIS
+   * - entry queue
+     - 4 x 15 bits
+     - a kind of 2 bits and a value of 13 bits for each entry
+
+.. list-table:: Entry kinds
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Kind
+     - Value
+   * - inline
+     - length in dwords, 1 to 7, with the dwords in the store
+   * - Data open
+     - tag and IDENTIFY mark, with the header dword in the store
+   * - Data end
+     - error flag and payload length, 0 to 2048 dwords
+
+An inline FIS is written into the store as it arrives, ahead of its CRC result. It is hidden from
+replay until a good end commits it, and a bad end discards it. The router asks for HOLDp while the
+store or the entry queue has no room.
 
 Tag contexts
 ------------
 
-Each port has a tag file of ``TAG_COUNT`` contexts of 96 bits. A context holds the state, the
-DMA transfer count remaining, the dwords received and replayed, the page head and tail, the write
-and replay offsets and the page count. The file is built from flip-flops with three registered
-read ports (link side, buffer side, replay side) and write ports from the link and replay sides.
-The replay-side read port carries only the fields that replay uses (about 40 bits).
+Each port has a tag file of ``TAG_COUNT`` contexts of 84 bits. The requirements name 96 bits.
+The design holds the 84 bits that its fields need, because padding to 96 would add flip-flops
+without a function. ``TAG_COUNT`` scales the file as built.
 
-Every field has one writer. The page count, which both sides change, is kept by one owner that
-takes an increment and a decrement in the same cycle. The result of a read and a write, or of two
-writes, to one context in the same cycle is given in *Harleston-SSA interface*, section
-Concurrent requests.
+.. list-table:: Context fields
+   :header-rows: 1
+   :widths: 18 8 16 58
+
+   * - Field
+     - Bits
+     - Writer
+     - Meaning
+   * - state
+     - 2
+     - router
+     - 0 idle (no count known, nothing checked), 1 active, 2 complete (count reached zero).
+       The value 3 is never written.
+   * - remaining
+     - 24
+     - router
+     - DMA transfer count left, in dwords
+   * - received
+     - 13
+     - router
+     - dwords whose writes the bank has granted, wrapping
+   * - write offset
+     - 7
+     - router
+     - next dword of the tail page. 0 in a chain that is not empty means that the tail page is
+       full.
+   * - head
+     - 6
+     - chain unit
+     - first page of the chain
+   * - tail
+     - 6
+     - chain unit
+     - last page of the chain
+   * - page count
+     - 6
+     - chain unit
+     - pages in the chain, 0 when the chain is empty
+   * - replay offset
+     - 7
+     - replay
+     - next dword to be read in the head page
+   * - replayed
+     - 13
+     - replay
+     - dwords replayed, wrapping
+
+The received and replayed counts wrap at 8192. Their difference never exceeds the buffer,
+48 x 128 = 6,144 dwords, so 13 bits compare correctly.
+
+The file is built from flip-flops. It has three read ports, each registered at both ends (read
+tag register, 32:1 mux, output register), so a read returns in the next cycle. Each port carries
+only the fields that its user needs.
+
+.. list-table:: Read ports
+   :header-rows: 1
+   :widths: 14 16 56 14
+
+   * - Port
+     - User
+     - Fields
+     - Bits
+   * - link
+     - router
+     - state, remaining, received, write offset, tail, chain not empty
+     - 53
+   * - chain
+     - chain unit
+     - head, tail, page count, write offset, replay offset
+     - 32
+   * - replay
+     - replay
+     - head, replay offset, received, replayed
+     - 39
+
+Every field has one writer, so writes from the three sides to one tag in the same cycle all take
+effect. A read returns the context as it was before a write in the same cycle. Each side keeps
+working copies of its own fields and writes them back one cycle after each change. The router
+reads a context two cycles after a Data FIS opens, and replay waits two cycles before it takes a
+page, so that each reads a context holding every earlier write to the tag.
+
+The page count is the one field that both an append and a free change. It is written only by the
+chain unit, which takes appends and frees one at a time, so an increment and a decrement never
+meet. This is how the rule that one owner keeps the page count is met.
+
+Transfer counts
+~~~~~~~~~~~~~~~
+
+A DMA Setup loads the remaining count of its tag from dword 5 (DMA Transfer Count, in bytes). A
+PIO Setup loads tag 0 from dword 4 bits [15:0]. The byte count is rounded up to dwords. A count
+of 0 makes the tag complete at once, and a count of 2\ :sup:`26` bytes or more leaves it idle. A
+non-queued host command makes tag 0 idle once no FIS is open, and a PIO or DMA Setup for tag 0
+that is loaded meanwhile takes precedence.
+
+Each payload dword received for an active tag lowers its count by one, and the tag is complete
+when the count reaches zero. An idle tag is not checked. A payload dword that arrives while its
+tag is complete is an overrun. It is stored and replayed like any other, and the last dword of
+its FIS carries ``fis_d2h_error_N`` at 1.
 
 Page buffer
 -----------
 
 A page is 512 bytes, which is 128 dwords or 64 words of 64 bits. Page p (0 to 47) lies in bank
 p/4 at SRAM address {p mod 4, word[5:0]}. Payload dword 2k of a page is bits [31:0] of word k and
-dword 2k+1 is bits [63:32]. Dwords are packed in pairs, and a single last dword is written with
-its dword mask.
+dword 2k+1 is bits [63:32]. Dwords are packed in pairs, and a single dword is written with its
+dword mask.
 
-The page-link table (48 entries of 6 bits) chains each tag's pages from head to tail. The free
-list prefers, for each writing port, a page in a bank that no other port is writing. Where no
-such page is free it falls back to a shared bank.
+A tag's Data FISes are packed into its chain. A new Data FIS continues in the tag's tail page at
+the write offset when the chain is not empty and that page is not full. Otherwise it appends a new
+page, which starts a new chain when the chain is empty. A FIS that starts at an odd offset writes
+its first dword alone.
+
+The page-link table (48 entries of 6 bits, flip-flops reset to 0) chains each tag's pages from
+head to tail. It is read without a register, and an entry written in one cycle is seen from the
+next.
+
+The free list decides an allocation from registered state and grants it in the next cycle. It
+makes one grant per cycle, to the ports in rotation. The page granted is the lowest free page of
+the lowest bank that has a free page and is not another port's current bank. A port's current
+bank counts only while that port holds pages. Where no such bank has a free page, the lowest free
+page of the lowest bank is granted. A freed page is free from the next cycle, so its next grant is
+seen two cycles after the free at the earliest. All 48 pages are free after reset.
 
 Each port may hold at most its quota of pages (``QUOTA_N``, 1 to 48, default 12). Allocation for
 a port is refused while its pages held are at or above its quota, so a quota written below the
 pages held takes effect as pages are freed. The quotas may add up to more than 48. The free list
 can then run empty, which holds the drives in the same way.
 
-Chain rules
-~~~~~~~~~~~
+Spare page
+~~~~~~~~~~
 
-The writer appends and replay frees. Both act on a tag's head, tail and page count, so for each
-tag they are serialized from the context read to the context update. Neither starts on a tag
-while the other is in progress on it. When both are requested for one tag in the same cycle the
-order between them is free, and either order leaves a correct chain.
+The router holds one spare page whenever its quota allows, at idle as well. A port with no data
+stored therefore holds one page, and ``PAGES_N`` reads 1 at idle and a few cycles after reset.
+Up to four of the 48 pages are spares. At a page boundary the router takes the spare at once and
+waits only for the append. Allocating at the boundary and then appending would stall the stream
+for about 18 lclk cycles, a backlog of 9 dwords, which is above the receive FIFO threshold of 5.
+With the spare the backlog is 2 dwords.
 
-* An append to an empty chain (page count 0) sets head and tail to the new page.
-* An append to a non-empty chain writes link[tail] to the new page first. Tail and page count
-  move afterwards, so replay never follows a link that has not been written.
-* A free of a page that is not the tail moves the head to link[head] and lowers the page count.
-* A free of the page that is also the tail empties the chain in the same context update. The
-  next append starts a new chain and never writes the old tail's link entry.
+Chain unit
+~~~~~~~~~~
+
+Each port has one chain unit. It carries out every append (from the router) and every free (from
+replay) of the port's tags one at a time, from the context read to the context update, so neither
+acts on a head or tail that the other is about to change. When both are requested in one cycle
+the append goes first, because the router is stalled while it waits for it.
+
+.. list-table:: Chain unit operations (cycle 0 is the cycle in which the request is taken)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Append
+     - Free
+   * - 1
+     - context read
+     - context read
+   * - 2
+     - link[tail] written when the chain is not empty
+     - link[head] read
+   * - 3
+     - tail set, head set when the chain was empty, count raised
+     - link read settles
+   * - 4
+     - done, next request taken
+     - head moved or chain emptied, count lowered
+   * - 5
+     - 
+     - page returned to the free list, next request taken
+
+The rules are these:
+
+* An append to an empty chain sets head and tail to the new page. The old tail's link entry is
+  never written.
+* An append to a chain that is not empty writes link[tail] one cycle before tail and count move,
+  so replay never follows a link that has not been written.
+* A page that replay has read to its end is always freed. It is the head. The head moves to
+  link[head], or, when the page is also the tail, the same update empties the chain.
+* At the end of each Data FIS replay asks for a conditional free of the tail page. It is taken
+  only when the chain is one page, that page is partly written, replay has read it up to the
+  write offset, and no Data FIS of the tag was open during the operation. A taken tail free empties
+  the chain. Otherwise the page stays as the tail for the tag's next Data FIS.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 Each bank has its own arbiter for the pipe writes of the four ports and the replay reads of the
-four ports. The rules are:
+four ports. A read is granted when no write waits, when the last three slots went to writes, or
+when a read has waited three cycles. Otherwise a write is granted. A read's wait counts the cycles
+in which it is requested and not granted, and clears when the request drops. The run of writes
+ends in any cycle without a write grant. Reads that have waited three cycles go first among the
+reads, and among writers, and among readers, the ports are served in rotation. When two reads at
+one bank have both waited three cycles, one of them can wait four.
 
-* a write wins over a read,
-* a bank grants at most three writes in a row while a read is waiting,
-* a read that has waited three cycles takes the next slot,
-* among writers, and among readers, the ports are served in rotation (round robin).
-
-Each port has a two-entry write buffer to cover deferred writes. A write counts as stored only
-when its bank grants it. The bank performs its accesses in grant order, so a read granted after
-a write to the same word returns the new data.
+Each port has a two-entry write buffer to cover deferred writes. ``wr_ready`` depends only on the
+buffer's state. A write accepted in cycle a is granted in cycle a + 1 at the earliest. A write
+granted in cycle g is reported by ``wr_done`` in cycle g + 1 and reaches the SRAM at the edge
+that ends that cycle. The writes of each port complete in order, and a read granted in or after
+the ``wr_done`` cycle returns the new data. A read granted in cycle r returns its data in cycle
+r + 4 (bank input register, SRAM, capture register, a 12:1 AND-OR stage into the port's
+register), and the read data is 0 in the other cycles.
 
 At line rate each port writes one 64-bit word every four lclk cycles (0.25 accesses a cycle),
 and each replay stream reads one word every two emu_clk cycles (0.167 accesses per lclk cycle at
@@ -174,10 +363,17 @@ Replay takes the order-queue entries of its port strictly in order and sends eac
 sequence of beats on the d2h stream. The first beat is dword 0 of the FIS. The last beat carries
 ``fis_d2h_last_N`` and ``fis_d2h_error_N``. No CRC dword is ever sent.
 
-A Data FIS is read from its tag's head page at the replay offset. Replay reads only words whose
-write its bank has granted. The count it compares against is advanced by the grant at the bank,
-not by the entry of the word into the write buffer. This applies to the writer's count and to the
-replay engine alike. A page is freed as soon as its last word has been replayed.
+A Data FIS is sent as its header dword followed by its payload, which is read from the tag's head
+page at the replay offset (cut-through). Replay reads only dwords counted in the tag's received
+count, which rises with ``wr_done``, when the bank grants the write, and not when the word enters
+the write buffer. Replay reads up to two words ahead. A page is freed once its last read has been
+granted, because the bank then serves that read ahead of any later write to the page. After each
+free the head is looked up again, which takes two cycles.
+
+A dword is sent only once a later dword of the same FIS has been read, or once the FIS's end
+entry is in the order queue. The last payload dword therefore always carries last and the end
+status, even when replay has caught up with the writer. With a ready stream replay sends about
+0.53 dwords per lclk cycle, and a stream at 50 MHz takes 0.33 at Gen2.
 
 Store-and-forward would deadlock. Four 8 KB FISes would need 64 pages, and the buffer holds 48.
 
@@ -187,20 +383,38 @@ End status and the CRC dword
 The CRC dword can be recognized only when EOFp arrives, and an ALIGN pair may come between the
 CRC and EOFp. The link therefore withholds the two most recent dwords of a frame until the next
 data dword or EOFp arrives. At EOFp the newer withheld dword is the CRC, which is dropped, and the
-older one is passed to the router as the last payload dword with its end status (CRC good or
-bad). The CRC dword never leaves the link, so every dword that reaches the page buffer is
-payload, and replay may follow the writer up to the last stored word.
+older one is written into the receive FIFO as the last payload dword with its end status. The CRC
+dword never leaves the link, so every dword that reaches the page buffer is payload.
 
-A frame ended by a SYNC escape or a frame error is passed on with its withheld payload dword
-marked last and aborted. A frame that ends before its first dword has left the link is not seen
-by the router. Every frame that the router has opened therefore ends at the emulator with exactly
-one last beat, and ``fis_d2h_error_N`` is 1 on it for a bad CRC or an abort.
+.. list-table:: Receive end status (``rx_end_status``, with the last dword)
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Code
+     - Frame end
+     - Answer to the drive
+   * - 00
+     - EOFp, CRC good
+     - R_OKp
+   * - 01
+     - EOFp, CRC bad, or a dword lost to a full receive FIFO
+     - R_ERRp
+   * - 10
+     - SYNC escape by the drive, loss of ``rx_locked``, or a decode error in the frame
+     - R_ERRp after a decode error, none otherwise
+
+A frame ended by a SYNC escape or a link loss is passed on with a withheld payload dword marked
+last. A frame that ends before its first payload dword has left the link is not seen by the
+router. Every frame that the router has opened therefore ends at the emulator with exactly one
+last beat. ``fis_d2h_error_N`` is 1 on it when the end status is not 00, when the transfer count
+overran, or when the FIS was cut at 2048 dwords.
 
 Queue depth
 -----------
 
 When the host side sends IDENTIFY DEVICE (a Register FIS 27h with the C bit and command ECh),
-the port marks the next PIO Data-In Data FIS for rewriting. Replay then changes word 75 (bits
+the port marks the next Data FIS that the drive sends after it (the PIO Data-In FIS) for
+rewriting. A FIS already queued is never marked. Replay then changes word 75 (bits
 [31:16] of payload dword 37) so that bits [4:0] become min(drive's value, ``TAG_COUNT`` - 1),
 with the other bits kept. When word 255 (payload dword 127, bits [31:16]) holds the signature A5h
 in its low byte, replay corrects its high byte, the checksum, so that the 512 bytes again sum to
@@ -215,11 +429,21 @@ Host frames
 A host frame is sent when the link is up and a whole FIS, or the start of one, is in the h2d
 FIFO. If the FIFO runs dry inside a frame, the transmitter sends HOLDp until data returns. On an
 X_RDYp collision the adapter, being the host, backs off and receives the drive's frame first.
+When the transmitter leaves a CONT run to send data, it sends the repeated primitive once more
+first, because the drive ignores data that follows CONT junk directly.
 
 The end status of every host frame goes back to the emulator, one strobe per frame in frame
 order: R_OKp, R_ERRp, a SYNC escape by the drive, or aborted by the adapter on a reset. The
-adapter never resends a frame, because retry is the host transport layer's decision. After a SYNC
-escape the rest of the frame is discarded up to its last dword.
+adapter never resends a frame, because retry is the host transport layer's decision. After R_ERRp
+or a SYNC escape the rest of the frame is pulled from the FIFO and discarded up to its last
+dword. A frame's status is given only once its last dword has been pulled. While ``tx_abort`` is
+high (the emulator side in reset) the frame being sent ends with a SYNC escape, its rest is
+discarded up to its last dword or until ``tx_abort`` falls, and no new frame starts.
+
+The transmitter inserts an ALIGN pair after 240 dwords when no new primitive is waiting, and
+after 254 dwords in any case, so ALIGN pairs are at most 256 dwords apart. DMAT and the power
+management requests from a drive are ignored (no PMNAKp is sent), and an SOFp inside a frame is
+ignored.
 
 
 Link timing rules
@@ -258,35 +482,105 @@ under way at the transmitter.
      - at most 256 dwords
 
 The HOLD bound applies in both directions of transfer. HOLDp from a drive that is receiving a
-host frame is answered with HOLDAp and the data stops. HOLDp from a drive whose own transmit data
-has run dry is answered with HOLDAp as well.
+host frame is answered with HOLDAp and the data stops. HOLDp from a drive that is sending is
+answered with HOLDAp as well, unless the adapter is itself holding the drive, in which case it
+keeps sending HOLDp. The bound is therefore checked with the adapter not holding.
+
+Primitives out of turn
+----------------------
+
+The receiver drops ALIGNp and keeps the last primitive across an ALIGN pair, so an ALIGN pair
+never ends a drive's HOLDp run. The states accept primitives that a drive may still send after
+the state has moved on. R_RDYp during WTRMp of a short host frame, and R_OKp or R_ERRp shortly
+after the link has returned to idle, are ignored. After the adapter has answered a drive frame
+with R_OKp or R_ERRp, X_RDYp returns the link to idle as SYNCp does. After the adapter's own SYNC
+escape of a host frame only SYNCp returns the link to idle.
+
+HOLD response path
+------------------
+
+The drive's HOLDp and X_RDYp pass one path from the RX pin to the TX pin. Cycle 0 is the cycle in
+which the first word of the primitive is at ``phy_rx_data_N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Stage
+   * - 1
+     - RX port register
+   * - 2
+     - first core register
+   * - 3
+     - second word, dword assembly
+   * - 4
+     - primitive decode, descrambler
+   * - 5
+     - ALIGN drop, CONT filter
+   * - 6 (7)
+     - state machine and primitive select, one cycle later when the transmitter is in the middle
+       of a dword
+   * - 7 (8)
+     - word split, the last core register
+   * - 8 (9)
+     - TX port register, first word of HOLDAp or R_RDYp at ``phy_tx_data_N``
+
+L\ :sub:`hold` and L\ :sub:`rrdy` are therefore 8 or 9 lclk cycles, one less than the bound of
+10. R_RDYp follows X_RDYp on this path when ``rx_hold`` is low and the receive FIFO is below its
+threshold.
 
 Receive FIFO threshold
 ----------------------
 
-The receive side sends HOLDp while the receive FIFO fill is at or above its threshold T, while
-the port has used its page quota, or while the free list is empty. The two withheld dwords are
-counted in the fill and in the 32 entries, wherever the link keeps them. T is the largest value at
-which no dword is lost with the router taking nothing.
+The receive FIFO has 32 entries of 36 bits (end status 2 bits, last, first, dword) and a registered
+output. The two withheld dwords and the output register lie outside the 32 entries, and the fill
+compared with the threshold is the number of entries in use after the write of the cycle.
 
-After the FIFO write that reaches T, dwords still arrive from three sources:
+The receive side sends HOLDp while the fill is at or above the threshold T, or while the router
+asks for it with ``rx_hold``, which the link registers once. The router asks when its order queue
+has no room, when a page write waits for the write buffer, or when it needs a page while the
+quota is used or an allocation has waited eight cycles. HOLDp ends when the fill is below T and
+``rx_hold`` is low. T is the largest value at which no dword is lost with the router taking
+nothing.
 
-* the dwords already in the receive pipeline between ``phy_rx_data_N`` and the FIFO, at most
-  ceil(L\ :sub:`rx` / 2),
-* the dwords that reach the RX pin while HOLDp is prepared and while an ALIGN pair that may be
-  under way is finished, at most ceil(L\ :sub:`tx` / 2) + 2,
-* the drive's run-on, at most 20.
+Let cycle a be the first cycle with the fill at T. Every dword that enters the withheld pair
+pushes the older withheld dword into the FIFO, and EOFp writes the older withheld dword without a
+new one, so the writes after cycle a are the dwords still to enter the pair plus one.
 
-With 32 entries, T = 32 - 20 - 2 - ceil(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2), which is
-10 - ceil(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2). The withheld pair stays in the FIFO for the
-whole of a frame, so T must be at least 3, and ceil(L\ :sub:`rx` / 2) + ceil(L\ :sub:`tx` / 2)
-must not exceed 7. Each step of T above 2 lets the FIFO absorb two more lclk cycles of router
-stall, so a stall of up to 2 x (T - 2) lclk cycles passes without HOLDp. The write buffer and the bank arbiter must stay within this for the workload to
-run without a stall. HOLDp ends when the fill is below T again and the other causes are gone.
+.. list-table:: Writes after the fill reaches T
+   :header-rows: 1
+   :widths: 56 14 30
 
-The pipeline figures are supplied by the link design and filled in here.
+   * - Source
+     - Dwords
+     - First word at the RX pin
+   * - in the receive pipeline, not yet in the withheld pair, floor(L\ :sub:`rx` / 2)
+     - 2
+     - cycles a - 4 and a - 2
+   * - arriving while HOLDp is prepared, ceil(L\ :sub:`tx` / 2)
+     - 2
+     - cycles a and a + 2
+   * - arriving while an ALIGN pair under way is finished
+     - 2
+     - cycles a + 4 and a + 6
+   * - drive run-on after the first HOLDp dword at the TX pin
+     - 20
+     - from cycle a + 8
+   * - write of the older withheld dword at EOFp
+     - 1
+     - 
+   * - total
+     - 27
+     - 
 
-.. list-table:: Link pipeline figures (to be measured)
+T = 32 - 27 = 5, and in general T = 31 - 20 - 2 - floor(L\ :sub:`rx` / 2) -
+ceil(L\ :sub:`tx` / 2). The derivation leaves no spare entry. The link model overflows with T one
+higher (*Protocol models*). From an empty FIFO the router can stall for about 2 x T = 10 lclk
+cycles at line rate before HOLDp is sent. The page writes, the write buffer and the bank arbiter
+must stay within this for the workload to run without a stall.
+
+.. list-table:: Link pipeline figures
    :header-rows: 1
    :widths: 14 62 24
 
@@ -294,25 +588,25 @@ The pipeline figures are supplied by the link design and filled in here.
      - Path
      - lclk cycles
    * - L\ :sub:`rx`
-     - first word of a dword at ``phy_rx_data_N`` to the write of that dword into the receive
-       FIFO
-     - to be measured
+     - first word of a dword at ``phy_rx_data_N`` to its entry into the withheld pair
+     - 5
    * - L\ :sub:`tx`
      - the FIFO write that reaches T to the first word of HOLDp at ``phy_tx_data_N``, including
        the wait for a dword boundary, uncontended
-     - to be measured
+     - 4 (3 at the other dword phase)
    * - L\ :sub:`hold`
      - HOLD response, as in the rules above (bound 10)
-     - to be measured
+     - 9 (8 at the other dword phase)
    * - L\ :sub:`rrdy`
      - R_RDYp response, as in the rules above (bound 10)
-     - to be measured
+     - 9 (8 at the other dword phase)
    * - T
-     - 10 - ceil(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2)
-     - to be measured
+     - 31 - 20 - 2 - floor(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2)
+     - 5
 
 If a drive runs on beyond the allowed 20 dwords and a dword arrives with the FIFO full, that
-dword is discarded, the frame ends with a bad CRC status at the emulator, and R_ERRp is returned.
+dword is dropped, the frame ends with end status 01 (a bad CRC at the emulator), and R_ERRp is
+returned.
 
 Gen2 burst bound
 ----------------
@@ -332,8 +626,11 @@ its quota. With Q = 12:
 
 Line rate therefore holds on all four ports at once for a burst of 16.5 KB per port, and the
 general bound is 3 x (Q - 1) x 512 B. The default quotas use all 48 pages, so the bound per port
-does not depend on how many ports are busy. The receive FIFO and the write buffer add a little
-and are not counted. The bound counts payload only. Framing on the drive side (SOF, CRC, EOF,
+does not depend on how many ports are busy. The router's spare page counts in the quota. It
+joins the chain at the next page boundary, and no new spare is requested once the quota is
+reached, so it does not lower the bound. Page packing leaves the bound as derived for Data FISes
+whose size is a multiple of 512 bytes, since each of them then fills whole pages. The receive
+FIFO and the write buffer add a little and are not counted. The bound counts payload only. Framing on the drive side (SOF, CRC, EOF,
 ALIGN pairs and handshakes) lowers the inflow, and Data FIS headers and inline FISes take beats
 from the drain. For 8 KB Data FISes each effect is below 2%, and the first is the larger. With an
 emulator clock f\ :sub:`emu` below 50 MHz the net fill rate becomes 300 MB/s - 4 B x f\ :sub:`emu`
@@ -426,15 +723,21 @@ OR of three legs: pclk_g2 gated by its enable, pclk_g1 gated by its enable, and 
 test_mode. The functional legs are forced off by test_mode at both roots, so shift data in the
 select synchronizers can never switch a PHY clock into lclk.
 
-The rate register (``RATE``, on the lclk side, written from AHB) drives the select. The select
-and the other leg's enable pass through two-flop synchronizers in each PHY clock domain. A switch
+The rate register (``RATE``, on the lclk side, written from AHB) drives the select. ``RATE``
+reads back the value written, and that value reaches the select only once ``RATE_STATUS`` shows
+that the previous switch has finished, so one switch is made at a time. The select and the other
+leg's enable pass through two-flop synchronizers in each PHY clock domain, and a third flop in
+each domain holds the leg's enable, which is set from its domain's reset, the select and the
+other leg's enable. The enables are cleared synchronously, so asserting lclk_reset_n never cuts a
+pulse short. Each leg's gate is the kit's latch-based clock gate, and each root is the kit's
+three-input OR. A switch
 closes the old leg while its clock is low and opens the new leg only after the old enable has
 fallen, again while the new clock is low. The last pulse of the old clock and the first of the new
 are therefore whole, and lclk has no high or low phase shorter than half the Gen2 period,
 6.666 / 2 = 3.333 ns. The sinks' own minimum pulse widths (0.4 ns at the SRAM clock) are far
 below this.
 
-``RATE_STATUS`` shows which leg is live. Both bits are 0 during the gap of a switch. Software
+``RATE_STATUS`` shows which leg is live, as the two enables synchronized into lclk. Both bits are 0 during the gap of a switch. Software
 switches the rate only with every link idle, after OOB and before speed negotiation completes
 (see *Harleston-SSA integration notes*, section Rate switch). lclk keeps the pulse rule for any
 sequence of writes to ``RATE``.
@@ -532,7 +835,10 @@ Resets
 
 Each domain has its own reset port. lclk_reset_n and emu_reset_n are asserted asynchronously
 and released through two-flop synchronizers, so each side leaves reset at the second rising edge
-of its clock after the port is released. hresetn follows AHB and is used directly. In test_mode
+of its clock after the port is released. While lclk_reset_n is low both legs of the clock mux are
+off and lclk stops. The mux has a reset synchronizer of its own on each PHY clock. After release
+the pclk_g1 leg comes on after about three pclk_g1 cycles, and the lclk side leaves reset two
+lclk cycles later. hresetn follows AHB and is used directly. In test_mode
 each domain's reset comes straight from its port, so shift never clears a domain. No port accepts
 a transfer while the logic behind it is in reset.
 
@@ -545,8 +851,8 @@ a transfer while the logic behind it is in reset.
      - Effect seen from the other domains
    * - lclk_reset_n
      - link pipes, routers, tag files, page buffer and free list, replay, the lclk halves of the
-       FIFOs, the lclk-side settings and counters. ``RATE`` returns to 0 and lclk switches to
-       pclk_g1 through the glitch-free mux. The links are down, and software runs OOB again.
+       FIFOs, the lclk-side settings and counters. ``RATE`` returns to 0, and lclk restarts on
+       pclk_g1 after release. The links are down, and software runs OOB again.
      - The emulator halves of the FIFOs are held empty, and ``fis_h2d_ready_N`` is low until the
        lclk side is out of reset. A d2h frame that is open at the port is ended with one beat
        carrying last and error. Each host frame that was accepted whole and has no status yet is
@@ -556,11 +862,14 @@ a transfer while the logic behind it is in reset.
    * - emu_reset_n
      - the emulator halves of the FIFOs, their frame-state bits and the count of host frames
        awaiting status
-     - The lclk halves are flushed. A FIS that had begun to leave replay and was not taken whole
-       is counted once, in ``ABANDONED_N`` when it is a Data FIS whose replay had not finished and
-       in ``LOST_N`` otherwise. An abandoned Data FIS has its remaining words read and its pages
-       freed up to its end without being sent. The stream resumes with the next FIS in arrival
-       order. A host frame being sent is ended with a SYNC escape, frames waiting in the lclk half
+     - The lclk side flushes its half (``emu_flush``) from 2 or 3 lclk cycles after the
+       emulator side enters reset until 2 lclk cycles after it leaves, and for 2 cycles after every
+       release of the lclk reset. Meanwhile the d2h FIFO takes and drops every dword offered. The
+       FIS under replay and every FIS queued are discarded. A Data FIS of which at least one dword
+       had been sent is counted in ``ABANDONED_N``, and every other discarded FIS in ``LOST_N``. A
+       FIS whose last dword had already left replay is not counted. The pages of a discarded Data
+       FIS are freed as the writer delivers them, without being read, and replay drains and drops
+       its outstanding reads. The stream resumes at a FIS boundary. A host frame being sent is ended with a SYNC escape, frames waiting in the lclk half
        are dropped, and the status of every host frame begun before the reset is dropped, so the
        first status after the reset belongs to the first frame accepted after it.
    * - hresetn
@@ -570,9 +879,11 @@ a transfer while the logic behind it is in reset.
        handshake's holding registers have no reset and the request drops only after its
        acknowledge returns. An access in the first hclk cycle after release is served.
 
-While the lclk side is in reset its transmitters send electrical idle (``phy_tx_control_N`` at
-001), and ``phy_tx_data_N`` and ``phy_tx_k_N`` are 0 from the first lclk_port edge after the
-reset has reached the link registers. The PHY port registers themselves have no reset.
+While the lclk side is in reset its transmitters send electrical idle. The link registers reset
+to ``phy_tx_control_N`` at 001 and ``phy_tx_data_N`` and ``phy_tx_k_N`` at 0, and the PHY port
+registers, which have no reset, take these values at the last lclk edge before the clock stops.
+The pins hold them until lclk runs again. Outside reset ``phy_tx_control_N`` follows
+``CONTROL_N`` through one register.
 
 Scan
 ----
@@ -625,8 +936,8 @@ pins (139 on each SRAM) needs about one delay cell, and the channels keep room f
 Timing budgets
 ==============
 
-The timing-critical paths at 6.666 ns are the SRAM read, the tag file read ports (32:1 of 96 bits,
-registered), the crossbar's 12:1 read return, and the TX-to-port path across the latency
+The timing-critical paths at 6.666 ns are the SRAM read, the tag file read ports (32:1 of up to 53
+bits, registered), the crossbar's 12:1 read return, and the TX-to-port path across the latency
 difference. Each is registered at both ends, and no multicycle path is planned. RTL is pipelined to
 about 20 gate levels between registers.
 
@@ -759,6 +1070,27 @@ The tag files scale with ``TAG_COUNT``. Each context removed saves 4 x 96 = 384 
 1,780 cells, while the read-port registers stay. At ``TAG_COUNT`` 8 the total falls to about 86,000
 cells, a third less than at 32.
 
+The estimate counts contexts of 96 bits. The contexts as built hold 84, and the RTL's flop counts
+per port are lower than estimated, as below. The estimate is kept until synthesis gives the
+measured counts.
+
+.. list-table:: Flops per port in the RTL
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - ``TAG_COUNT`` 8
+     - ``TAG_COUNT`` 24
+     - ``TAG_COUNT`` 32
+   * - tag file
+     - 796
+     - 2,140
+     - 2,812
+   * - port engine, tag file included
+     - 1,668
+     - 3,024
+     - 3,696
+
 A scan flop (sg13g2_sdfrbpq_1) takes 63.5 um\ :sup:`2` and other cells about 11 um\ :sup:`2` on
 average. Each SRAM takes 784.48 x 118.78 um = 0.0932 mm\ :sup:`2`, and the twelve 1.118 mm\ :sup:`2`.
 Utilization counts the SRAMs, and the core sits inside a margin of 20 um on each side.
@@ -846,6 +1178,17 @@ Metal1 to Metal5 and TopMetal1 carry signals and power. TopMetal2 is left to the
 stripes cross the SRAMs' upright Metal4 supply pins. The block's supply pins are TopMetal1 straps,
 which the chip feeds from TopMetal2, and IR drop is judged with sources where those straps cross
 the chip's.
+
+
+Protocol models
+===============
+
+The link handshakes and the page buffer pipeline are model-checked. The models, their sizes,
+what they leave out, their results and the directed tests taken from their counterexamples are
+given in *Protocol models*. The rules that the models fixed are part of this specification: the
+stored count that replay compares with rises on the bank's write grant (`Replay`_), the receive
+FIFO fill is compared with T after the write of the cycle (`Receive FIFO threshold`_), and the
+primitives out of turn are handled as in `Primitives out of turn`_.
 
 
 Verification figures
