@@ -225,8 +225,8 @@ Reference model
 ``model/ssa_ref.py`` is written from the specification in Python 3 with the standard library
 only. It gives the scrambler sequence, the CRC, a frame as it crosses the wire, FIS routing
 (inline, paged, dropped as too long or bad tag), the order and flags that the emulator sees, the
-IDENTIFY word 75 rewrite with its checksum, and the host frame status across resets of one
-domain. ``python3 model/ssa_ref.py --self-test`` exits 1 on a failure. Its vectors are the first
+IDENTIFY word 75 rewrite with its checksum, the transfer-count overrun flag, and the host frame
+status across resets of one domain. ``python3 model/ssa_ref.py --self-test`` exits 1 on a failure. Its vectors are the first
 scrambler dwords from seed FFFFh (C2D2768D, 1F26B368, A508436C, 3452D354) and the check value of
 the CRC over the ASCII string 123456789 (CF72AFE8). The same string with the CRC register started
 at FFFFFFFFh must miss that value, which shows that the check can fail.
@@ -250,5 +250,4 @@ The models fix the rules below, which the specification states as the design's.
   model X_RDYp from the adapter ends the drive's SYNC escape as well as SYNCp does.
 * A DMA Setup with a tag at or above ``TAG_COUNT`` is counted in ``BAD_TAG_N`` and leaves the
   current tag unchanged, so the next Data FIS goes to that tag. This is the design's rule, and
-  the buffer model has no bad tags. The reference model differs from it: it drops that Data FIS
-  and counts it a second time in ``BAD_TAG_N``.
+  the buffer model has no bad tags. The reference model follows it.

@@ -19,7 +19,7 @@ FIS_PIO_SETUP = 0x5F
 FIS_SET_DEVICE_BITS = 0xA1
 
 INLINE_LIMIT = 7
-NCQ_COMMANDS = {0x60, 0x61, 0x63, 0x64, 0x65}
+NCQ_COMMANDS = (0x60, 0x61)
 COMMAND_IDENTIFY = 0xEC
 
 END_GOOD = 0
@@ -123,8 +123,8 @@ class Delivery:
 class Port:
     tag_count: int = 32
     current_tag: int = 0
-    tag_valid: bool = True
     identify_armed: bool = False
+    tag_state: dict = field(default_factory=dict)
     counters: dict = field(default_factory=lambda: {
         "rx_good": 0, "rx_crc_error": 0, "dropped": 0, "bad_tag": 0})
     out: list = field(default_factory=list)
@@ -138,7 +138,27 @@ class Port:
             self.identify_armed = True
         if command not in NCQ_COMMANDS:
             self.current_tag = 0
-            self.tag_valid = True
+            self.tag_state[0] = ("idle", 0)
+
+    def load_count(self, tag, count_bytes):
+        if count_bytes >= 1 << 26:
+            self.tag_state[tag] = ("idle", 0)
+        elif count_bytes == 0:
+            self.tag_state[tag] = ("complete", 0)
+        else:
+            self.tag_state[tag] = ("active", (count_bytes + 3) // 4)
+
+    def take_payload(self, tag, length):
+        """Count a Data FIS's payload against its tag; True on an overrun."""
+        state, remaining = self.tag_state.get(tag, ("idle", 0))
+        if state == "idle" or length == 0:
+            return False
+        if state == "complete":
+            return True
+        taken = min(length, remaining)
+        remaining -= taken
+        self.tag_state[tag] = ("complete" if remaining == 0 else "active", remaining)
+        return length > taken
 
     def drive_frame(self, frame):
         fis = frame.fis
@@ -151,14 +171,13 @@ class Port:
         kind = fis_type(fis)
 
         if kind == FIS_DATA:
-            if not self.tag_valid:
-                self.counters["bad_tag"] += 1
-                return "dropped"
             dwords = list(fis)
             if self.identify_armed:
                 dwords = identify_rewrite(dwords, self.tag_count)
                 self.identify_armed = False
-            self.out.append(Delivery(dwords, frame.end != END_GOOD, "paged", self.current_tag))
+            overrun = self.take_payload(self.current_tag, len(fis) - 1)
+            error = frame.end != END_GOOD or overrun
+            self.out.append(Delivery(dwords, error, "paged", self.current_tag))
             return "paged"
 
         if len(fis) > INLINE_LIMIT:
@@ -170,13 +189,12 @@ class Port:
             tag = fis[1] & 0x1F
             if tag >= self.tag_count:
                 self.counters["bad_tag"] += 1
-                self.tag_valid = False
             else:
                 self.current_tag = tag
-                self.tag_valid = True
+                self.load_count(tag, fis[5] if len(fis) > 5 else 0)
         elif kind == FIS_PIO_SETUP:
             self.current_tag = 0
-            self.tag_valid = True
+            self.load_count(0, fis[4] & 0xFFFF if len(fis) > 4 else 0)
         self.out.append(Delivery(list(fis), False, "inline"))
         return "inline"
 
@@ -273,8 +291,16 @@ def self_test():
     check("dma activate inline", [d.kind for d in port.out] == ["inline"])
     port = route([("drive", Frame([FIS_DMA_SETUP, 8, 0, 0, 0, 0x200, 0])),
                   ("drive", Frame(data))], tag_count=8)
-    check("tag at tag_count counted, its data dropped",
-          port.counters["bad_tag"] == 2 and [d.kind for d in port.out] == ["inline"])
+    check("tag at tag_count counted, its data kept on the current tag",
+          port.counters["bad_tag"] == 1 and [d.kind for d in port.out] == ["inline", "paged"]
+          and port.out[1].tag == 0)
+    port = route([("drive", Frame([FIS_DMA_SETUP, 3, 0, 0, 0, 40, 0])),
+                  ("drive", Frame(data))], tag_count=8)
+    check("data past the transfer count carries the error flag",
+          port.out[1].error and len(port.out[1].dwords) == 17)
+    port = route([("drive", Frame([FIS_DMA_SETUP, 3, 0, 0, 0, 64, 0])),
+                  ("drive", Frame(data))], tag_count=8)
+    check("data within the transfer count is clean", not port.out[1].error)
     port = route([("drive", Frame(setup, END_CRC_BAD))], tag_count=8)
     check("bad crc register fis not queued", port.out == [] and port.counters["rx_crc_error"] == 1)
     port = route([("drive", Frame(setup)), ("drive", Frame(data, END_CRC_BAD))], tag_count=8)
