@@ -1,5 +1,5 @@
 module harleston_ssa #(
-  parameter int TAG_COUNT = 32
+  parameter int TAG_COUNT = 13
 ) (
   input  logic        pclk_g2,
   input  logic        pclk_g1,
