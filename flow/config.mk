@@ -21,12 +21,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # floorplan
-# A 3:2 outline with 11 um from the die edge to the core for the pins. The
-# core holds the synthesized cells, with scan flops, and the SRAMs at 56%:
-# at 62% the corridors between the SRAM columns were 112 um wide, and the
-# north-south wires overflowed them in global routing.
-export DIE_AREA = 0 0 3072.00 2048.00
-export CORE_AREA = 11.04 11.34 3060.96 2036.16
+# flow/outline.py writes the 3:2 outline for 62% from the synthesized netlist,
+# with 11 um from the die edge to the core for the pins.
+include $(WORK_HOME)/outline.mk
+export DIE_AREA
+export CORE_AREA
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2

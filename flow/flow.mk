@@ -1,45 +1,82 @@
 FLOW_BUILD := $(BUILD)/$(DESIGN)
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
-TAG_COUNT ?= 32
+TAG_COUNT ?= 13
 RTL_FILES ?= rtl/ssa_pkg.sv $(filter-out rtl/ssa_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 ORFS_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) $(PNR_MAKE_VARS) \
   -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt route gds check-floorplan check-floorplan-bad
+
+# wall clock of each stage
+STAGE_TIME = /usr/bin/time -a -o $(FLOW_BUILD)/stage_times.txt -f "$@ %e s"
 
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT)
+# The parameter file changes only with the value, so a new TAG_COUNT
+# synthesizes again and the same one does not.
+$(SYNTH_DIR)/parameters: FORCE
+	mkdir -p $(SYNTH_DIR)
+	echo "TAG_COUNT=$(TAG_COUNT)" | cmp -s - $@ || echo "TAG_COUNT=$(TAG_COUNT)" > $@
+
+FORCE:
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) $(SYNTH_DIR)/parameters
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=$(DESIGN) TAG_COUNT=$(TAG_COUNT) \
 	  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/gen2.sdc \
-	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
+	  $(STAGE_TIME) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
 	scripts/cell_counts.py $(SYNTH_DIR)/synth_cells.txt | tee $(SYNTH_DIR)/counts.txt
+
+# outline from the netlist
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+$(FLOW_BUILD)/outline.mk: $(SYNTH_NETLIST) flow/outline.py
+	mkdir -p $(FLOW_BUILD)
+	flow/outline.py --netlist $(SYNTH_NETLIST) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --output $@
+	cat $@
 
 # layout stages
 # The stock flow is told that its own synthesis outputs are up to date, so a
 # new netlist restarts it by removing the first database.
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/outline.mk
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $@
 	cp constraints/gen2.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	rm -f $(ORFS_RESULTS)/1_synth.odb
 
-floorplan: $(ORFS_RESULTS)/1_2_yosys.v
-	$(ORFS) floorplan
+# A stage's database is removed when the content of its scripts or settings
+# changes, so that the stock flow redoes it and the stages after it. The stock
+# flow itself goes by file times alone.
+define stage_inputs
+$(ORFS_RESULTS)/$(1).sum: FORCE
+	mkdir -p $(ORFS_RESULTS)
+	cat $(2) | md5sum > $$@.new
+	cmp -s $$@.new $$@ || { rm -f $(ORFS_RESULTS)/$(1).odb; mv $$@.new $$@; }
+	rm -f $$@.new
+STAGE_SUMS += $(ORFS_RESULTS)/$(1).sum
+endef
+$(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl constraints/*.sdc))
+$(eval $(call stage_inputs,2_2_floorplan_macro,flow/macros.tcl flow/preplace.tcl))
+$(eval $(call stage_inputs,2_4_floorplan_pdn,flow/pdn.tcl))
+$(eval $(call stage_inputs,3_1_place_gp_skip_io,flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))
+$(eval $(call stage_inputs,4_1_cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl flow/latency.tcl))
+$(eval $(call stage_inputs,5_1_grt,flow/routing.tcl))
+
+floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
+	$(STAGE_TIME) $(ORFS) floorplan
 	DB=$(ORFS_RESULTS)/2_floorplan.odb DEF=$(FLOW_BUILD)/floorplan.def $(PNR_RUN) flow/write_def.tcl
 
 place: floorplan
-	$(ORFS) place
+	$(STAGE_TIME) $(ORFS) place
 	DB=$(ORFS_RESULTS)/3_place.odb DEF=$(FLOW_BUILD)/placed.def $(PNR_RUN) flow/write_def.tcl
 	cp $(ORFS_RESULTS)/scan_chains.tsv $(FLOW_BUILD)/scan_chains.tsv
 
@@ -47,18 +84,21 @@ place: floorplan
 # database, under the shift constraints that the stock flow does not read.
 cts: place $(FLOW_BUILD)/scan_balance.log
 
-$(FLOW_BUILD)/scan_balance.log: $(ORFS_RESULTS)/3_place.odb flow/scan_balance.tcl
-	$(ORFS) cts
+$(FLOW_BUILD)/scan_balance.log: $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/4_1_cts.sum flow/scan_balance.tcl
+	$(STAGE_TIME) $(ORFS) cts
 	DB=$(ORFS_RESULTS)/4_cts.odb $(PNR_RUN) flow/scan_balance.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
 	DB=$(ORFS_RESULTS)/4_cts.odb DEF=$(FLOW_BUILD)/cts.def $(PNR_RUN) flow/write_def.tcl
 
-route: cts
-	$(ORFS) route
+grt: cts
+	$(STAGE_TIME) $(ORFS) grt
+
+route: grt
+	$(STAGE_TIME) $(ORFS) route
 	DB=$(ORFS_RESULTS)/5_route.odb DEF=$(FLOW_BUILD)/routed.def $(PNR_RUN) flow/write_def.tcl
 
 gds: route
-	$(ORFS) finish
+	$(STAGE_TIME) $(ORFS) finish
 	DB=$(ORFS_RESULTS)/6_final.odb DEF=$(FLOW_BUILD)/final.def $(PNR_RUN) flow/write_def.tcl
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 
@@ -85,3 +125,10 @@ timing:
 	    $(PNR_RUN) flow/timing.tcl > $(FLOW_BUILD)/timing/$(STAGE)_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  grep "^result" $(FLOW_BUILD)/timing/$(STAGE)_$${mode}_$$corner.log; \
 	done; done
+
+# layout picture
+IMAGE_DEF ?= $(FLOW_BUILD)/placed.def
+.PHONY: layout-image
+layout-image:
+	DEF=$(IMAGE_DEF) IMAGE=$(FLOW_BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(FLOW_CPUS) openroad -no_init -threads $(FLOW_THREADS) -exit flow/layout_image.tcl

@@ -23,16 +23,23 @@ set row_height 3.78
 set site_width 0.48
 
 # band geometry
-# Three columns share the width equally with the two corridors and both
-# edges. Each pair of rows faces its pins across a 113 um channel for the bank
+# Each pair of rows faces its pins across a 136 um channel for the bank
 # registers, hold cells and the buses of two banks, which enter it from the
 # corridors. The pairs stand 22.7 um apart, back to back, which leaves room
 # for the supply straps and a few cells.
-set pin_channel [expr {30 * $row_height}]
+set pin_channel [expr {36 * $row_height}]
 set back_gap [expr {6 * $row_height}]
-set gap [expr {($core_width - 3 * $sram_width) / 4.0}]
+# The two corridors carry the buses into the middle column as well as their
+# share of the north-south wires, so each takes five sixteenths of the free
+# width and each edge strip three.
+set free_width [expr {$core_width - 3 * $sram_width}]
+set edge_strip [expr {3.0 * $free_width / 16.0}]
+set corridor [expr {5.0 * $free_width / 16.0}]
 set band_height [expr {4 * $sram_height + 2 * $pin_channel + $back_gap}]
-set band_y [expr {$core_y + round(($core_height - $band_height) / 2.0 / $row_height) * $row_height}]
+# The link pipes and tag files south of the band hold about three fifths of
+# the logic that lies outside it, so the band stands north of the middle.
+set south_share 0.6
+set band_y [expr {$core_y + round($south_share * ($core_height - $band_height) / $row_height) * $row_height}]
 
 set row_y [list \
   $band_y \
@@ -47,7 +54,7 @@ set index 0
 foreach name $banks {
   set column [expr {$index / 4}]
   set row [expr {$index % 4}]
-  set x [expr {$core_x + round(($gap + $column * ($sram_width + $gap)) / $site_width) * $site_width}]
+  set x [expr {$core_x + round(($edge_strip + $column * ($sram_width + $corridor)) / $site_width) * $site_width}]
   set y [lindex $row_y $row]
   place_macro -macro_name $name -location [list $x $y] -orientation [lindex $row_orientation $row]
 
@@ -61,14 +68,19 @@ foreach name $banks {
 }
 
 # corridor keep-outs
-# The SRAMs block Metal2 and Metal3, so every north-south wire and every bus
+# The SRAMs block Metal1 to Metal4, so every north-south wire and every bus
 # into a pin channel passes the corridors and the edge strips beside the band.
 # Soft blockages keep the placer from filling them with cells.
 set band_top [expr {[lindex $row_y 3] + $sram_height}]
-for {set strip 0} {$strip <= 3} {incr strip} {
-  set left [expr {$core_x + $strip * ($sram_width + $gap)}]
+set strips [list [list $core_x $edge_strip]]
+for {set column 0} {$column < 3} {incr column} {
+  set left [expr {$core_x + $edge_strip + $column * ($sram_width + $corridor) + $sram_width}]
+  lappend strips [list $left [expr {$column < 2 ? $corridor : $edge_strip}]]
+}
+foreach strip $strips {
+  lassign $strip left width
   set blockage [odb::dbBlockage_create $block \
     [ord::microns_to_dbu $left] [ord::microns_to_dbu $band_y] \
-    [ord::microns_to_dbu [expr {$left + $gap}]] [ord::microns_to_dbu $band_top]]
+    [ord::microns_to_dbu [expr {$left + $width}]] [ord::microns_to_dbu $band_top]]
   $blockage setSoft
 }

@@ -67,8 +67,12 @@ place_pin_row $north_pins north Metal2 [centred_start [llength $north_pins] $nor
 set west_pins [concat ahb_sel [bus_bits ahb_addr 12] [bus_bits ahb_trans 2] ahb_write [bus_bits ahb_size 3] \
   [bus_bits ahb_burst 3] [bus_bits ahb_prot 4] [bus_bits ahb_wdata 32] ahb_ready hclk hresetn \
   [bus_bits ahb_rdata 32] ahb_readyout ahb_resp]
+# The AHB pins stand below the SRAM band, whose lower edge lies at about a
+# third of the die height, so that their wires and the register file keep out
+# of the band's west strip.
 set west_pitch 4.20
-place_pin_row $west_pins west Metal3 [centred_start [llength $west_pins] $west_pitch 0.42 $die_height] $west_pitch
+set west_span [expr {0.36 * $die_height}]
+place_pin_row $west_pins west Metal3 [centred_start [llength $west_pins] $west_pitch 0.42 $west_span] $west_pitch
 
 # scan pins, east
 set east_pins [concat test_mode scan_en [bus_bits scan_in 16] [bus_bits scan_out 16]]

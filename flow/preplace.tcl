@@ -98,3 +98,141 @@ foreach item [lsort -real -index 0 $port_registers] {
   incr index
 }
 puts "phy ports: $index registers placed at their pins"
+
+# port registers on their side of the band
+# The placer spread each port's registers over both sides of the band, so the
+# tag file, router and queue buses crossed the corridors. The registers of
+# each port go down FIRM, in name order, over the port's quarter of its side:
+# link pipe, router and tag file south, the tag file nearest the band, and the
+# emulator FIFOs, order queue and replay north, the FIFOs at the edge. Global
+# placement then draws their logic to them.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set band_bottom [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]]]
+set band_top [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMax}]]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set keep_off 12.0
+
+proc port_registers {block port pattern} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[regexp "^g_port\\\[$port\\\]\\.($pattern)\\." $name]} {
+      lappend registers [list $name $inst]
+    }
+  }
+  lmap item [lsort -dictionary -index 0 $registers] {lindex $item 1}
+}
+
+# Rows are filled from the first row given towards the last, evenly along
+# each row, so that the registers take an even share of every row.
+proc seed_registers {block registers x0 x1 first_row last_row} {
+  set row_height 3.78
+  set site_width 0.48
+  set rows [expr {abs($last_row - $first_row) + 1}]
+  set per_row [expr {int(ceil([llength $registers] / double($rows)))}]
+  set pitch [expr {($x1 - $x0) / $per_row}]
+  set step [expr {$last_row >= $first_row ? 1 : -1}]
+  set index 0
+  foreach inst $registers {
+    set row [expr {$first_row + $step * ($index / $per_row)}]
+    set x [expr {$x0 + floor((($index % $per_row) + 0.5) * $pitch / $site_width) * $site_width}]
+    place_cell $block $inst $x [expr {$::core_y_origin + $row * $row_height}]
+    incr index
+  }
+}
+
+set ::core_y_origin $core_y
+set band_rows 8
+set south_first 14
+set south_last [expr {int(floor(($band_bottom - $keep_off - $core_y) / $row_height)) - 1}]
+set north_first [expr {int(floor(($core_top - $core_y) / $row_height)) - 2}]
+set north_last [expr {int(ceil(($band_top + $keep_off - $core_y) / $row_height)) + 1}]
+for {set port 0} {$port < 4} {incr port} {
+  set x0 [expr {$core_x + $port * $core_width / 4.0}]
+  set x1 [expr {$x0 + $core_width / 4.0 - 20.0}]
+  set south [port_registers $block $port {u_link_pipe|u_port_engine\.(u_chain|u_router|u_tags)}]
+  seed_registers $block $south $x0 $x1 $south_first [expr {$south_last - $band_rows}]
+  set north [port_registers $block $port {u_d2h_bridge|u_h2d_bridge|u_port_engine\.(u_queue|u_replay)}]
+  seed_registers $block $north $x0 $x1 $north_first [expr {$north_last + $band_rows}]
+  puts "port $port: [llength $south] registers south, [llength $north] north"
+}
+
+# page buffer ports beside their port's logic
+# Each write buffer lies in the south rows nearest the band, and each read
+# return register in the north rows nearest it, in its port's quarter, so the
+# bank buses fan out from four places instead of one.
+for {set port 0} {$port < 4} {incr port} {
+  set x0 [expr {$core_x + $port * $core_width / 4.0}]
+  set x1 [expr {$x0 + $core_width / 4.0 - 20.0}]
+  set write_buffer {}
+  set read_return {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match "u_page_buffer.write_port\\\[$port\\\].*" $name]} {
+      lappend write_buffer $inst
+    } elseif {[regexp {^u_page_buffer\.(rd_data|rd_data_valid|read_select_q)\[(\d+)\]} $name match bus bit]} {
+      # synthesis flattens the per-port vectors
+      set width [dict get {rd_data 64 rd_data_valid 1 read_select_q 12} $bus]
+      if {$bit / $width == $port} {
+        lappend read_return $inst
+      }
+    }
+  }
+  seed_registers $block $write_buffer $x0 $x1 [expr {$south_last - $band_rows + 1}] $south_last
+  seed_registers $block $read_return $x0 $x1 [expr {$north_last + $band_rows - 1}] $north_last
+  puts "port $port: [llength $write_buffer] write buffer and [llength $read_return] read return registers"
+}
+
+# bank registers beside their SRAM pins
+# Each bank's address, data, mask, enable and read data registers go FIRM in
+# the channel rows next to its pin edge, each over the pin that it serves, so
+# that no register of a far bank lies across a row of SRAMs.
+set bank_rows 8
+set halo_rows 3
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set box [$sram getBBox]
+  set pins_up [expr {[$sram getOrient] eq "MX"}]
+  if {$pins_up} {
+    set first_row [expr {int(ceil(([ord::dbu_to_microns [$box yMax]] - $core_y) / $row_height)) + $halo_rows}]
+    set step 1
+  } else {
+    set first_row [expr {int(floor(([ord::dbu_to_microns [$box yMin]] - $core_y) / $row_height)) - $halo_rows - 1}]
+    set step -1
+  }
+  # a mask register serves many pins, and stands at their middle
+  set pin_xs [dict create]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^A_(DIN|BM|ADDR|DOUT|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $sram && [[$inst getMaster] findMTerm SCD] ne "NULL" && [$inst getPlacementStatus] ne "FIRM"} {
+        set pin_box [$iterm getBBox]
+        dict lappend pin_xs $inst [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+      }
+    }
+  }
+  set registers {}
+  dict for {inst xs} $pin_xs {
+    lappend registers [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $inst]
+  }
+  set index 0
+  foreach item [lsort -real -index 0 $registers] {
+    lassign $item pin_x inst
+    set width [width_of $inst]
+    set x [expr {$core_x + round(($pin_x - $width / 2.0 - $core_x) / $site_width) * $site_width}]
+    set row [expr {$first_row + $step * ($index % $bank_rows)}]
+    place_cell $block $inst $x [expr {$core_y + $row * $row_height}]
+    incr index
+  }
+  puts "[$sram getName]: $index registers at its pins"
+}

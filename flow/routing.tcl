@@ -2,10 +2,12 @@
 # TopMetal2 is left to the chip.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Every bank's buses reach its pin channel through the corridors and the
-# SRAMs block Metal2 and Metal3, so the corridors need most of their tracks:
+# Every bank's buses reach its pin channel through the corridors, and the
+# SRAMs block Metal1 to Metal4, so the corridors need most of their tracks:
 # the lower layers keep only a small reserve for pin access.
 set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4-Metal5 0.10
-set_global_routing_layer_adjustment TopMetal1 0.15
+# TopMetal1 is the only upright layer over the SRAMs and carries no cell pins,
+# so it keeps a small reserve.
+set_global_routing_layer_adjustment TopMetal1 0.05

@@ -23,7 +23,8 @@ proc serpentine {insts} {
     set band [expr {int($y / 50.0)}]
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
-  lmap item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}
+  # lsort is stable, so the last sort, by band, is the first key
+  lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}
 }
 
 proc q_net {inst block} {
