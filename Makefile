@@ -22,3 +22,14 @@ bench:
 
 ci:
 	scripts/ci.sh
+
+# the README's picture, from the flow's layout image
+.PHONY: picture
+picture: layout-image
+	convert $(BUILD)/$(DESIGN)/layout.png -resize 640x -colors 32 runs/layout_placed.png
+
+# every stage to GDS, the whole sign-off and the project's own checks
+signoff:
+	$(MAKE) gds
+	signoff run $(CONFIG) -D layout=$(BUILD)/$(DESIGN)/final.def
+	$(MAKE) checks

@@ -1,0 +1,14 @@
+run,netlist,stage_reached,timed_at,setup_wns_ns,setup_tns_ns,hold_wns_ns,grt_overflow_tracks,drc_count,die_area_um2,record
+synth-32-ctx18,TAG_COUNT 32 with 18-bit contexts,synthesis,,,,,,,,sizing.rst
+synth-sizing,TAG_COUNT 32/16/13 with 84-bit contexts,synthesis,,,,,,,,sizing.rst
+place-56,TAG_COUNT 32 with 18-bit contexts,global route (failed),placement,0.004,0.00,,65765,,6291456,global_route.rst
+cts-56,TAG_COUNT 32 with 18-bit contexts,clock tree,clock tree,0.025,0.00,0.101,,,6291456,global_route.rst
+A,TAG_COUNT 13,global route (failed),placement,-0.242,-2.52,,41363,,5798205,global_route.rst
+B,TAG_COUNT 13,global route (failed),placement,-0.211,-9.10,,28262,,5798205,global_route.rst
+C,TAG_COUNT 13,global route (failed),placement,0.122,0.00,,58005,,5798205,global_route.rst
+D,TAG_COUNT 13,global route (failed),placement,0.102,0.00,,69419,,5798205,global_route.rst
+E,TAG_COUNT 13,global route (failed),placement,0.022,0.00,,34014,,5798205,global_route.rst
+F,TAG_COUNT 13,global route (failed),placement,0.218,0.00,,6391,,5798205,global_route.rst
+G,TAG_COUNT 13,global route (failed),placement,0.191,0.00,,22905,,5798205,global_route.rst
+H,TAG_COUNT 13,global route (failed),placement,0.218,0.00,,6922,,5798205,global_route.rst
+H-cts,TAG_COUNT 13,clock tree,clock tree,-0.139,-0.18,0.100,,,5798205,global_route.rst
