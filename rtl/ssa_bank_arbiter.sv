@@ -28,13 +28,15 @@ module ssa_bank_arbiter (
   assign read_candidates = (|read_urgent) ? read_urgent : read_request;
 
   // round robin among writers
+  // keep the index unsigned, because a size cast of a signed int stays signed
+  // and synthesis then reads indices 2 and 3 as negative, so out of range
   always_comb begin
     write_grant = '0;
     if (!read_wins) begin
       for (int step = PORT_COUNT; step >= 1; step--) begin
-        if (write_request[2'(int'(write_last_q) + step)]) begin
+        if (write_request[write_last_q + 2'(step)]) begin
           write_grant = '0;
-          write_grant[2'(int'(write_last_q) + step)] = 1'b1;
+          write_grant[write_last_q + 2'(step)] = 1'b1;
         end
       end
     end
@@ -45,9 +47,9 @@ module ssa_bank_arbiter (
     read_grant = '0;
     if (read_wins) begin
       for (int step = PORT_COUNT; step >= 1; step--) begin
-        if (read_candidates[2'(int'(read_last_q) + step)]) begin
+        if (read_candidates[read_last_q + 2'(step)]) begin
           read_grant = '0;
-          read_grant[2'(int'(read_last_q) + step)] = 1'b1;
+          read_grant[read_last_q + 2'(step)] = 1'b1;
         end
       end
     end

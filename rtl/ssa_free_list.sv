@@ -75,13 +75,15 @@ module ssa_free_list (
   end
 
   // round robin over requesting ports
+  // keep the index unsigned, because a size cast of a signed int stays signed
+  // and synthesis then reads indices 2 and 3 as negative, so out of range
   always_comb begin
     chosen_port = '0;
     if (|bank_free) begin
       for (int step = PORT_COUNT; step >= 1; step--) begin
-        if (requesting[2'(int'(last_port_q) + step)]) begin
+        if (requesting[last_port_q + 2'(step)]) begin
           chosen_port = '0;
-          chosen_port[2'(int'(last_port_q) + step)] = 1'b1;
+          chosen_port[last_port_q + 2'(step)] = 1'b1;
         end
       end
     end
