@@ -10,7 +10,9 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # scan outputs
 set_load 0.010 [get_ports scan_out*]
-set_output_delay 0.0 -clock $lclk_source [get_ports scan_out*]
-# The chains end on functional registers, but the tester reads scan_out only
-# in shift, so these outputs carry a delay for the checks and no budget.
-set_false_path -to [get_ports scan_out*]
+# The tester reads scan_out only in shift, and the chains end on registers of
+# every domain, so here the outputs are asynchronous: a bound from the last
+# register of each chain to its pin, with no clock and no hold check.
+set_max_delay 6.666 -ignore_clock_latency -to [get_ports scan_out*]
+# no hold check on an asynchronous output
+set_false_path -hold -to [get_ports scan_out*]

@@ -1,7 +1,7 @@
 FLOW_BUILD := $(BUILD)/$(DESIGN)
 FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
-TAG_COUNT ?= 13
+TAG_COUNT ?= 10
 RTL_FILES ?= rtl/ssa_pkg.sv $(filter-out rtl/ssa_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -65,7 +65,7 @@ $(ORFS_RESULTS)/$(1).sum: FORCE
 STAGE_SUMS += $(ORFS_RESULTS)/$(1).sum
 endef
 $(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl constraints/*.sdc))
-$(eval $(call stage_inputs,2_2_floorplan_macro,flow/macros.tcl flow/preplace.tcl))
+$(eval $(call stage_inputs,2_2_floorplan_macro,flow/macros.tcl flow/preplace.tcl flow/return_region.tcl))
 $(eval $(call stage_inputs,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call stage_inputs,3_1_place_gp_skip_io,flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))
 $(eval $(call stage_inputs,4_1_cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl flow/latency.tcl))
@@ -104,11 +104,13 @@ gds: route
 
 # floorplan and scan targets
 check-floorplan:
-	scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --chains $(FLOW_BUILD)/scan_chains.tsv --config flow/config.mk
+	scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --chains $(FLOW_BUILD)/scan_chains.tsv --config flow/config.mk \
+	  --outline $(FLOW_BUILD)/outline.mk
 
 check-floorplan-bad:
 	! scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
-	  --chains tests/cases/floorplan_bad/scan_chains.tsv --config tests/cases/floorplan_bad/config.mk
+	  --chains tests/cases/floorplan_bad/scan_chains.tsv --config tests/cases/floorplan_bad/config.mk \
+	  --outline tests/cases/floorplan_bad/outline.mk
 
 # timing by mode at a saved stage
 STAGE ?= place

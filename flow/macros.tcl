@@ -84,3 +84,19 @@ foreach strip $strips {
     [ord::microns_to_dbu [expr {$left + $width}]] [ord::microns_to_dbu $band_top]]
   $blockage setSoft
 }
+
+# channel keep-outs
+# The bank registers stand in the eleven rows beside each pin edge. Left open,
+# the middle of a channel fills with tag file and link table logic from the
+# south, whose wires then cross the SRAM rows on the one upright layer above
+# them. A soft blockage over the middle keeps that logic south of the band.
+set bank_depth [expr {11 * $row_height}]
+foreach channel_y [list [expr {[lindex $row_y 0] + $sram_height}] [expr {[lindex $row_y 2] + $sram_height}]] {
+  for {set column 0} {$column < 3} {incr column} {
+    set left [expr {$core_x + $edge_strip + $column * ($sram_width + $corridor)}]
+    set blockage [odb::dbBlockage_create $block \
+      [ord::microns_to_dbu $left] [ord::microns_to_dbu [expr {$channel_y + $bank_depth}]] \
+      [ord::microns_to_dbu [expr {$left + $sram_width}]] [ord::microns_to_dbu [expr {$channel_y + $pin_channel - $bank_depth}]]]
+    $blockage setSoft
+  }
+}

@@ -236,3 +236,5 @@ foreach sram [$block getInsts] {
   }
   puts "[$sram getName]: $index registers at its pins"
 }
+
+source [file join [file dirname [info script]] return_region.tcl]

@@ -86,6 +86,24 @@ dict for {root pins} $sinks {
 detailed_placement
 
 # shift hold
+# The shift constraints time the data inputs too but show no functional setup,
+# so the repair would delay a whole register output and every functional load
+# on it. A register input that misses hold and shares its net with other loads
+# gets a delay cell of its own first, and the repair then finds it alone.
+estimate_parasitics -placement
+set shared_inputs {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 5000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[get_property $pin lib_pin_name] ni {D SCD}} continue
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads] > 1} {
+    lappend shared_inputs $pin
+  }
+}
+foreach pin $shared_inputs {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -buffer_name shift_hold -net_name shift_hold
+}
+puts "shift hold: [llength $shared_inputs] register inputs split from shared nets"
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement

@@ -8,6 +8,8 @@ SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 DIE_AREA_LIMIT_UM2 = 7.0e6
 ASPECT = 1.5
 UTILIZATION_RANGE = (0.50, 0.78)
+STARTING_UTILIZATION = 0.62
+STARTING_TOLERANCE = 0.005
 KEEP_OUT_UM = 10.0
 PHY_WINDOW_UM = 180.0
 PHY_PITCH_UM = 1.92
@@ -87,6 +89,16 @@ def read_config(path):
     return settings
 
 
+def read_outline(path):
+    text = open(path).read()
+    area = re.search(r"SRAMs (\d+(?:\.\d+)?) um2", text)
+    core = re.search(r"^CORE_AREA\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
+    if not area or not core:
+        return None
+    x0, y0, x1, y1 = map(float, core.groups())
+    return float(area.group(1)) / ((x1 - x0) * (y1 - y0))
+
+
 def side_of(pin, die):
     x, y, _ = pin
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
@@ -98,6 +110,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--outline", required=True)
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -116,6 +129,13 @@ def main():
     utilization = used / core_area
     check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
           f"utilization {100 * utilization:.1f}% of a core of {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, within {UTILIZATION_RANGE[0]:.0%} to {UTILIZATION_RANGE[1]:.0%}")
+
+    # The outline is sized from the synthesized netlist, so its own figure is
+    # the starting utilization; the placed one above includes the tree and repair.
+    starting = read_outline(args.outline) if os.path.exists(args.outline) else None
+    check(starting is not None and abs(starting - STARTING_UTILIZATION) <= STARTING_TOLERANCE,
+          f"starting utilization {'unreadable' if starting is None else f'{100 * starting:.1f}%'} in {args.outline}, "
+          f"{STARTING_UTILIZATION:.0%} within {100 * STARTING_TOLERANCE:.1f} points")
 
     # macros
     macros = {name: c for name, c in components.items() if c[0] == SRAM}
