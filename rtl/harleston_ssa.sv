@@ -1,5 +1,5 @@
 module harleston_ssa #(
-  parameter int TAG_COUNT = 13
+  parameter int TAG_COUNT = 10
 ) (
   input  logic        pclk_g2,
   input  logic        pclk_g1,
