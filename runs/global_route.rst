@@ -71,5 +71,34 @@ about 3% of Metal4 and Metal5 and 24% of TopMetal1, the only upright layer over 
 After the clock tree of run H, gen2 setup is -0.139 ns (TNS -0.18 ns) at the slow corner and
 hold +0.100 ns at the fast corner; gen1 is +0.047 ns and shift +2.298 ns.
 
-Open: global routing is not clean, so no run has reached detailed routing, and the -0.139 ns
-path after the tree is not yet identified.
+Runs I and J
+------------
+
+In run H the read-return AND-OR stage of the page buffer (2,220 cells) had settled 77% in the
+middle column's upper channel, so the read data of all twelve banks crossed that channel's
+mouths (1,515 nets against 1,197 tracks). Run I fences that stage, found by tracing back from the
+read-data registers, in 8 rows just north of the band. The freed channel space then filled with
+2,280 tag-file cells whose wires crossed SRAM row 0 on TopMetal1 (35,449 tracks of overflow).
+Run J also puts soft blockages over the middle 52.9 um of each pin channel, leaving the 11 rows
+beside each pin edge to the bank registers and hold cells, and gives a register input that
+shares its net with a synchronizer its own shift-mode hold cell.
+
+Run J is also the first netlist with the write paths of ports 2 and 3 (runs/sizing.rst), so its
+traffic is larger than that of every earlier run. Global routing completed with 3,794 tracks of
+overflow, upright in the corridors at band height and over the SRAMs. After the clock tree:
+
+.. code-block:: text
+
+   result gen2 slow  setup_wns -0.873 setup_tns -37.27 hold_wns 0.105
+   result gen1 slow  setup_wns -0.170                  hold_wns 0.105
+   result gen2 fast  setup_wns 1.252                   hold_wns 0.100
+   result shift slow setup_wns 3.090                   hold_wns 0.078
+
+The worst gen2 path is the recovery check from ``u_reset_sync_lclk.stage2_q`` through a long
+chain of slew buffers; the RTL fix is a release register per port, or the flow can build that
+net as a balanced tree before repair. Next come ``write_port[0]`` to ``u_bank_11`` across the die
+(-0.194 ns) and the AHB holding address to the settings read data (-0.170 ns, against the
+6.666 ns crossing bound). In run H the -0.139 ns path was the h2d FIFO read pointer into the link
+TX across 1.35 mm, plus 0.2 ns of a shift-mode hold buffer on the shared pointer net.
+
+Open: global routing is not clean, so no run has reached detailed routing.

@@ -11,4 +11,7 @@ E,TAG_COUNT 13,global route (failed),placement,0.022,0.00,,34014,,5798205,global
 F,TAG_COUNT 13,global route (failed),placement,0.218,0.00,,6391,,5798205,global_route.rst
 G,TAG_COUNT 13,global route (failed),placement,0.191,0.00,,22905,,5798205,global_route.rst
 H,TAG_COUNT 13,global route (failed),placement,0.218,0.00,,6922,,5798205,global_route.rst
+I,TAG_COUNT 13,global route (failed),placement,,,,35449,,5798205,global_route.rst
 H-cts,TAG_COUNT 13,clock tree,clock tree,-0.139,-0.18,0.100,,,5798205,global_route.rst
+J,TAG_COUNT 13 with the round-robin fix,global route,clock tree,-0.873,-37.27,0.105,3794,,5885353,global_route.rst
+synth-sizing-2,TAG_COUNT 13/11/10 with the round-robin fix,synthesis,,,,,,,,sizing.rst

@@ -38,3 +38,34 @@ than at 32. That is an estimate by linear interpolation, near the third that the
 expect.
 
 Not checked: the whole block was not synthesized at 8 after the rework.
+
+Second sizing, after the round-robin fix
+----------------------------------------
+
+Synthesis had read the round-robin index of the free list and the bank arbiter as signed, so
+the write paths of ports 2 and 3 were removed from every netlist above (their write buffers kept
+6 registers each, against 158 for ports 0 and 1). With the index kept unsigned, TAG_COUNT 13
+synthesized to 120,101 cells (run J). The sizing was therefore redone (run ``synth-sizing-2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAG_COUNT
+     - Cells
+     - Registers
+     - Cell and SRAM area (mm2)
+   * - 13
+     - 120,101
+     -
+     -
+   * - 11
+     - 116,778
+     -
+     -
+   * - 10
+     - 115,271
+     - 23,355
+     - 3.102
+
+TAG_COUNT is now 10, the RTL's default, and the queue depth reported to the host is 10. The
+count falls by about 1,530 cells a tag here.

@@ -29,4 +29,11 @@ scripts/ci_slack.py $flow/timing_cts.txt signoff/pending --hold
 make grt
 
 # the last netlist against the RTL
-make equivalence
+# an undecided or failed proof stays a miss; CI goes on only while the pending list names it
+if ! make equivalence; then
+  if grep -q '^equivalence ' signoff/pending; then
+    echo "equivalence: not proved, listed in signoff/pending"
+  else
+    exit 1
+  fi
+fi

@@ -88,3 +88,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# netlist structure
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans", "ahb_wdata"]
+reason = "each AHB beat is decoded alone and protection is not checked, HTRANS is read only for its active bit, and write data bits beyond the widest register field are unread"
+
+# crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_d2h_bridge.u_fifo.read_gray_q", "g_port[*].u_d2h_bridge.u_fifo.write_gray_q", "g_port[*].u_h2d_bridge.u_data_fifo.read_gray_q", "g_port[*].u_h2d_bridge.u_data_fifo.write_gray_q", "g_port[*].u_h2d_bridge.u_status_fifo.read_gray_q", "g_port[*].u_h2d_bridge.u_status_fifo.write_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_q", "u_settings.reg_acknowledge"]
+reason = "request and acknowledge of the settings handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.enable_g1_q", "u_clock_mux.enable_g2_q", "u_settings.rate_select_q"]
+reason = "rate select and leg enables of the glitch-free clock mux, static between rate switches"
+
+[[crossing]]
+scheme = "reset"
+from = ["lclk_reset_n", "emu_reset_n"]
+modes = ["gen2", "gen1"]
+reason = "domain resets, asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_emu.stage2_q", "u_reset_sync_lclk.stage2_q"]
+modes = ["gen2", "gen1"]
+reason = "a domain's synchronized reset, taken into the other domains through their own synchronizers so that each side learns of the other's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.reg_address", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata"]
+reason = "holding registers of the settings handshake, stable while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.reg_rdata"]
+reason = "read snapshot, stable while the acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_d2h_bridge.u_fifo.memory", "g_port[*].u_h2d_bridge.u_data_fifo.memory", "g_port[*].u_h2d_bridge.u_status_fifo.memory"]
+reason = "FIFO words, read only behind the synchronized write pointer"
