@@ -30,14 +30,14 @@ First review
        cycle before tail and count move. A partly written tail page is freed only at the end of a
        Data FIS, when no Data FIS of the tag is open.
      - ``+test=ncq``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - R2
      - DMA Activate was dropped as an unknown type, so every host DMA write hung.
      - serious
      - Every good non-Data FIS of up to seven dwords is queued inline. Only longer ones are
        dropped and counted.
      - ``+test=writes``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - R3
      - The host never learned the smaller queue depth, and a DMA Setup with a tag at or above
        ``TAG_COUNT`` indexed past the tag file.
@@ -45,7 +45,7 @@ First review
      - Replay rewrites IDENTIFY word 75 and the word 255 checksum. ``CAPABILITY`` reports
        ``TAG_COUNT``. A tag out of range is counted and never used.
      - ``+test=ncq``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - R4
      - Four ports at Gen2 deliver more than the streams drain, so a long workload must hold the
        drives, and a figure taken only from SOF to EOF would hide throttling between frames.
@@ -53,7 +53,7 @@ First review
      - The Gen2 burst bound is derived and stated. The workload stays within it, Gen1 shows
        sustained line rate, and the figure counts from X_RDYp.
      - ``+test=workload``, ``+test=gen1``, ``+test=full``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst), rx_line_rate_pct 100
    * - R5
      - Near full, writers took every slot of a shared bank and replay starved.
      - serious
@@ -70,7 +70,7 @@ First review
        writer delivers them, without being read, and outstanding reads are dropped. A Data FIS
        partly sent is counted as abandoned, every other discarded FIS as lost.
      - ``+test=resets``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - R7
      - An lclk reset left both streams mid-frame. The rest of a host frame went out as a new
        frame, and the next device FIS was joined to an open one.
@@ -79,14 +79,14 @@ First review
        with one beat of data 0, last 1 and error 1. The rest of an interrupted host frame is taken
        and discarded up to its last dword and then reported with status 11.
      - ``+test=resets``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - R8
      - R_ERRp or a SYNC escape on a host frame was neither reported nor cleaned up.
      - serious
      - Every host frame returns its end status, and the rest of an aborted frame is discarded.
        The adapter does not resend, because retry belongs to the host transport layer.
      - ``+test=writes``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - R9
      - hresetn in a settings handshake could commit a wrong value, and a synchronized release
        lost the first access after reset.
@@ -94,7 +94,7 @@ First review
      - The holding registers have no reset and the request drops only after the acknowledge.
        The slave uses hresetn directly, with recovery and removal timed at the port.
      - ``+test=resets``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - R10
      - In shift mode the port registers were clocked about 1.3 ns before the core flops, against
        0.6 ns of scan_clk skew.
@@ -102,7 +102,7 @@ First review
      - The scan feeds of the port, emu_clk and hclk roots pass a shift-only delay, the scan_clk
        pin is at the south centre, and skew is judged over all scan flops.
      - insertion and skew script in shift mode, shift-mode hold at sign-off
-     - not run yet
+     - not met: scan_clk skew 1.089 ns over all scan flops on the tree of run H
    * - R11
      - The mux stack and the spread of the PHY pins put port insertion at 1.07 to 1.17 ns
        against 1.1 ns.
@@ -110,7 +110,7 @@ First review
      - The port branch has its own final gate, and the PHY pins and port registers are packed
        within 0.15 mm of it.
      - insertion and skew script after the clock tree, port budgets at sign-off
-     - not run yet
+     - met on the tree of run H: 0.792 ns, skew 0.118 ns; port budgets at sign-off not run
    * - m1
      - The HOLD figure counted events that met an ALIGN insertion, and the FIFO threshold left
        no room for an ALIGN pair.
@@ -119,13 +119,13 @@ First review
        threshold allows for the ALIGN pair and is derived as T = 5 of 32 entries, with no spare
        entry.
      - ``+test=hold``, ``+test=overrun``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst), hold_response_lclk 8
    * - m2
      - An lclk reset returns the rate to Gen1 and switches the clock.
      - minor
      - Specified so. The links are down after the reset and software runs OOB again.
      - ``+test=resets``, ``+test=rate``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - m3
      - In shift mode the select synchronizers had no clock, and reset synchronizers would clear
        their domains.
@@ -133,14 +133,14 @@ First review
      - Test muxes put scan_clk on the synchronizers, and in test_mode each reset comes from its
        port.
      - scan shift simulation
-     - not run yet
+     - not run yet on the current placement
    * - m4
      - Hold into the SRAM inputs is 1.04 ns at the slow corner, more than planned.
      - minor
      - The SRAM clock is taken about 0.4 ns early, and about one delay cell is budgeted for each
        of the 1,668 input pins.
      - hold at sign-off, slow and fast
-     - not run yet
+     - hold +0.100 ns at the fast corner after the tree of run J, placement parasitics; sign-off not run
    * - m5
      - The size estimate left out read ports, hold cells, ties and the clock tree, and the die
        could not hold the plan's own core.
@@ -149,7 +149,7 @@ First review
        carry the north-south wires. The contexts are 84 bits, and the replay-side read port
        carries 39.
      - first synthesis, floorplan check script
-     - not run yet
+     - TAG_COUNT 10 from synthesis (runs/sizing.rst); floorplan check passes
 
 Second review
 =============
@@ -181,7 +181,7 @@ Second review
      - One chain unit per port takes every append and free one at a time, from the context read
        to the context update, appends first. The page count changes only there.
      - ``+test=ncq``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - S3
      - At Gen1 with replay caught up and an ALIGN pair between the CRC and EOFp, the last payload
        dword left without its last flag, and only the CRC remained to end the frame.
@@ -191,7 +191,7 @@ Second review
        the FIS's end entry is in, so the last dword carries last and the status. A quota of one
        page stays legal.
      - ``+test=gen1``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - S4
      - Case analysis on the mux enables removed the checks on their paths, so an enable that
        arrives late could chop a pulse into lclk unseen by timing and by the zero-delay
@@ -201,7 +201,7 @@ Second review
        outputs of its gates by a clock-sense constraint. Each leg's gate is the kit's integrated
        clock gate, whose enable is timed against the live clock at both roots.
      - sign-off timing in ``gen2`` and ``gen1``, rate-switch simulation
-     - not run yet
+     - rate-switch simulation passes on the RTL (3.333 ns); sign-off timing not run
    * - S5
      - An lclk reset lost the status of a host frame already accepted, so the emulator waited
        for ever. After an emulator reset, the status of an earlier frame was taken as that of
@@ -212,7 +212,7 @@ Second review
        later statuses. After an emulator reset the lclk side drops results until the first dword
        of the next frame is pulled.
      - ``+test=resets``
-     - not run yet
+     - passed in the sign-off's bench run (runs/bench.rst)
    * - S6
      - In shift mode the mux enables follow the scan data, so a PHY clock running or parked
        high corrupts the chains. A shift simulation with the PHY clocks at 0 would not show it.

@@ -1125,8 +1125,9 @@ Utilization counts the SRAMs, and the core sits inside a margin of 20 um on each
      - 9.5%
 
 ``TAG_COUNT`` is set after the first synthesis to the value that comes nearest 115,000 cells,
-which the estimate puts at 24. The queue depth reported to the host follows it. The measured
-counts are entered in `Measured figures`_.
+which the estimate put at 24. Synthesis gave more cells outside the tag files than estimated,
+and 115,271 cells at 10, so ``TAG_COUNT`` is 10 and the queue depth reported to the host is 10.
+The measured counts are entered in `Measured figures`_.
 
 Placement
 ---------
@@ -1254,34 +1255,34 @@ The figures below come from runs and are entered here as they become available.
      - Measured
    * - ``TAG_COUNT`` chosen
      - 24
-     - to be measured
+     - 10 (synthesis, runs/sizing.rst)
    * - cells after synthesis
      - 114,750
-     - to be measured
+     - 115,271
    * - flops after synthesis
      - 27,030
-     - to be measured
+     - 23,355
    * - standard-cell area
      - 2.681 mm\ :sup:`2`
-     - to be measured
+     - 1.984 mm\ :sup:`2` before scan
    * - die outline
      - 3.082 x 2.055 mm
-     - to be measured
+     - 2.938 x 1.958 mm (run K)
    * - utilization at placement
      - 62%
-     - to be measured
+     - 61.9% set, 63.3% placed (run K)
    * - lclk port insertion, slow
      - 0.84 ns
-     - to be measured
+     - 0.792 ns (tree of run H, ``TAG_COUNT`` 13)
    * - lclk core insertion, slow
      - 2.4 ns
-     - to be measured
+     - 2.864 ns (tree of run H, ``TAG_COUNT`` 13)
    * - SRAM read slack, slow
      - 0.68 ns
-     - to be measured
+     - not measured yet
    * - PHY output setup slack, slow
      - 0.77 ns
-     - to be measured
+     - not measured yet
    * - static IR drop, worst rail
      - at most 3%
-     - to be measured
+     - not run (no routed grid)

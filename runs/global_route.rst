@@ -101,4 +101,8 @@ net as a balanced tree before repair. Next come ``write_port[0]`` to ``u_bank_11
 6.666 ns crossing bound). In run H the -0.139 ns path was the h2d FIFO read pointer into the link
 TX across 1.35 mm, plus 0.2 ns of a shift-mode hold buffer on the shared pointer net.
 
+Run K is the committed flow at TAG_COUNT 10 (115,271 cells), as CI runs it: the outline is
+2937.60 x 1958.40 um at 61.9%, 63.3% after placement, and setup after placement at the slow
+corner is +0.128 ns in gen2, +0.494 ns in gen1 and +4.539 ns in shift.
+
 Open: global routing is not clean, so no run has reached detailed routing.
