@@ -103,6 +103,14 @@ TX across 1.35 mm, plus 0.2 ns of a shift-mode hold buffer on the shared pointer
 
 Run K is the committed flow at TAG_COUNT 10 (115,271 cells), as CI runs it: the outline is
 2937.60 x 1958.40 um at 61.9%, 63.3% after placement, and setup after placement at the slow
-corner is +0.128 ns in gen2, +0.494 ns in gen1 and +4.539 ns in shift.
+corner is +0.128 ns in gen2, +0.494 ns in gen1 and +4.539 ns in shift. After the clock tree:
+
+.. code-block:: text
+
+   result gen2 slow  setup_wns -0.075 setup_tns -0.08 hold_wns 0.105 hold_tns 0.00
+   result gen2 fast  setup_wns 1.222 setup_tns 0.00 hold_wns 0.100 hold_tns 0.00
+   result gen1 slow  setup_wns 0.201 setup_tns 0.00 hold_wns 0.105 hold_tns 0.00
+   result shift slow setup_wns 2.560 setup_tns 0.00 hold_wns 0.105 hold_tns 0.00
+   result shift fast setup_wns 9.018 setup_tns 0.00 hold_wns 0.053 hold_tns 0.00
 
 Open: global routing is not clean, so no run has reached detailed routing.
