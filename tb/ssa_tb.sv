@@ -220,9 +220,12 @@ module ssa_tb;
     end
   end
 
+  // emu_stop holds emu_clk low, so that only scan_clk can clock the emulator side
+  bit emu_stop = 0;
+
   initial begin
     #1.7;
-    forever #10 emu_clk = ~emu_clk;
+    forever #10 emu_clk = emu_stop ? 1'b0 : ~emu_clk;
   end
 
   initial begin
@@ -695,6 +698,17 @@ module ssa_tb;
       past.past_count = 1;
       ports[2].drive_tx.push_back(past);
     end
+
+    // pio setup with a short count, then a data fis past it
+    for (int p = 0; p < PORTS; p++) begin
+      ssa_frame past;
+      ports[p].drive_tx.push_back(make_pio_setup(4 * (20 + p)));
+      ports[p].drive_tx.push_back(make_data(20 + p, seed));
+      ports[p].drive_tx.push_back(make_pio_setup(4 * (12 + 3 * p)));
+      past = make_data(30 + 5 * p, seed);
+      past.past_count = 1;
+      ports[p].drive_tx.push_back(past);
+    end
     wait_quiet(200);
     check(ports[3].bad_tags_sent == 1, "the out-of-range DMA Setup was not acknowledged");
     for (int p = 1; p < PORTS; p++)
@@ -1031,6 +1045,35 @@ module ssa_tb;
     wait_quiet(400);
     for (int p = 0; p < PORTS; p++)
       check_counters(p);
+
+    test_mode_phase();
+  endtask
+
+  // test mode with emu_clk stopped, so scan_clk alone clocks the lclk and emulator sides
+  task automatic test_mode_phase();
+    change_watch = 0;
+    lclk_reset_n = 0;
+    emu_reset_n = 0;
+    emu_stop = 1;
+    repeat (4) @(posedge scan_clk);
+    test_mode = 1;
+    repeat (4) @(posedge scan_clk);
+    @(negedge scan_clk);
+    lclk_reset_n = 1;
+    emu_reset_n = 1;
+    repeat (20) @(posedge scan_clk);
+    for (int p = 0; p < PORTS; p++)
+      check(fis_h2d_ready[p] === 1'b1 && fis_d2h_valid[p] === 1'b0 && fis_h2d_status_valid[p] === 1'b0,
+            $sformatf("port %0d: ready %b, d2h valid %b, status valid %b after 20 scan_clk cycles in test mode", p,
+                      fis_h2d_ready[p], fis_d2h_valid[p], fis_h2d_status_valid[p]));
+    emu_reset_n = 0;
+    @(posedge scan_clk);
+    #1;
+    for (int p = 0; p < PORTS; p++)
+      check(fis_h2d_ready[p] === 1'b0, $sformatf("port %0d: fis_h2d_ready high with emu_reset_n low in test mode", p));
+    lclk_reset_n = 0;
+    test_mode = 0;
+    emu_stop = 0;
   endtask
 
   function automatic void push_expected_status(int p, logic [1:0] status, bit optional, string name);
