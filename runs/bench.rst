@@ -51,4 +51,9 @@ mended in the RTL or, where the specification was settled the other way, in the 
      - the testbench issued a non-queued command with a queued one outstanding
      - testbench follows the ATA rule
 
-Not run on this record: gate-level simulation, coverage and mutants.
+Mutants (``signoff run ... --only mutants``): the first draw caught 24 of 30 and 13 of 20 in
+control logic. Tests added for a PIO Setup whose Data FIS runs past its count and for a
+test-mode phase of the resets run brought this to 25 of 30 (bar 26, not met) and 15 of 20 (bar
+14, met). The survivors are listed in the pending list with the cases still to write.
+
+Not run on this record: gate-level simulation and coverage.

@@ -113,4 +113,17 @@ corner is +0.128 ns in gen2, +0.494 ns in gen1 and +4.539 ns in shift. After the
    result shift slow setup_wns 2.560 setup_tns 0.00 hold_wns 0.105 hold_tns 0.00
    result shift fast setup_wns 9.018 setup_tns 0.00 hold_wns 0.053 hold_tns 0.00
 
+Global routing of run K completed in 292 s and left congestion on every layer, tightest at 145%
+near (1051, 1483) um, just above the west corridor's upper end:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal2          911032        271030           29.75%             0 /  4 / 1497
+   Metal3         1145111        706007           61.65%             4 /  0 / 2420
+   Metal4         1245888        440698           35.37%             0 /  2 / 300
+   Metal5         1345457        719521           53.48%             2 /  0 / 1164
+   TopMetal1          93607         29730           31.76%             0 /  1 / 1099
+   Total          4741095       2166986           45.71%             6 /  7 / 6480
+
 Open: global routing is not clean, so no run has reached detailed routing.

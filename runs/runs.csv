@@ -17,3 +17,5 @@ J,TAG_COUNT 13 with the round-robin fix,global route,clock tree,-0.873,-37.27,0.
 synth-sizing-2,TAG_COUNT 13/11/10 with the round-robin fix,synthesis,,,,,,,,sizing.rst
 K,TAG_COUNT 10 (CI run of the committed flow),placement,placement,0.128,0.00,,,,5752995,global_route.rst
 K-cts,TAG_COUNT 10 (CI run of the committed flow),clock tree,clock tree,-0.075,-0.08,0.053,,,5752995,global_route.rst
+K-grt,TAG_COUNT 10 (CI run of the committed flow),global route,clock tree,-0.075,-0.08,0.053,6480,,5752995,global_route.rst
+equivalence-10,TAG_COUNT 10,equivalence (inconclusive),,,,,,,,equivalence.rst
