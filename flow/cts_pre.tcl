@@ -32,4 +32,48 @@ foreach name [dict keys $roots] {
 }
 puts "clock tree roots: $root_nets"
 
-set ::env(CTS_ARGS) [list -clk_nets $root_nets -sink_clustering_size 8 -no_tree_balance]
+# reset trees
+# Placement repair buffers each domain's reset as one long chain that passes
+# its loads in turn, and in run L the release reached the farthest lclk
+# registers through 60 buffers, 0.79 ns after the recovery limit. The chain is
+# taken out and the tree builder gives the reset a balanced tree instead.
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} continue
+  set net [$reset_pin getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  dict incr reset_roots [$net getName]
+}
+dict for {name sinks} $reset_roots {
+  if {$sinks < 200} continue
+  set buffers {}
+  set pending [list [$block findNet $name]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  puts "reset tree on $name: $sinks reset pins, [llength $buffers] buffers removed"
+  lappend root_nets $name
+}
+
+# Left unbounded, the tree builder spent 0.88 ns of skew on the core tree in run
+# K, and scan_clk reaches every flop through these trees, with 0.6 ns of skew
+# allowed across all of them. The bound includes the reserve for routing.
+set ::env(CTS_ARGS) [list -clk_nets $root_nets -sink_clustering_size 8 -no_tree_balance -max_skew 0.5]

@@ -55,7 +55,8 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/outline.mk
 
 # A stage's database is removed when the content of its scripts or settings
 # changes, so that the stock flow redoes it and the stages after it. The stock
-# flow itself goes by file times alone.
+# flow itself goes by file times alone. The routing layers and their
+# adjustments are set at the floorplan and kept in the database.
 define stage_inputs
 $(ORFS_RESULTS)/$(1).sum: FORCE
 	mkdir -p $(ORFS_RESULTS)
@@ -64,12 +65,12 @@ $(ORFS_RESULTS)/$(1).sum: FORCE
 	rm -f $$@.new
 STAGE_SUMS += $(ORFS_RESULTS)/$(1).sum
 endef
-$(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl constraints/*.sdc))
+$(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/pins.tcl flow/tracks.tcl flow/routing.tcl flow/scan_swap.tcl constraints/*.sdc))
 $(eval $(call stage_inputs,2_2_floorplan_macro,flow/macros.tcl flow/preplace.tcl flow/return_region.tcl))
 $(eval $(call stage_inputs,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call stage_inputs,3_1_place_gp_skip_io,flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))
 $(eval $(call stage_inputs,4_1_cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl flow/latency.tcl))
-$(eval $(call stage_inputs,5_1_grt,flow/routing.tcl))
+$(eval $(call stage_inputs,5_1_grt,flow/routing.tcl flow/global_route_pre.tcl))
 
 floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(STAGE_TIME) $(ORFS) floorplan

@@ -30,16 +30,36 @@ set site_width 0.48
 set pin_channel [expr {36 * $row_height}]
 set back_gap [expr {6 * $row_height}]
 # The two corridors carry the buses into the middle column as well as their
-# share of the north-south wires, so each takes five sixteenths of the free
-# width and each edge strip three.
+# share of the north-south wires, so each takes six sixteenths of the free
+# width and each edge strip two. Run K's global route crossed the top SRAM row
+# with about 780 wires in each corridor and 180 to 260 in each edge strip.
 set free_width [expr {$core_width - 3 * $sram_width}]
-set edge_strip [expr {3.0 * $free_width / 16.0}]
-set corridor [expr {5.0 * $free_width / 16.0}]
+set edge_strip [expr {2.0 * $free_width / 16.0}]
+set corridor [expr {6.0 * $free_width / 16.0}]
 set band_height [expr {4 * $sram_height + 2 * $pin_channel + $back_gap}]
 # The link pipes and tag files south of the band hold about three fifths of
 # the logic that lies outside it, so the band stands north of the middle.
 set south_share 0.6
 set band_y [expr {$core_y + round($south_share * ($core_height - $band_height) / $row_height) * $row_height}]
+
+# gcell alignment
+# The global router takes a gcell that an SRAM edge cuts as blocked on Metal1
+# to Metal4, and the read data leaves the band northwards through the gcells
+# above the top row. The band moves by up to two rows so that the top edge
+# lies low in its gcell, which leaves the gcell above it free.
+set gcell [expr {15 * [ord::dbu_to_microns [[[ord::get_db_tech] findLayer Metal2] getPitch]]}]
+set best_shift 0
+set best_room -1.0
+for {set shift -2} {$shift <= 2} {incr shift} {
+  set offset [expr {fmod($band_y + $shift * $row_height + $band_height, $gcell)}]
+  set room [expr {min($offset, $gcell / 2.0 - $offset)}]
+  if {$room > $best_room} {
+    set best_room $room
+    set best_shift $shift
+  }
+}
+set band_y [expr {$band_y + $best_shift * $row_height}]
+puts [format "band at y %.2f um, top edge %.2f um into its gcell" $band_y [expr {fmod($band_y + $band_height, $gcell)}]]
 
 set row_y [list \
   $band_y \
