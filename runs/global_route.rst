@@ -126,4 +126,80 @@ near (1051, 1483) um, just above the west corridor's upper end:
    TopMetal1          93607         29730           31.76%             0 /  1 / 1099
    Total          4741095       2166986           45.71%             6 /  7 / 6480
 
-Open: global routing is not clean, so no run has reached detailed routing.
+
+Runs L to N2
+------------
+
+Run K's guides showed where the overflow came from. Across the top SRAM row about 780 wires
+crossed in each corridor against some 600 tracks on Metal2 and Metal4, while each edge strip
+carried 180 to 260 of its 360. The wires were read data from the capture registers to the
+return stage north of the band (698), the host and receive streams (256), and the replay side's
+page requests into the bank arbiters. Run L gives each corridor six sixteenths of the free width
+and each edge strip two. Placed and routed without the clock tree, the corridors came clean, and
+the overflow moved north of the band, where the read data and the FIFO halves fan out
+horizontally from the corridors' upper ends on Metal3 (1,881 tracks, against 1,800 for run K's
+placement).
+
+With the Metal3 reserve cut from 0.20 to 0.15 and that of Metal5, which carries no cell pins,
+from 0.10 to 0.05, run L's placement routed with 127 tracks over and its clock tree database
+with 254. Run M set those values at the floorplan as well, so that the placer saw them, and
+packed the north tighter (1,951 after the repairs). Run N keeps the placer's view at 0.20 and
+0.10 and lowers them only for the router.
+
+The rest lay in the gcell row at the top SRAM edge, where a gcell that the edge cuts counts as
+blocked on Metal1 to Metal4. The band now moves by up to two rows so that its top edge lies low
+in its gcell (1.18 um into it).
+
+Run L also bounds the tree builder's skew at 0.5 ns, since the core tree had taken 0.88 ns in run
+K. After the tree, gen2 setup at the slow corner was -0.793 ns: the lclk reset release reached
+the farthest counters through a chain of 60 buffers that placement repair had built along the
+reset net. Run N2 takes each reset net with over 200 reset pins off that chain and gives it a
+balanced tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks, first route / after repair)
+     - Slow gen2 setup after the tree (ns)
+   * - K
+     - committed flow of the last record
+     - 3,794 / 4,569
+     - -0.075
+   * - L
+     - corridors 6/16, edge strips 2/16, skew bound 0.5 ns
+     - 254 (router reserve of N, no repair)
+     - -0.793 (reset chain)
+   * - M
+     - L with the lower reserve at the floorplan, band aligned to the gcells
+     - 1,330 / 1,951
+     -
+   * - N
+     - M with the placer's reserve as in K
+     - 501 / 464
+     -
+   * - N2
+     - N with reset trees
+     - 677 / 1,176
+     - see the detailed routing record
+
+In run N2 the lclk core tree is 1.633 to 2.104 ns with 0.471 ns of skew at the slow corner, by the
+tree builder's own report. Setup at global routing, with its estimated wires, is -1.004 ns (TNS
+-46.2 ns) at ``u_page_buffer.u_bank_5.addr_q``. No gcell edge is short of free tracks in any of
+these runs: the overflow counts tracks beyond the reserve that each layer keeps for pin access.
+Detailed routing was started on run N2 with 1,176 tracks of such overflow left, against the
+rule of routing only a clean global route, to learn its run time and what it leaves. It took
+1,053 s on eight threads and ended with 2 violations after 4 rounds (the router's report
+``5_route_drc.rpt``) and one antenna violation on one net. After the clock tree of run N2:
+
+.. code-block:: text
+
+   result gen2 slow  setup_wns -0.135 setup_tns -1.35 hold_wns 0.173
+   result gen2 fast  setup_wns 1.192                  hold_wns 0.100
+   result gen1 slow  setup_wns 0.089                  hold_wns 0.173
+   result shift slow setup_wns 3.469                  hold_wns 0.121
+   result shift fast setup_wns 9.269                  hold_wns 0.083
+
+Not run on run N2: timing of the routed layout, the GDS, the sign-off and the project's own
+checks on the routed netlist. The run is not part of CI.

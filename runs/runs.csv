@@ -19,3 +19,8 @@ K,TAG_COUNT 10 (CI run of the committed flow),placement,placement,0.128,0.00,,,,
 K-cts,TAG_COUNT 10 (CI run of the committed flow),clock tree,clock tree,-0.075,-0.08,0.053,,,5752995,global_route.rst
 K-grt,TAG_COUNT 10 (CI run of the committed flow),global route,clock tree,-0.075,-0.08,0.053,6480,,5752995,global_route.rst
 equivalence-10,TAG_COUNT 10,equivalence (inconclusive),,,,,,,,equivalence.rst
+L,TAG_COUNT 10,clock tree,clock tree,-0.793,-8.86,0.077,254,,5752995,global_route.rst
+M,TAG_COUNT 10,global route,global route,,,,1951,,5752995,global_route.rst
+N,TAG_COUNT 10,global route,global route,,,,464,,5752995,global_route.rst
+N2-cts,TAG_COUNT 10,clock tree,clock tree,-0.135,-1.35,0.083,,,5752995,global_route.rst
+N2,TAG_COUNT 10,detailed route,global route,-1.004,-46.2,,1176,2,5752995,global_route.rst
