@@ -1,57 +1,84 @@
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_RTL := $(RTL_FILES)
-ROUTED_DEF := $(FLOW_BUILD)/routed.def
-ROUTED_NETLIST := $(CHECKS_BUILD)/routed.v
 export SIMULATE ?= $(CURDIR)/tools/simulate.sh
 
-.PHONY: checks checks-bad check-x check-x-rtl check-x-bad check-scan check-scan-bad \
-  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad
+# layout that the netlist checks read: the routed one once it exists, else the tree's
+CHECK_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/routed.def) $(FLOW_BUILD)/cts.def)
+CHECK_NETLIST := $(CHECKS_BUILD)/$(notdir $(CHECK_DEF:.def=.v))
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 
-checks: check-x check-scan check-rate check-clock-tree
+# parasitics for the clock tree check: a folder of CORNER.spef, else extracted
+# from a routed layout, else the placement estimate
+CLOCK_TREE_SPEF_DIR ?=
+CLOCK_TREE_PARASITICS = $(if $(CLOCK_TREE_SPEF_DIR),--spef-dir $(CLOCK_TREE_SPEF_DIR),$(if $(findstring routed,$(notdir $(CHECK_DEF))),--extract))
 
-checks-bad: check-x-bad check-scan-bad check-rate-bad check-clock-tree-bad
+# the hold run's log; empty runs it
+HOLD_LOG ?=
+
+.PHONY: checks checks-bad check-x check-x-layout check-x-rtl check-x-bad check-scan check-scan-bad \
+  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-hold check-hold-bad
+
+checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold
+
+checks-bad: check-x-bad check-scan-bad check-rate-bad check-clock-tree-bad check-hold-bad
+
+$(CHECK_NETLIST): $(CHECK_DEF)
+	mkdir -p $(CHECKS_BUILD)
+	DEF=$< NETLIST=$@ openroad -threads 1 -no_init -exit scripts/def_to_verilog.tcl > $(@:.v=_netlist.log) 2>&1
 
 # four-state reset check
 check-x:
 	scripts/x_check.py --build $(CHECKS_BUILD)/x --netlist $(SYNTH_NETLIST)
 
+check-x-layout: $(CHECK_NETLIST)
+	scripts/x_check.py --build $(CHECKS_BUILD)/x_layout --netlist $(CHECK_NETLIST) --stitched
+
 check-x-rtl:
 	scripts/x_check.py --build $(CHECKS_BUILD)/x_rtl --rtl $(CHECK_RTL)
 
 check-x-bad:
+	mkdir -p $(CHECKS_BUILD)
 	scripts/x_check.py --build $(CHECKS_BUILD)/x_bad --rtl $(CHECK_RTL) --bad | tee $(CHECKS_BUILD)/x_bad.txt; \
 	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^phy_tx_control_0 *unknown' $(CHECKS_BUILD)/x_bad.txt
 
 # scan shift through every chain
-check-scan:
-	scripts/scan_shift_check.py --build $(CHECKS_BUILD)/scan --def $(FLOW_BUILD)/placed.def \
-	  --chains $(FLOW_BUILD)/scan_chains.tsv
+check-scan: $(CHECK_NETLIST)
+	scripts/scan_shift_check.py --build $(CHECKS_BUILD)/scan --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
 
-check-scan-bad:
-	scripts/scan_shift_check.py --build $(CHECKS_BUILD)/scan_bad --def $(FLOW_BUILD)/placed.def \
-	  --chains $(FLOW_BUILD)/scan_chains.tsv --bad | tee $(CHECKS_BUILD)/scan_bad.txt; \
+check-scan-bad: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_BUILD)
+	scripts/scan_shift_check.py --build $(CHECKS_BUILD)/scan_bad --netlist $(CHECK_NETLIST) \
+	  --chains $(CHECK_CHAINS) --bad | tee $(CHECKS_BUILD)/scan_bad.txt; \
 	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^chain  3: trace stops' $(CHECKS_BUILD)/scan_bad.txt
 
 # zero-delay rate switches
-$(ROUTED_NETLIST): $(ROUTED_DEF)
-	mkdir -p $(CHECKS_BUILD)
-	DEF=$< NETLIST=$@ openroad -threads 1 -no_init -exit scripts/def_to_verilog.tcl > $(CHECKS_BUILD)/routed_netlist.log 2>&1
-
-check-rate: $(ROUTED_NETLIST)
-	scripts/rate_switch_check.py --build $(CHECKS_BUILD)/rate --netlist $(ROUTED_NETLIST)
+check-rate: $(CHECK_NETLIST)
+	scripts/rate_switch_check.py --build $(CHECKS_BUILD)/rate --netlist $(CHECK_NETLIST)
 
 check-rate-rtl:
 	scripts/rate_switch_check.py --build $(CHECKS_BUILD)/rate_rtl --rtl $(CHECK_RTL)
 
 check-rate-bad:
+	mkdir -p $(CHECKS_BUILD)
 	scripts/rate_switch_check.py --build $(CHECKS_BUILD)/rate_bad --rtl $(CHECK_RTL) --bad | tee $(CHECKS_BUILD)/rate_bad.txt; \
 	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^lclk_core root .* [1-9][0-9]* under' $(CHECKS_BUILD)/rate_bad.txt
 
 # insertion and skew after the tree
 check-clock-tree:
-	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree --def $(FLOW_BUILD)/cts.def
+	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree --def $(CHECK_DEF) $(CLOCK_TREE_PARASITICS)
 
 check-clock-tree-bad:
-	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree_bad --def $(FLOW_BUILD)/cts.def --bad \
+	mkdir -p $(CHECKS_BUILD)
+	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree_bad --def $(CHECK_DEF) --bad $(CLOCK_TREE_PARASITICS) \
 	  | tee $(CHECKS_BUILD)/clock_tree_bad.txt; \
-	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^lclk_core gen2 slow *over limit' $(CHECKS_BUILD)/clock_tree_bad.txt
+	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^lclk_core gen2 slow *over limit (insertion' $(CHECKS_BUILD)/clock_tree_bad.txt
+
+# hold response on every port
+check-hold:
+	scripts/hold_bound_check.py --build $(CHECKS_BUILD)/hold $(if $(HOLD_LOG),--log $(HOLD_LOG))
+
+check-hold-bad:
+	mkdir -p $(CHECKS_BUILD)
+	scripts/hold_bound_check.py --build $(CHECKS_BUILD)/hold_bad --log tests/cases/hold_bound_bad/hold.log \
+	  | tee $(CHECKS_BUILD)/hold_bad.txt; \
+	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^port 2 *over the bound' $(CHECKS_BUILD)/hold_bad.txt

@@ -17,10 +17,18 @@ read_def $::env(DEF)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+# drivers that the parasitics leave out, wholly or in part
+set unannotated {}
+if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  puts "CLOCKTREE parasitics $::env(SPEF)"
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> pin]} { dict set unannotated $pin 1 }
+  }
 } else {
   estimate_parasitics -placement
+  puts "CLOCKTREE parasitics placement"
 }
 
 set block [ord::get_db_block]
@@ -36,6 +44,12 @@ proc clock_sinks {net} {
     set pending [lassign $pending net]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
+    incr ::tree_nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $::unannotated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+        incr ::tree_unannotated
+      }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
@@ -68,7 +82,21 @@ set roots [dict create \
   emu_clk   [list $::env(EMU_ROOT) X] \
   hclk      [list $::env(HOST_ROOT) X]]
 
+# The trees below the four roots are walked in every mode, so that their
+# nets' parasitics are checked in shift mode too.
+set tree_nets 0
+set tree_unannotated 0
 set groups {}
+dict for {group root} $roots {
+  set net [root_net {*}$root]
+  if {$net eq ""} {
+    puts "CLOCKTREE group $group no root [lindex $root 0]"
+    continue
+  }
+  dict set groups $group [clock_sinks $net]
+}
+puts "CLOCKTREE annotation nets $tree_nets unannotated $tree_unannotated"
+
 if {$mode eq "shift"} {
   set scan_sinks {}
   foreach inst [$block getInsts] {
@@ -76,24 +104,21 @@ if {$mode eq "shift"} {
       lappend scan_sinks "[$inst getName]/CLK"
     }
   }
-  dict set groups scan_clk $scan_sinks
-} else {
-  dict for {group root} $roots {
-    set net [root_net {*}$root]
-    if {$net eq ""} {
-      puts "CLOCKTREE group $group no root [lindex $root 0]"
-      continue
-    }
-    dict set groups $group [clock_sinks $net]
-  }
+  set groups [dict create scan_clk $scan_sinks]
 }
 
 # latency and skew by group
+# Skew is the latest late arrival less the earliest early one, so the 5%
+# derates count against it. SRAM clock pins and registers are also given
+# apart, because the SRAMs are clocked early on purpose.
 dict for {group sinks} $groups {
-  set latest -1.0
-  set earliest 1.0e9
-  set latest_pin ""
-  set earliest_pin ""
+  foreach part {all sram registers} {
+    set latest($part) -1.0
+    set earliest($part) 1.0e9
+    set latest_pin($part) ""
+    set earliest_pin($part) ""
+    set count($part) 0
+  }
   set unclocked 0
   foreach name $sinks {
     set pin [get_pins -quiet $name]
@@ -101,10 +126,20 @@ dict for {group sinks} $groups {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {$late eq "" || $early eq "" || abs($late) > 1.0e6 || abs($early) > 1.0e6} { incr unclocked; continue }
-    if {$late > $latest} { set latest $late; set latest_pin $name }
-    if {$early < $earliest} { set earliest $early; set earliest_pin $name }
+    set kind [expr {[string match */A_CLK $name] ? "sram" : "registers"}]
+    foreach part [list all $kind] {
+      incr count($part)
+      if {$late > $latest($part)} { set latest($part) $late; set latest_pin($part) $name }
+      if {$early < $earliest($part)} { set earliest($part) $early; set earliest_pin($part) $name }
+    }
   }
   puts [format "CLOCKTREE group %s sinks %d unclocked %d latest %.3f %s earliest %.3f %s" \
-    $group [llength $sinks] $unclocked $latest $latest_pin $earliest $earliest_pin]
+    $group [llength $sinks] $unclocked $latest(all) $latest_pin(all) $earliest(all) $earliest_pin(all)]
+  foreach part {sram registers} {
+    if {$count($part) > 0} {
+      puts [format "CLOCKTREE part %s %s sinks %d latest %.3f earliest %.3f" \
+        $group $part $count($part) $latest($part) $earliest($part)]
+    }
+  }
 }
 puts "CLOCKTREE done"

@@ -15,18 +15,23 @@ ROOTS = {"PORT_ROOT": "u_clock_mux.u_port_root.u_cell", "CORE_ROOT": "u_clock_mu
          "EMU_ROOT": "u_emu_clock_root.u_cell", "HOST_ROOT": "u_host_clock_root.u_cell"}
 
 
-def openroad(script, log, **variables):
+def openroad(script, log, seconds=900, **variables):
     environment = dict(os.environ, **{key: str(value) for key, value in variables.items()})
     with open(log, "w") as handle:
-        return subprocess.run(["timeout", "600", "openroad", "-threads", "1", "-no_init", "-exit", str(script)],
-                              env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(["timeout", str(seconds), "openroad", "-threads", "1", "-no_init", "-exit", str(script)],
+                                env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status == 124:
+        with open(log, "a") as handle:
+            handle.write(f"stopped after {seconds} s\n")
+    return status
 
 
 def main():
     parser = argparse.ArgumentParser(description="clock insertion and skew by group, mode and corner")
     parser.add_argument("--build", required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="layout after the clock tree")
-    parser.add_argument("--spef", default="", help="parasitics in place of the placement estimate")
+    parser.add_argument("--spef-dir", help="folder with CORNER.spef for each corner, in place of the placement estimate")
+    parser.add_argument("--extract", action="store_true", help="extract the routed layout's parasitics first")
     parser.add_argument("--limits", default=str(simulation.SCRIPTS / "clock_tree_limits.tsv"))
     parser.add_argument("--bad", action="store_true", help="move one SRAM clock pin onto the core root first")
     parser.add_argument("--root", action="append", default=[], help="NAME=INSTANCE, to override a root")
@@ -48,6 +53,20 @@ def main():
         if not limits:
             raise RuntimeError(f"no limits in {arguments.limits}")
         layout = arguments.def_path
+        spef = {corner: "" for corner in CORNERS}
+        if arguments.spef_dir and arguments.extract:
+            raise RuntimeError("give --spef-dir or --extract, not both")
+        if arguments.spef_dir:
+            spef = {corner: str(Path(arguments.spef_dir) / f"{corner}.spef") for corner in CORNERS}
+            for path in spef.values():
+                if not Path(path).is_file():
+                    raise RuntimeError(f"missing {path}")
+        if arguments.extract:
+            extracted = build / "extracted.spef"
+            if openroad(simulation.SCRIPTS / "extract_parasitics.tcl", build / "extract.log", seconds=1800,
+                        DEF=arguments.def_path, SPEF=extracted) != 0 or not extracted.is_file():
+                raise RuntimeError(f"parasitics not extracted (see {build}/extract.log)")
+            spef = {corner: str(extracted) for corner in CORNERS}
         if arguments.bad:
             layout = build / "moved.def"
             if openroad(simulation.SCRIPTS / "move_clock_sink.tcl", build / "move.log",
@@ -65,11 +84,14 @@ def main():
     def run(job):
         mode, corner = job
         log = build / f"{mode}_{corner}.log"
-        status = openroad(simulation.SCRIPTS / "clock_tree.tcl", log, DEF=layout, SPEF=arguments.spef,
+        status = openroad(simulation.SCRIPTS / "clock_tree.tcl", log, DEF=layout, SPEF=spef[corner],
                           MODE=mode, CORNER=corner, **roots)
         return job, status, log
 
     results = {}
+    parts = {}
+    parasitics = set()
+    annotation = {}
     with ThreadPoolExecutor(max_workers=2) as pool:
         for (mode, corner), status, log in pool.map(run, jobs):
             lines = simulation.tagged_lines(log, "CLOCKTREE")
@@ -83,10 +105,33 @@ def main():
                     group, sinks, unclocked, latest, latest_pin, earliest, earliest_pin = match.groups()
                     results[(group, mode, corner)] = (int(sinks), int(unclocked), float(latest),
                                                       latest_pin.replace("\\", ""), float(earliest))
-                elif line != "done" and not line.startswith("group "):
-                    failures.append(f"unparsed line: {line}")
-                elif line.startswith("group ") and not match:
+                    continue
+                match = re.fullmatch(r"part (\w+) (sram|registers) sinks (\d+) latest (\S+) earliest (\S+)", line)
+                if match:
+                    group, part, sinks, latest, earliest = match.groups()
+                    parts.setdefault((group, mode, corner), []).append(
+                        f"{'SRAM clock pins' if part == 'sram' else 'registers'} ({sinks}) {earliest} to {latest} ns")
+                    continue
+                match = re.fullmatch(r"annotation nets (\d+) unannotated (\d+)", line)
+                if match:
+                    nets, unannotated = map(int, match.groups())
+                    annotation[(mode, corner)] = (nets, unannotated)
+                    continue
+                if line.startswith("parasitics "):
+                    parasitics.add(line.split(" ", 1)[1])
+                elif line.startswith("group "):
                     failures.append(f"{mode} {corner}: {line}")
+                elif line != "done":
+                    failures.append(f"unparsed line: {line}")
+
+    # every clock net must carry the parasitics that were read
+    missing = sum(unannotated for _, unannotated in annotation.values())
+    nets = max((count for count, _ in annotation.values()), default=0)
+    spread = f", {missing} clock net drivers unannotated over {len(annotation)} sessions of {nets} tree nets" \
+        if any(spef.values()) else ""
+    print(f"{'parasitics':24} {', '.join(sorted(parasitics)) or 'none read'}{spread}")
+    if len(annotation) != len(jobs) or (any(spef.values()) and missing):
+        failures.append("parasitics")
 
     for row in limits:
         insertion_limit = float(row["insertion_ns"])
@@ -100,9 +145,14 @@ def main():
                     continue
                 sinks, unclocked, latest, latest_pin, earliest = results[(row["group"], mode, corner)]
                 skew = latest - earliest
-                good = sinks > 0 and unclocked == 0 and latest <= insertion_limit and skew <= skew_limit
-                print(f"{item:24} {'within limits' if good else 'over limit'}, {sinks} sinks, {unclocked} unclocked, insertion {latest:.3f} ns "
-                      f"(limit {insertion_limit}), skew {skew:.3f} ns (limit {skew_limit}), latest {latest_pin}")
+                misses = [name for name, missed in (("no sinks", sinks == 0), ("unclocked", unclocked > 0),
+                                                    ("insertion", latest > insertion_limit),
+                                                    ("skew", skew > skew_limit)) if missed]
+                good = not misses
+                split = parts.get((row["group"], mode, corner), [])
+                detail = f"; {', '.join(split)}" if len(split) > 1 else ""
+                print(f"{item:24} {'within limits' if good else 'over limit (' + ', '.join(misses) + ')'}, {sinks} sinks, {unclocked} unclocked, insertion {latest:.3f} ns "
+                      f"(limit {insertion_limit}), skew {skew:.3f} ns (limit {skew_limit}), latest {latest_pin}{detail}")
                 if not good:
                     failures.append(item)
 

@@ -30,11 +30,37 @@ class Netlist:
             self.aliases.setdefault(plain(match.group(2)), []).append(plain(match.group(1)))
 
 
+def clock_roots(path):
+    """Names of the two root OR cells of the clock mux, as the netlist spells them."""
+    roots = {}
+    text = Path(path).read_text()
+    for match in re.finditer(r"^\s*(sg13g2_or\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+        name = match.group(2)
+        if "u_clock_mux" not in name:
+            continue
+        for root in ("core", "port"):
+            if f"u_{root}_root" in name:
+                roots.setdefault(root, []).append(name)
+    for root in ("core", "port"):
+        if len(roots.get(root, [])) != 1:
+            raise RuntimeError(f"expected one OR cell of u_clock_mux.u_{root}_root, found {roots.get(root, [])}")
+    return {root: names[0] for root, names in roots.items()}
+
+
+def write_root_probes(path, roots):
+    """Assignments of lclk_core_root and lclk_port_root to the root cells' outputs."""
+    lines = []
+    for root, name in roots.items():
+        reference = f"{name} " if name.startswith("\\") else name
+        lines.append(f"assign lclk_{root}_root = dut.{reference}.X;")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def is_scan_register(cell):
     return re.fullmatch(r"sg13g2_sdf\w+", cell) is not None
 
 
-def scan_successors(netlist, net, end, depth=4):
+def scan_successors(netlist, net, end, depth=12):
     """Scan inputs and the chain end reached from a net through buffers and inverters."""
     found = []
     if net == end or end in netlist.aliases.get(net, []):

@@ -4,37 +4,12 @@ import re
 import sys
 from pathlib import Path
 
+import netlist as netlists
 import simulation
 
 SWITCHES = 4
 MIN_PHASE_NS = 3.3
 FRAMES = ["gen1_before"] + [f"after_switch_{number}" for number in range(1, SWITCHES + 1)]
-
-
-def root_instances(netlist):
-    """Names of the two root OR cells of the clock mux, as the netlist spells them."""
-    roots = {}
-    text = Path(netlist).read_text()
-    for match in re.finditer(r"^\s*(sg13g2_or\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
-        name = match.group(2)
-        plain = name.lstrip("\\")
-        if "u_clock_mux" not in plain:
-            continue
-        for root in ("core", "port"):
-            if f"u_{root}_root" in plain:
-                roots.setdefault(root, []).append(name)
-    for root in ("core", "port"):
-        if len(roots.get(root, [])) != 1:
-            raise RuntimeError(f"expected one OR cell of u_clock_mux.u_{root}_root, found {roots.get(root, [])}")
-    return {root: names[0] for root, names in roots.items()}
-
-
-def write_probes(build, roots):
-    lines = []
-    for root, name in roots.items():
-        reference = f"{name} " if name.startswith("\\") else name
-        lines.append(f"assign lclk_{root}_root = dut.{reference}.X;")
-    (build / "rate_switch_probes.svh").write_text("\n".join(lines) + "\n")
 
 
 def force_leg_on_rtl(sources, build):
@@ -96,7 +71,7 @@ def main():
 
     try:
         if arguments.netlist:
-            roots = root_instances(arguments.netlist)
+            roots = netlists.clock_roots(arguments.netlist)
             design = [force_leg_on_netlist(arguments.netlist, build) if arguments.bad else arguments.netlist]
             models = simulation.kit_models(build, register_delay_ns=0.01)
         elif arguments.rtl:
@@ -105,7 +80,7 @@ def main():
             models = simulation.kit_models(build)
         else:
             raise RuntimeError("give --netlist or --rtl")
-        write_probes(build, roots)
+        netlists.write_root_probes(build / "rate_switch_probes.svh", roots)
         for path in design + models:
             if not Path(path).is_file():
                 raise RuntimeError(f"missing {path}")

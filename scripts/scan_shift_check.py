@@ -11,6 +11,7 @@ import netlist as netlists
 import simulation
 
 CHAINS = 16
+ROOTS = ("lclk_core", "lclk_port")
 
 
 def def_to_verilog(def_path, build):
@@ -69,6 +70,7 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     failures = []
     lines = {chain: [] for chain in range(CHAINS)}
+    roots = {root: [] for root in ROOTS}
 
     try:
         if arguments.netlist:
@@ -90,6 +92,7 @@ def main():
             if not Path(arguments.chains).is_file():
                 raise RuntimeError(f"missing {arguments.chains}")
             listed = read_chain_file(arguments.chains)
+        netlists.write_root_probes(build / "scan_probes.svh", netlists.clock_roots(verilog))
         models = simulation.kit_models(build, register_delay_ns=0.01)
     except (RuntimeError, OSError) as error:
         print(f"setup failed: {error}")
@@ -144,6 +147,16 @@ def main():
                     lines[chain].append(f"clocks {run}: {mismatches} of {compared} bits wrong, {detail}")
                 else:
                     lines[chain].append(f"clocks {run}: {compared} bits out")
+                continue
+            match = re.fullmatch(r"root (lclk_core|lclk_port) samples (\d+) unknown (\d+) wrong (\d+)", line)
+            if match:
+                root = match.group(1)
+                samples, unknown, wrong = map(int, match.groups()[1:])
+                if samples == 0 or unknown or wrong:
+                    failures.append(f"root {root}")
+                    roots[root].append(f"clocks {run}: {unknown} unknown and {wrong} wrong of {samples} samples")
+                else:
+                    roots[root].append(f"clocks {run}: follows scan_clk in {samples} samples")
             elif line == "done":
                 finished = True
             elif not re.fullmatch(r"clocks (toggling|high)", line):
@@ -155,12 +168,16 @@ def main():
 
     for chain in range(CHAINS):
         print(f"chain {chain:2}: " + "; ".join(lines[chain]))
+    for root in ROOTS:
+        print(f"{root} root: " + ("; ".join(roots[root]) or "not reported"))
+        if len(roots[root]) != 2:
+            failures.append(f"root {root}")
     print(f"registers: {len(on_chains)} on chains, {len(scan_registers)} scan registers, "
           f"{len(off_chains)} on no chain{': ' + off_chains[0] if off_chains else ''}")
     if off_chains:
         failures.append("registers on no chain")
     for failure in sorted(set(failures)):
-        if not failure.startswith("chain "):
+        if not failure.startswith(("chain ", "root ")):
             print(failure)
     print("SCAN SHIFT FAIL" if failures else "SCAN SHIFT PASS")
     return 1 if failures else 0

@@ -15,6 +15,13 @@ module scan_shift_tb;
   int          first_mismatch [16];
   logic [15:0] pattern_state [16];
   logic        history [16][$];
+  logic        lclk_core_root;
+  logic        lclk_port_root;
+  int          root_samples;
+  int          root_unknown [2];
+  int          root_wrong [2];
+
+  `include "scan_probes.svh"
 
   assign ahb_ready = 1'b1;
 
@@ -34,6 +41,18 @@ module scan_shift_tb;
       join_none
     end
   end
+
+  // both lclk roots must follow scan_clk alone
+  task automatic check_roots(input logic expected);
+    logic value [2];
+    value = '{lclk_core_root, lclk_port_root};
+    root_samples++;
+    for (int root = 0; root < 2; root++)
+      if ($isunknown(value[root]))
+        root_unknown[root]++;
+      else if (value[root] !== expected)
+        root_wrong[root]++;
+  endtask
 
   // a different sequence in every chain
   function automatic logic next_bit(int chain);
@@ -87,8 +106,11 @@ module scan_shift_tb;
         scan_in[chain] = value;
       end
       #(SCAN_HALF);
+      check_roots(1'b0);
       scan_clk = 1'b1;
-      #(SCAN_HALF);
+      #(SCAN_HALF / 2);
+      check_roots(1'b1);
+      #(SCAN_HALF / 2);
       scan_clk = 1'b0;
       for (int chain = 0; chain < 16; chain++) begin
         int index;
@@ -107,6 +129,8 @@ module scan_shift_tb;
     for (int chain = 0; chain < 16; chain++)
       $display("SCAN chain %0d length %0d compared %0d mismatches %0d first %0d",
                chain, CHAIN_LENGTH[chain], compared[chain], mismatches[chain], first_mismatch[chain]);
+    $display("SCAN root lclk_core samples %0d unknown %0d wrong %0d", root_samples, root_unknown[0], root_wrong[0]);
+    $display("SCAN root lclk_port samples %0d unknown %0d wrong %0d", root_samples, root_unknown[1], root_wrong[1]);
     $display("SCAN clocks %s", clocks_toggle ? "toggling" : "high");
     $display("SCAN done");
     $finish;

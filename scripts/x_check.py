@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--rtl", nargs="*", default=[])
     parser.add_argument("--bad", action="store_true", help="remove one control register's reset first")
+    parser.add_argument("--stitched", action="store_true", help="scan chains are stitched, so scan_out carries data")
     parser.add_argument("--seconds", type=int, default=600)
     arguments = parser.parse_args()
 
@@ -120,10 +121,13 @@ def main():
         if min(lclk, emu, hclk) < MINIMUM_CYCLES:
             failures.append(f"window shorter than {MINIMUM_CYCLES} cycles of every clock")
 
+    # Once the chains are stitched, scan_out is the last register of each chain,
+    # which holds data without a reset in functional mode, so it is shown only.
+    judged = [item for item in ITEMS if not (arguments.stitched and item == "scan_out")]
     for item in ITEMS:
         verdict = results.get(item, "missing")
-        print(f"{item:24} {verdict}")
-        if verdict != "known":
+        print(f"{item:24} {verdict}{'' if item in judged else ' (chain ends, not judged)'}")
+        if verdict != "known" and item in judged:
             failures.append(f"{item} {verdict}")
 
     for failure in failures:
