@@ -8,6 +8,7 @@
     "rtl/ssa_async_fifo.sv",
     "rtl/ssa_bank_arbiter.sv",
     "rtl/ssa_clock_gate.sv",
+    "rtl/ssa_clock_leg_off.sv",
     "rtl/ssa_clock_mux.sv",
     "rtl/ssa_clock_mux2.sv",
     "rtl/ssa_clock_or.sv",
@@ -103,6 +104,7 @@
       "+test=writes",
       "+test=full",
       "+test=resets",
+      "+test=cut",
       "+test=rate",
       "+test=registers"
     ],

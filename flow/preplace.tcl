@@ -34,35 +34,50 @@ set die_centre [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2.0}]
 
 # clock mux at the south centre
 # The PHY clocks' legs and synchronizer clock muxes are the loads of the two
-# clock ports; the root ORs are driven by the legs, and the scan legs drive
-# the same ORs.
+# clock ports. Each functional leg drives a root OR through the cell that stops
+# it in test_mode (a nor2b), and the scan legs drive the same ORs directly.
 set legs [lsort -unique [concat [net_loads $block pclk_g2] [net_loads $block pclk_g1]]]
-set roots {}
-foreach leg $legs {
-  foreach iterm [$leg getITerms] {
-    if {[$iterm isOutputSignal]} {
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       foreach load [[$iterm getNet] getITerms] {
-        if {[string match sg13g2_or* [[[$load getInst] getMaster] getName]]} {
-          lappend roots [$load getInst]
-        }
+        if {[$load isInputSignal]} { lappend loads [$load getInst] }
+      }
+    }
+  }
+  return $loads
+}
+set roots {}
+set leg_offs {}
+foreach leg $legs {
+  foreach load [output_loads $leg] {
+    set master [[$load getMaster] getName]
+    if {[string match sg13g2_or* $master]} {
+      lappend roots $load
+    } elseif {[string match sg13g2_nor2b* $master]} {
+      lappend leg_offs $load
+      foreach root [output_loads $load] {
+        if {[string match sg13g2_or* [[$root getMaster] getName]]} { lappend roots $root }
       }
     }
   }
 }
 set roots [lsort -unique $roots]
+set leg_offs [lsort -unique $leg_offs]
 set scan_legs {}
 foreach root $roots {
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal]} {
       foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [$driver getInst] ni $legs} {
+        if {[$driver isOutputSignal] && [$driver getInst] ni $legs && [$driver getInst] ni $leg_offs} {
           lappend scan_legs [$driver getInst]
         }
       }
     }
   }
 }
-set mux_cells [concat $roots $legs [lsort -unique $scan_legs]]
+set mux_cells [concat $roots $leg_offs $legs [lsort -unique $scan_legs]]
 set x [expr {$core_x + round(($die_centre - $core_x - 60.0) / $site_width) * $site_width}]
 set y [expr {$core_y + 12 * $row_height}]
 foreach inst $mux_cells {

@@ -46,6 +46,7 @@ proc scan_feed {block root} {
     foreach driver [[$iterm getNet] getITerms] {
       if {[$driver isOutputSignal]} {
         set leg [$driver getInst]
+        if {![string match *lgcp* [[$leg getMaster] getName]]} continue
         set clock_net [[$leg findITerm CLK] getNet]
         foreach source [$clock_net getBTerms] {
           if {[$source getName] eq "scan_clk"} {

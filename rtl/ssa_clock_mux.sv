@@ -28,9 +28,13 @@ module ssa_clock_mux (
   logic gate_enable_g1;
   logic port_leg_g2;
   logic port_leg_g1;
+  logic port_leg_off_g2;
+  logic port_leg_off_g1;
   logic port_leg_scan;
   logic core_leg_g2;
   logic core_leg_g1;
+  logic core_leg_off_g2;
+  logic core_leg_off_g1;
   logic core_leg_scan;
 
   // synchronizer clocks
@@ -129,9 +133,23 @@ module ssa_clock_mux (
     .gated_clk   (port_leg_scan)
   );
 
+  // test_mode stops the functional legs after their gates too, so that lclk
+  // shifts whatever level the PHY clocks hold
+  ssa_clock_leg_off u_port_off_g2 (
+    .clk       (port_leg_g2),
+    .test_mode (test_mode),
+    .clk_out   (port_leg_off_g2)
+  );
+
+  ssa_clock_leg_off u_port_off_g1 (
+    .clk       (port_leg_g1),
+    .test_mode (test_mode),
+    .clk_out   (port_leg_off_g1)
+  );
+
   ssa_clock_or u_port_root (
-    .clk_a   (port_leg_g2),
-    .clk_b   (port_leg_g1),
+    .clk_a   (port_leg_off_g2),
+    .clk_b   (port_leg_off_g1),
     .clk_c   (port_leg_scan),
     .clk_out (lclk_port)
   );
@@ -158,9 +176,23 @@ module ssa_clock_mux (
     .gated_clk   (core_leg_scan)
   );
 
+  // test_mode stops the functional legs after their gates too, so that lclk
+  // shifts whatever level the PHY clocks hold
+  ssa_clock_leg_off u_core_off_g2 (
+    .clk       (core_leg_g2),
+    .test_mode (test_mode),
+    .clk_out   (core_leg_off_g2)
+  );
+
+  ssa_clock_leg_off u_core_off_g1 (
+    .clk       (core_leg_g1),
+    .test_mode (test_mode),
+    .clk_out   (core_leg_off_g1)
+  );
+
   ssa_clock_or u_core_root (
-    .clk_a   (core_leg_g2),
-    .clk_b   (core_leg_g1),
+    .clk_a   (core_leg_off_g2),
+    .clk_b   (core_leg_off_g1),
     .clk_c   (core_leg_scan),
     .clk_out (lclk_core)
   );
