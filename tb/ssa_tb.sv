@@ -259,20 +259,25 @@ module ssa_tb;
   // no transfer while the lclk side is in reset
   int lclk_reset_cycles = 0;
   int emu_reset_cycles = 0;
-  int reset_d2h_beats [PORTS];
+
+  // d2h beats while the lclk side is in reset: the beat already offered, then one closing beat
+  bit lclk_reset_watch = 0;
+  bit port_frame_open [PORTS];
+  bit reset_offered [PORTS];
+  logic [33:0] reset_offered_beat [PORTS];
+  int reset_beats [PORTS];
+  int reset_closing [PORTS];
 
   always @(posedge emu_clk) begin
     lclk_reset_cycles = lclk_reset_n ? 0 : lclk_reset_cycles + 1;
     emu_reset_cycles = emu_reset_n ? 0 : emu_reset_cycles + 1;
     for (int p = 0; p < PORTS; p++) begin
-      if (lclk_reset_cycles == 1)
-        reset_d2h_beats[p] = 0;
       if (lclk_reset_cycles > 4 && fis_h2d_ready[p] === 1'b1)
         fail($sformatf("port %0d: fis_h2d_ready high while the lclk side is in reset", p));
-      if (lclk_reset_cycles > 4 && fis_d2h_valid[p] === 1'b1 && fis_d2h_ready[p]) begin
-        reset_d2h_beats[p]++;
-        if (reset_d2h_beats[p] > 1)
-          fail($sformatf("port %0d: more than one d2h beat while the lclk side is in reset", p));
+      if (fis_d2h_valid[p] === 1'b1 && fis_d2h_ready[p] === 1'b1) begin
+        if (lclk_reset_watch)
+          reset_d2h_beat(p);
+        port_frame_open[p] = !fis_d2h_last[p];
       end
       if (emu_reset_cycles > 3 && (fis_h2d_ready[p] === 1'b1 || fis_d2h_valid[p] === 1'b1 ||
                                    fis_h2d_status_valid[p] === 1'b1))
@@ -281,6 +286,25 @@ module ssa_tb;
         fail($sformatf("port %0d: unknown stream control output", p));
     end
   end
+
+  function automatic void reset_d2h_beat(int p);
+    logic [33:0] beat;
+    beat = {fis_d2h_error[p], fis_d2h_last[p], fis_d2h_data[p]};
+    if (reset_offered[p] && reset_beats[p] == 0 && beat === reset_offered_beat[p]) begin
+      reset_beats[p]++;
+    end else if (port_frame_open[p] && reset_closing[p] == 0 && beat === {2'b11, 32'h0}) begin
+      reset_closing[p]++;
+      reset_beats[p]++;
+    end else begin
+      fail($sformatf("port %0d: d2h beat %0d in emu_clk cycle %0d of the lclk reset: data %08h last %b error %b; expected %s",
+                     p, reset_beats[p] + 1, lclk_reset_cycles, beat[31:0], beat[32], beat[33],
+                     reset_offered[p] && reset_beats[p] == 0 ? $sformatf("the beat offered at the reset (%08h last %b error %b)",
+                         reset_offered_beat[p][31:0], reset_offered_beat[p][32], reset_offered_beat[p][33]) :
+                     port_frame_open[p] && reset_closing[p] == 0 ? "the closing beat (data 0, last 1, error 1)" :
+                     "no beat"));
+      reset_beats[p]++;
+    end
+  endfunction
 
   // ahb access
   int last_wait_cycles = 0;
@@ -581,6 +605,30 @@ module ssa_tb;
     wait_quiet(400);
     check(ports[2].frames_crc_error == 1, $sformatf("port 2: %0d frames answered R_ERR after the long run-on, expected 1",
                                                     ports[2].frames_crc_error));
+
+    // A long non-Data frame meets a dword store that replay cannot empty, so the router holds it
+    // while the receive FIFO is full of run-on. Each dword that the emulator then takes frees one
+    // store entry, and the drive must stay held until the FIFO is below its threshold.
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] long_dwords[$];
+      ports[p].ready_percent = 0;
+      for (int i = 0; i < 3; i++)
+        ports[p].drive_tx.push_back(make_frame("vendor fis", {32'h0000_005B, 32'(i), 32'h2, 32'h3, 32'h4, 32'h5, 32'h6}));
+      long_dwords.push_back(32'h0000_005A);
+      for (int i = 1; i < 200; i++)
+        long_dwords.push_back(32'(i));
+      ports[p].drive_tx.push_back(make_frame("long frame", long_dwords));
+      ports[p].drive_tx.push_back(make_sdb(32'h0));
+    end
+    repeat (1500) @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++)
+      ports[p].ready_percent = 5;
+    repeat (1000) @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++)
+      ports[p].ready_percent = 100;
+    wait_quiet(200);
+    for (int p = 0; p < PORTS; p++)
+      check(ports[p].dropped_sent == 1, $sformatf("port %0d: the long frame behind the full order queue was not acknowledged", p));
     finish_checks();
   endtask
 
@@ -630,6 +678,7 @@ module ssa_tb;
   task automatic test_ncq();
     ssa_random seed;
     start_links(1);
+    page_reuse();
 
     // interleaved tags with replay lagging
     ports[0].ready_percent = 25;
@@ -726,6 +775,56 @@ module ssa_tb;
       tail_free_sweep(3, 3, 119, 4);
     join
     finish_checks();
+  endtask
+
+  // Freed pages reused by the same port. Ports 0, 2 and 3 hold twelve pages each with replay
+  // stopped, which leaves port 1 the rest of its own bank and the two top banks. Tag 2 of port 1
+  // fills seven pages and is replayed, so its chain is empty with its old tail page in a top bank.
+  // Tag 3 then takes the same pages and one more, so that old tail lies inside its chain, and tag
+  // 2 restarts. An append to an empty chain must leave the old tail's link alone, or tag 3's
+  // replay would follow it into tag 2's new page.
+  task automatic page_reuse();
+    logic [31:0] pages;
+    realtime limit;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1) begin
+        ports[p].ready_percent = 0;
+        ports[p].drive_tx.push_back(make_dma_setup(32'd4, 1, 4 * 1600));
+        ports[p].drive_tx.push_back(make_data(1600, ports[p].data_source));
+      end
+    end
+    limit = $realtime + 100000.0;
+    while (!(ports[0].adapter_holds > 0 && ports[2].adapter_holds > 0 && ports[3].adapter_holds > 0) &&
+           $realtime < limit)
+      @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1) begin
+        reg_read(port_register(p, REG_PAGES), pages);
+        check(pages[5:0] == 6'd12, $sformatf("port %0d: PAGES reads %0d at its quota, expected 12", p, pages[5:0]));
+      end
+    end
+
+    ports[1].ready_percent = 0;
+    ports[1].drive_tx.push_back(make_dma_setup(32'd2, 1, 4 * 896));
+    ports[1].drive_tx.push_back(make_data(896, ports[1].data_source));
+    while (ports[1].frames_good < 2 && $realtime < limit)
+      @(posedge emu_clk);
+    ports[1].ready_percent = 100;
+    while ((ports[1].expect_d2h.size() || ports[1].d2h_open) && $realtime < limit)
+      @(posedge emu_clk);
+    repeat (20) @(posedge emu_clk);
+
+    ports[1].ready_percent = 0;
+    ports[1].drive_tx.push_back(make_dma_setup(32'd3, 1, 4 * 1152));
+    ports[1].drive_tx.push_back(make_data(1152, ports[1].data_source));
+    ports[1].drive_tx.push_back(make_dma_setup(32'd2, 1, 4 * 100));
+    ports[1].drive_tx.push_back(make_data(100, ports[1].data_source));
+    while (ports[1].frames_good < 6 && $realtime < limit)
+      @(posedge emu_clk);
+    check(ports[1].frames_good == 6, "page reuse: port 1's second pair of FISes not acknowledged");
+    for (int p = 0; p < PORTS; p++)
+      ports[p].ready_percent = 100;
+    wait_quiet(200);
   endtask
 
   function automatic void push_data_pair(int p, int tag, int first, int second);
@@ -896,48 +995,116 @@ module ssa_tb;
     finish_checks();
   endtask
 
-  // one domain reset at a time
-  task automatic test_resets();
-    int outstanding [PORTS];
-    logic [31:0] data;
-    bit error;
-    realtime limit;
-    start_links(1);
+  // moves the lclk reset of the traffic phase by whole emu_clk cycles
+  int reset_skew = 0;
 
-    // lclk reset with a d2h frame open, a host frame half sent and a command awaiting status
-    ports[0].ready_percent = 20;
-    read_fpdma(0, 1, 32);
-    write_dma(1, 16);
-    ports[1].valid_percent = 30;
-    ports[2].response_delay = 100000;
-    read_dma(2, 1);
-    wait_for_type(1, FIS_DMA_ACTIVATE, 200);
-    host_data(1, 8192);
-    limit = $realtime + 200000.0;
-    while (!(ports[0].d2h_dwords > 300 && ports[0].d2h_open && ports[1].expect_h2d.size() &&
-             ports[2].h2d_frames_accepted >= 1 && ports[2].expect_status.size()) && $realtime < limit)
-      @(posedge emu_clk);
-    repeat (300) @(posedge emu_clk);
-    check(ports[0].d2h_open && ports[1].expect_h2d.size(), "lclk reset: traffic not in mid-frame");
-    #3.7;
+  // lclk reset entry: what each port owes, and what it may still deliver
+  task automatic lclk_reset_enter();
     lclk_reset_n = 0;
     for (int p = 0; p < PORTS; p++) begin
-      outstanding[p] = ports[p].h2d_frames_accepted - ports[p].statuses_seen;
+      reset_offered[p] = fis_d2h_valid[p] === 1'b1;
+      reset_offered_beat[p] = {fis_d2h_error[p], fis_d2h_last[p], fis_d2h_data[p]};
+      reset_beats[p] = 0;
+      reset_closing[p] = 0;
       ports[p].epoch++;
-      ports[p].d2h_abort_allowed = ports[p].d2h_open;
+      ports[p].d2h_abort_allowed = 1;
       ports[p].drive_tx.delete();
       ports[p].queued_tags = '0;
       ports[p].expect_h2d.delete();
-      ports[p].expect_status.delete();
-      for (int i = 0; i < outstanding[p]; i++)
-        push_expected_status(p, STATUS_ABORTED, 0, "accepted before the lclk reset");
-      if (p == 1)
-        push_expected_status(p, STATUS_ABORTED, 0, "cut by the lclk reset");
+
+      // a strobe already on the port at the reset belongs to a frame answered before it
+      ports[p].abort_grace = fis_h2d_status_valid[p] === 1'b1;
+      if (!ports[p].abort_grace)
+        ports[p].expect_status.delete();
+      ports[p].statuses_before_reset = ports[p].statuses_seen + (ports[p].abort_grace ? 1 : 0);
+      ports[p].abort_mode = 1;
+      ports[p].abort_target = -1;
+      ports[p].aborts_seen = 0;
       ports[p].response_delay = 0;
     end
-    $display("resets: lclk reset at %t, outstanding host frames %0d %0d %0d %0d", $realtime, outstanding[0],
-             outstanding[1], outstanding[2], outstanding[3]);
-    check(outstanding[2] == 1, "lclk reset: the port 2 command has no pending status");
+    lclk_reset_watch = 1;
+  endtask
+
+  // lclk reset release, at a falling emu_clk edge
+  task automatic lclk_reset_leave();
+    @(negedge emu_clk);
+    lclk_reset_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].abort_target = ports[p].h2d_frames_begun - ports[p].statuses_before_reset;
+      check(ports[p].aborts_seen <= ports[p].abort_target,
+            $sformatf("port %0d: %0d aborted statuses during the lclk reset, only %0d frames owed one", p,
+                      ports[p].aborts_seen, ports[p].abort_target));
+      if (ports[p].aborts_seen >= ports[p].abort_target)
+        ports[p].abort_mode = 0;
+      ports[p].expect_status.delete();
+
+      // only a frame not yet begun reaches the drive after the reset
+      ports[p].expect_h2d.delete();
+      if (ports[p].h2d_current != null && !ports[p].h2d_current_begun)
+        ports[p].expect_h2d.push_back(ports[p].h2d_current);
+    end
+  endtask
+
+  task automatic check_aborted(int p, int expected);
+    check(!ports[p].abort_mode && ports[p].aborts_seen == expected && ports[p].abort_target == expected,
+          $sformatf("port %0d: %0d host frames reported aborted after the lclk reset, %0d owed, expected %0d", p,
+                    ports[p].aborts_seen, ports[p].abort_target, expected));
+  endtask
+
+  // lclk reset in mid-traffic: a d2h frame open on port 0, host frames cut on ports 1 to 3, and on
+  // port 2 either a frame queued behind a command that awaits its status, or a 2048-byte frame
+  // that the emulator stalls part way, so that the adapter holds the drive
+  task automatic lclk_reset_in_traffic(bit stall);
+    logic [31:0] data;
+    bit error;
+    realtime limit;
+    bit mid_frame;
+    ports[0].ready_percent = 20;
+    read_fpdma(0, 1, 32);
+    write_dma(1, 16);
+    if (stall) begin
+      write_dma(2, 4);
+    end else begin
+      ports[2].response_delay = 100000;
+      read_dma(2, 1);
+    end
+    write_dma(3, 8);
+    wait_for_type(1, FIS_DMA_ACTIVATE, 200);
+    ports[1].valid_percent = 30;
+    host_data(1, 8192);
+    if (stall) begin
+      wait_for_type(2, FIS_DMA_ACTIVATE, 200);
+      ports[2].h2d_stall_at = 200;
+    end
+    host_data(2, stall ? 2048 : 400);
+    wait_for_type(3, FIS_DMA_ACTIVATE, 200);
+    ports[3].valid_percent = 50;
+    if (stall) begin
+      ports[3].long_hold_at = 100;
+      ports[3].long_hold_length = 100000;
+    end
+    host_data(3, 4096);
+    limit = $realtime + 200000.0;
+    mid_frame = 0;
+    while (!mid_frame && $realtime < limit) begin
+      @(posedge emu_clk);
+      mid_frame = ports[0].d2h_dwords > 300 && ports[0].d2h_open && ports[1].h2d_current_begun &&
+                  ports[2].h2d_current_begun && ports[3].h2d_current_begun &&
+                  (stall ? ports[2].h2d_stalled : ports[2].expect_status.size() > 0);
+    end
+    repeat (300 + reset_skew) @(posedge emu_clk);
+    check(ports[0].d2h_open && ports[1].h2d_current_begun && ports[2].h2d_current_begun && ports[3].h2d_current_begun,
+          "lclk reset: traffic not in mid-frame");
+    if (stall)
+      check(ports[2].adapter_tx_holds > 0 && ports[3].h2d_frames_begun == ports[3].h2d_frames_accepted + 1,
+            "lclk reset: port 2's host frame not stalled by the emulator, or port 3's not by the drive");
+
+    #3.7;
+    ports[3].long_hold_at = -1;
+    lclk_reset_enter();
+    $display("resets: lclk reset at %t, host frames owing a status %0d %0d %0d %0d", $realtime,
+             ports[0].h2d_frames_begun - ports[0].statuses_before_reset, ports[1].h2d_frames_begun - ports[1].statuses_before_reset,
+             ports[2].h2d_frames_begun - ports[2].statuses_before_reset, ports[3].h2d_frames_begun - ports[3].statuses_before_reset);
     repeat (10) @(posedge hclk);
     for (int p = 0; p < PORTS; p++)
       check(phy_tx_control[p] == 3'b001 && phy_tx_data[p] == 16'h0 && phy_tx_k[p] == 2'b00,
@@ -945,23 +1112,41 @@ module ssa_tb;
                       phy_tx_data[p], phy_tx_k[p], phy_tx_control[p]));
     ahb_access(0, REG_RATE, 32'h0, data, error);
     check(error, "RATE read while the lclk side is in reset: OKAY, expected ERROR");
+    ahb_access(1, port_register(3, REG_QUOTA), 32'd5, data, error);
+    check(error, "QUOTA_3 write while the lclk side is in reset: OKAY, expected ERROR");
     reg_expect(REG_RESET_STATUS, 32'h3, 32'h1, "RESET_STATUS in lclk reset");
     repeat (60) @(posedge emu_clk);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       ports[p].clear_counts();
-    ports[3].host_tx.push_back(make_register_h2d(8'hC8, 16'h0, 16'h1, 48'h0500));
-    @(negedge emu_clk);
-    lclk_reset_n = 1;
+      check(!port_frame_open[p], $sformatf("port %0d: d2h frame still open after 60 emu_clk cycles of lclk reset", p));
+    end
+    $display("resets: d2h beats during the lclk reset %0d %0d %0d %0d, closing beats %0d %0d %0d %0d", reset_beats[0],
+             reset_beats[1], reset_beats[2], reset_beats[3], reset_closing[0], reset_closing[1], reset_closing[2],
+             reset_closing[3]);
+
+    // a command offered during the reset goes in the first cycle of ready
+    read_dma(0, 1);
+    lclk_reset_leave();
     ahb_access(0, REG_RATE, 32'h0, data, error);
     check(error || data[0] == 1'b0, "RATE after the lclk reset is not Gen1");
     poll(REG_RESET_STATUS, 32'h1, 32'h0, 50, "lclk side out of reset");
     reg_expect(REG_RATE, 32'h1, 32'h0, "RATE after the lclk reset");
+    reg_expect(port_register(3, REG_QUOTA), 32'h3F, 32'd12, "QUOTA_3 after the lclk reset");
+    lclk_reset_watch = 0;
+    if (stall) begin
+      while (fis_h2d_ready[2] !== 1'b1)
+        @(negedge emu_clk);
+      ports[2].h2d_stall_at = -1;
+    end
     poll(REG_RATE_STATUS, 32'h3, 32'h2, 50, "Gen1 after the lclk reset");
     set_drive_rate(0);
     for (int p = 0; p < PORTS; p++)
       reg_expect(port_register(p, REG_CONTROL), 32'hF, 32'h2, $sformatf("CONTROL_%0d after the lclk reset", p));
     start_links(1);
-    wait_status(2, 1);
+    limit = $realtime + 200000.0;
+    while ((ports[0].abort_mode || ports[1].abort_mode || ports[2].abort_mode || ports[3].abort_mode) &&
+           $realtime < limit)
+      @(posedge emu_clk);
     repeat (2000) @(posedge emu_clk);
     for (int p = 0; p < PORTS; p++) begin
       while (ports[p].expect_d2h.size() && ports[p].expect_d2h[0].epoch < ports[p].epoch)
@@ -970,14 +1155,32 @@ module ssa_tb;
       ports[p].ready_percent = 100;
       ports[p].valid_percent = 100;
     end
+    check_aborted(0, 0);
+    check_aborted(1, 1);
+    check_aborted(2, stall ? 1 : 2);
+    check_aborted(3, 1);
+
+    // traffic both ways on every port after the reset
     write_dma(1, 16);
+    write_dma(2, 4);
     wait_for_type(1, FIS_DMA_ACTIVATE, 200);
     host_data(1, 8192);
+    wait_for_type(2, FIS_DMA_ACTIVATE, 200);
+    host_data(2, 2048);
     for (int p = 0; p < PORTS; p++)
       read_fpdma(p, 6, 4);
     wait_quiet(300);
     for (int p = 0; p < PORTS; p++)
       check_counters(p);
+  endtask
+
+  // one domain reset at a time
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    realtime limit;
+    start_links(1);
+    lclk_reset_in_traffic(0);
 
     // emulator reset after the first page of a long FIS has been replayed
     begin
@@ -1076,15 +1279,6 @@ module ssa_tb;
     emu_stop = 0;
   endtask
 
-  function automatic void push_expected_status(int p, logic [1:0] status, bit optional, string name);
-    ssa_status_expect entry;
-    entry = new;
-    entry.status = status;
-    entry.optional = optional;
-    entry.name = name;
-    ports[p].expect_status.push_back(entry);
-  endfunction
-
   task automatic ahb_reset_during_write(int cycle, int old_value, int new_value);
     logic [31:0] data;
     logic [31:0] first;
@@ -1115,6 +1309,13 @@ module ssa_tb;
           $sformatf("QUOTA_0 settles at %0d after hresetn at write cycle %0d", data[5:0], cycle));
     check(!(first[5:0] == 6'(new_value) && data[5:0] != 6'(new_value)),
           $sformatf("QUOTA_0 went back after hresetn at write cycle %0d", cycle));
+  endtask
+
+  // lclk reset with a host frame stalled part way
+  task automatic test_cut();
+    start_links(1);
+    lclk_reset_in_traffic(1);
+    finish_checks();
   endtask
 
   // rate switches with the links idle
@@ -1272,6 +1473,45 @@ module ssa_tb;
     for (int p = 0; p < PORTS; p++)
       check_hold_counter(p);
     check(ports[0].dropped_sent == 1, "the long non-Data frame was not acknowledged");
+
+    // frame ends on port 3: past 2048 payload dwords, escapes, a decode error, lock lost, counts
+    begin
+      ssa_frame frame;
+      ports[3].drive_tx.push_back(make_dma_setup(32'd2, 1, 4 * 2100));
+      ports[3].drive_tx.push_back(make_data(2100, ports[3].data_source));
+      ports[3].drive_tx.push_back(make_frame("long frame", {32'h0000_0058, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5,
+                                                            32'h6, 32'h7, 32'h8, 32'h9, 32'hA, 32'hB}));
+      ports[3].drive_tx.push_back(make_dma_setup(32'd3, 1, 4 * 400));
+      frame = make_data(100, ports[3].data_source);
+      frame.sync_at = 60;
+      ports[3].drive_tx.push_back(frame);
+      frame = make_data(100, ports[3].data_source);
+      frame.sync_at = 2;
+      ports[3].drive_tx.push_back(frame);
+      frame = make_data(40, ports[3].data_source);
+      frame.sync_at = 0;
+      ports[3].drive_tx.push_back(frame);
+      frame = make_data(100, ports[3].data_source);
+      frame.decode_error_at = 30;
+      ports[3].drive_tx.push_back(frame);
+      frame = make_register_d2h(8'h51);
+      frame.decode_error_at = 2;
+      ports[3].drive_tx.push_back(frame);
+      frame = make_data(100, ports[3].data_source);
+      frame.unlock_at = 40;
+      ports[3].drive_tx.push_back(frame);
+      ports[3].drive_tx.push_back(make_dma_setup(32'd4, 1, 0));
+      frame = make_data(20, ports[3].data_source);
+      frame.past_count = 1;
+      ports[3].drive_tx.push_back(frame);
+      ports[3].drive_tx.push_back(make_dma_setup(32'd5, 1, 32'h0400_0000));
+      ports[3].drive_tx.push_back(make_data(20, ports[3].data_source));
+      ports[3].drive_tx.push_back(make_sdb(32'h0));
+    end
+    wait_quiet(300);
+    check(ports[3].dropped_sent == 1, "port 3: the 12-dword non-Data frame was not acknowledged");
+    check(ports[3].frames_crc_error == 2, $sformatf("port 3: %0d frames with a decode error answered R_ERR, expected 2",
+                                                    ports[3].frames_crc_error));
     finish_checks();
   endtask
 
@@ -1290,6 +1530,7 @@ module ssa_tb;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("reset_skew=%d", reset_skew));
     void'($value$plusargs("verbose_lane=%d", verbose_lane));
     void'($value$plusargs("verbose_from_ns=%f", verbose_from));
     power_on();
@@ -1302,6 +1543,7 @@ module ssa_tb;
       "writes":    test_writes();
       "full":      test_full();
       "resets":    test_resets();
+      "cut":       test_cut();
       "rate":      test_rate();
       "registers": test_registers();
       default:     fail($sformatf("unknown test %s", test_name));

@@ -24,6 +24,8 @@ module ssa_tb_drive #(
   // phy
   bit cominit_seen = 0;
   bit comwake_seen = 0;
+  int decode_error_left = 0;
+  int unlock_left = 0;
 
   // receive decode
   logic [15:0] first_word = '0;
@@ -74,6 +76,7 @@ module ssa_tb_drive #(
 
   // host frame being received
   int host_hold_at = 0;
+  int host_hold_length = 0;
   bit host_hold_done = 0;
   int host_sync_at = 0;
   bit host_error = 0;
@@ -111,7 +114,12 @@ module ssa_tb_drive #(
     end else if (tx_control[2] && cominit_seen) begin
       comwake_seen = 1;
     end
-    rx_status = {1'b0, comwake_seen, cominit_seen, comwake_seen && !tx_control[0] && !tx_control[2]};
+    rx_status = {decode_error_left > 0, comwake_seen, cominit_seen,
+                 comwake_seen && !tx_control[0] && !tx_control[2] && unlock_left == 0};
+    if (decode_error_left > 0)
+      decode_error_left--;
+    if (unlock_left > 0)
+      unlock_left--;
   end
 
   // one word each way per clock
@@ -410,10 +418,12 @@ module ssa_tb_drive #(
               port.dropped_sent++;
             if (frame.fis_type() == FIS_DMA_SETUP && frame.dwords[1] >= 32'(tag_count))
               port.bad_tags_sent++;
-            check(!frame.bad_crc, $sformatf("lane %0d: R_OK for %s sent with a bad crc", LANE, frame.name));
+            check(!frame.bad_crc && frame.decode_error_at < 0,
+                  $sformatf("lane %0d: R_OK for %s sent with a bad crc or a decode error", LANE, frame.name));
           end else if (host_primitive == PRIM_R_ERR) begin
             port.frames_crc_error++;
-            check(frame.bad_crc, $sformatf("lane %0d: R_ERR for %s sent with a good crc", LANE, frame.name));
+            check(frame.bad_crc || frame.decode_error_at >= 0,
+                  $sformatf("lane %0d: R_ERR for %s sent with a good crc", LANE, frame.name));
           end else begin
             fail($sformatf("lane %0d: SYNC instead of R_OK/R_ERR for %s", LANE, frame.name));
           end
@@ -523,6 +533,12 @@ module ssa_tb_drive #(
       return;
     end
 
+    // a word in error, or rx_locked lost for a few dwords, while the frame goes on
+    if (data_index == frame.decode_error_at)
+      decode_error_left = 2;
+    if (data_index == frame.unlock_at)
+      unlock_left = 12;
+
     if (data_index >= frame.dwords.size()) begin
       put_data(frame.bad_crc ? ~send_crc : send_crc);
       state = SEND_EOF;
@@ -549,8 +565,13 @@ module ssa_tb_drive #(
     port.busy = 1;
     host_hold_done = 0;
     host_hold_at = -1;
+    host_hold_length = 4 + random_below(8);
     if (port.hold_host_percent > 0 && random_below(100) < port.hold_host_percent)
       host_hold_at = 1 + random_below(200);
+    if (port.long_hold_at >= 0) begin
+      host_hold_at = port.long_hold_at;
+      host_hold_length = port.long_hold_length;
+    end
     host_sync_at = port.sync_next_host_frame_at;
     port.sync_next_host_frame_at = -1;
     host_error = port.error_next_host_frame;
@@ -590,7 +611,7 @@ module ssa_tb_drive #(
 
     if (own_hold_active) begin
       own_hold_slots++;
-      if (own_hold_slots > 40) begin
+      if (!own_hold_answered && own_hold_slots > 40) begin
         fail($sformatf("lane %0d: no HOLDA within 40 dwords of HOLD in a host frame", LANE));
         own_hold_active = 0;
       end else if (!own_hold_answered || own_hold_left > 0) begin
@@ -609,7 +630,7 @@ module ssa_tb_drive #(
 
     if (!host_hold_done && host_hold_at >= 0 && receiving && receive_dwords.size() >= host_hold_at) begin
       host_hold_done = 1;
-      start_own_hold(4 + random_below(8));
+      start_own_hold(host_hold_length);
       put_primitive(PRIM_HOLD);
       return;
     end
@@ -716,19 +737,29 @@ module ssa_tb_drive #(
     bit is_data = 0;
     is_data = sent.fis_type() == FIS_DATA;
     sent_expectation = null;
-    if (!is_data && (sent.bad_crc || sent.sync_at >= 0 || sent.dwords.size() > 7))
+    if (!is_data && (sent.bad_crc || sent.cut_short() || sent.decode_error_at >= 0 || sent.dwords.size() > 7))
       return;
-    sent_expectation = null;
+
+    // a frame cut before its first dword left the link never reaches the router
+    if (sent.cut_point() == 0)
+      return;
     expected = (is_data && identify_pending) ? rewrite_identify(sent) : sent.copy();
     sent_expectation = expected;
     if (is_data)
       identify_pending = 0;
     expected.epoch = port.epoch;
-    expected.error = sent.bad_crc || sent.sync_at >= 0 || sent.past_count;
-    expected.partial = sent.sync_at >= 0;
+    expected.error = sent.bad_crc || sent.cut_short() || sent.past_count || sent.decode_error_at >= 0;
+    expected.partial = sent.cut_short();
     if (expected.partial)
-      while (expected.dwords.size() > sent.sync_at && expected.dwords.size() > 1)
+      while (expected.dwords.size() > sent.cut_point() + (sent.unlock_at >= 0 ? 2 : 0) && expected.dwords.size() > 1)
         void'(expected.dwords.pop_back());
+
+    // data beyond 2048 payload dwords is cut and the fis ends in error
+    if (is_data && expected.dwords.size() > 2049) begin
+      expected.error = 1;
+      while (expected.dwords.size() > 2049)
+        void'(expected.dwords.pop_back());
+    end
     port.expect_d2h.push_back(expected);
   endfunction
 

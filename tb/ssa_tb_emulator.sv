@@ -44,10 +44,16 @@ module ssa_tb_emulator #(
     if (port != null && reset_n) begin
       beat_taken = h2d_valid && h2d_ready;
       if (beat_taken) begin
+        if (send_index == 0) begin
+          port.h2d_frames_begun++;
+          port.h2d_current_begun = 1;
+        end
         if (h2d_last) begin
           port.h2d_frames_accepted++;
           port.accepted_tags.push_back(sending != null ? queued_tag(sending) : -1);
           sending = null;
+          port.h2d_current = null;
+          port.h2d_current_begun = 0;
         end else begin
           send_index++;
         end
@@ -69,6 +75,8 @@ module ssa_tb_emulator #(
       h2d_last <= 0;
       d2h_ready <= 0;
       sending = null;
+      port.h2d_current = null;
+      port.h2d_current_begun = 0;
       receive_dwords.delete();
       port.queued_tags = '0;
       port.accepted_tags.delete();
@@ -83,8 +91,14 @@ module ssa_tb_emulator #(
           send_index = 0;
           sending.epoch = port.epoch;
           port.expect_h2d.push_back(sending);
+          port.h2d_current = sending;
+          port.h2d_current_begun = 0;
         end
-        if (sending != null && (port.valid_percent >= 100 || random_below(100) < port.valid_percent)) begin
+
+        // a stall inside the frame leaves the adapter's fifo dry
+        port.h2d_stalled = sending != null && port.h2d_stall_at >= 0 && send_index == port.h2d_stall_at;
+        if (sending != null && !port.h2d_stalled &&
+            (port.valid_percent >= 100 || random_below(100) < port.valid_percent)) begin
           h2d_valid <= 1;
           h2d_data <= sending.dwords[send_index];
           h2d_last <= send_index == sending.dwords.size() - 1;
@@ -215,9 +229,16 @@ module ssa_tb_emulator #(
         port.queued_tags[tag] = 1'b0;
     end
 
-    while (port.expect_status.size() && port.expect_status[0].optional &&
-           port.expect_status[0].status != status)
-      void'(port.expect_status.pop_front());
+    // every frame begun before an lclk reset ended, and given no status before it, is aborted
+    if (port.abort_mode && !port.abort_grace) begin
+      port.aborts_seen++;
+      check(status == STATUS_ABORTED, $sformatf("port %0d: host frame status %02b after the lclk reset, expected 11 (aborted frame %0d)",
+                                                PORT, status, port.aborts_seen));
+      if (port.abort_target >= 0 && port.aborts_seen >= port.abort_target)
+        port.abort_mode = 0;
+      return;
+    end
+
     if (port.expect_status.size() == 0) begin
       fail($sformatf("port %0d: host frame status %02b with none expected", PORT, status));
       return;
@@ -225,6 +246,10 @@ module ssa_tb_emulator #(
     expected = port.expect_status.pop_front();
     check(status == expected.status, $sformatf("port %0d: host frame status %02b, expected %02b (%s)",
                                                PORT, status, expected.status, expected.name));
+    if (port.abort_grace) begin
+      port.abort_grace = 0;
+      port.expect_status.delete();
+    end
   endtask
 
 endmodule

@@ -173,6 +173,8 @@ package ssa_tb_pkg;
     // drive-side options
     bit bad_crc = 0;
     int sync_at = -1;
+    int decode_error_at = -1;
+    int unlock_at = -1;
     int hold_at = -1;
     int hold_length = 8;
     bit align_before_eof = 0;
@@ -182,6 +184,15 @@ package ssa_tb_pkg;
 
     function logic [7:0] fis_type();
       return dwords.size() ? dwords[0][7:0] : 8'h00;
+    endfunction
+
+    // ended by the drive or the phy before eof
+    function bit cut_short();
+      return sync_at >= 0 || unlock_at >= 0;
+    endfunction
+
+    function int cut_point();
+      return sync_at >= 0 ? sync_at : unlock_at;
     endfunction
 
     function ssa_frame copy();
@@ -195,6 +206,8 @@ package ssa_tb_pkg;
       other.overflow = overflow;
       other.bad_crc = bad_crc;
       other.sync_at = sync_at;
+      other.decode_error_at = decode_error_at;
+      other.unlock_at = unlock_at;
       other.hold_at = hold_at;
       other.hold_length = hold_length;
       other.align_before_eof = align_before_eof;
@@ -207,7 +220,6 @@ package ssa_tb_pkg;
 
   class ssa_status_expect;
     logic [1:0] status = '0;
-    bit optional = 0;
     string name;
   endclass
 
@@ -228,6 +240,8 @@ package ssa_tb_pkg;
     bit cont_enable = 1;
     int hold_host_percent = 0;
     int hold_own_percent = 0;
+    int long_hold_at = -1;
+    int long_hold_length = 0;
     int response_delay = 0;
     bit error_next_host_frame = 0;
     int sync_next_host_frame_at = -1;
@@ -276,7 +290,19 @@ package ssa_tb_pkg;
     int d2h_skipped = 0;
     longint d2h_last_time = 0;
     int h2d_frames_accepted = 0;
+    int h2d_frames_begun = 0;
+    int h2d_stall_at = -1;
+    bit h2d_stalled = 0;
+    ssa_frame h2d_current;
+    bit h2d_current_begun = 0;
     int statuses_seen = 0;
+
+    // host frame statuses across an lclk reset
+    bit abort_mode = 0;
+    bit abort_grace = 0;
+    int abort_target = -1;
+    int aborts_seen = 0;
+    int statuses_before_reset = 0;
     logic [31:0] queued_tags = '0;
     int accepted_tags[$];
     logic [31:0] received_types[$];
