@@ -6,7 +6,7 @@ out=build/signoff
 flow=build/harleston_ssa
 
 # sources, bench, mutants and lock
-signoff run $config --only lock,design,bench,mutants --out $out/ci_bench
+signoff run $config --only lock,design,bench,coverage,mutants --out $out/ci_bench
 
 # full-size flow as far as it reaches
 make synth
@@ -28,12 +28,23 @@ make timing STAGE=cts | tee $flow/timing_cts.txt
 scripts/ci_slack.py $flow/timing_cts.txt signoff/pending --hold
 make grt
 
-# the last netlist against the RTL
-# an undecided or failed proof stays a miss; CI goes on only while the pending list names it
-if ! make equivalence; then
-  if grep -q '^equivalence ' signoff/pending; then
-    echo "equivalence: not proved, listed in signoff/pending"
-  else
-    exit 1
-  fi
+# detailed route: a router violation fails unless signoff/pending lists routing
+make route
+reports=$flow/reports/ihp-sg13g2/harleston_ssa/base
+logs=$flow/logs/ihp-sg13g2/harleston_ssa/base
+scripts/ci_route_drc.py $reports/5_route_drc.rpt $logs/5_2_route.log signoff/pending
+bad=tests/cases/route_drc_bad
+if scripts/ci_route_drc.py $bad/5_route_drc.rpt $bad/5_2_route.log $bad/pending; then
+  echo "ci_route_drc.py passed its bad input"
+  exit 1
 fi
+
+# routed timing on the sign-off's own extraction; a miss fails unless pending lists it
+signoff run $config --only parasitics,slack -D layout=$flow/routed.def --out $out/ci_routed
+
+# the last netlist of the flow against the RTL, through the synthesized netlist
+make equivalence EQUIV_NETLIST=$flow/routed.def
+
+# the project's own checks on the routed netlist, and each on its bad input
+make checks
+make checks-bad

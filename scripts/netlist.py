@@ -60,8 +60,11 @@ def is_scan_register(cell):
     return re.fullmatch(r"sg13g2_sdf\w+", cell) is not None
 
 
-def scan_successors(netlist, net, end, depth=12):
-    """Scan inputs and the chain end reached from a net through buffers and inverters."""
+def scan_successors(netlist, net, end, depth=64):
+    """Scan inputs and the chain end reached from a net through buffers and inverters.
+
+    Timing repair can string a dozen or more buffers and inverters on a shift
+    path (13 on one in the first routed layout), so the search goes deep."""
     found = []
     if net == end or end in netlist.aliases.get(net, []):
         found.append((None, False))
