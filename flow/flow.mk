@@ -131,7 +131,8 @@ timing:
 
 # layout picture
 IMAGE_DEF ?= $(FLOW_BUILD)/placed.def
+IMAGE_ROUTES ?= 0
 .PHONY: layout-image
 layout-image:
-	DEF=$(IMAGE_DEF) IMAGE=$(FLOW_BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(IMAGE_DEF) IMAGE=$(FLOW_BUILD)/layout.png IMAGE_ROUTES=$(IMAGE_ROUTES) QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(FLOW_CPUS) openroad -no_init -threads $(FLOW_THREADS) -exit flow/layout_image.tcl

@@ -24,3 +24,4 @@ M,TAG_COUNT 10,global route,global route,,,,1951,,5752995,global_route.rst
 N,TAG_COUNT 10,global route,global route,,,,464,,5752995,global_route.rst
 N2-cts,TAG_COUNT 10,clock tree,clock tree,-0.135,-1.35,0.083,,,5752995,global_route.rst
 N2,TAG_COUNT 10,detailed route,global route,-1.004,-46.2,,1176,2,5752995,global_route.rst
+P,TAG_COUNT 10,GDS and whole sign-off,sign-off extraction,-1.762,-904.8,-1.619,1246,0,5752995,signoff.rst

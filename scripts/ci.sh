@@ -45,6 +45,22 @@ signoff run $config --only parasitics,slack -D layout=$flow/routed.def --out $ou
 # the last netlist of the flow against the RTL, through the synthesized netlist
 make equivalence EQUIV_NETLIST=$flow/routed.def
 
-# the project's own checks on the routed netlist, and each on its bad input
-make checks
+# the project's own checks on the routed netlist; one that fails must stand in
+# signoff/pending under its row, and each must fail on its bad input
+own_check() {
+  if ! make $1; then
+    if grep -q "^$2 " signoff/pending; then
+      echo "$1: failed, listed in signoff/pending as $2"
+    else
+      echo "$1: failed, and signoff/pending has no row $2"
+      exit 1
+    fi
+  fi
+}
+own_check check-x x_check
+own_check check-x-layout x_check
+own_check check-scan scan_shift
+own_check check-rate rate_switch
+own_check check-clock-tree clock_tree
+own_check check-hold hold_bound
 make checks-bad

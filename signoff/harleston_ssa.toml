@@ -139,3 +139,9 @@ reason = "read snapshot, stable while the acknowledge is high"
 scheme = "qualified"
 from = ["g_port[*].u_d2h_bridge.u_fifo.memory", "g_port[*].u_h2d_bridge.u_data_fifo.memory", "g_port[*].u_h2d_bridge.u_status_fifo.memory"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+# registers clocked apart for pin timing
+
+[[timing.offset]]
+name = ["g_port*.u_phy_port.*"]
+reason = "the PHY port registers hang on the lclk port branch, whose own root gives about 1.1 ns of insertion against the core tree's 3.0 ns, so that the PHY's absolute budgets at the pins are met (specification, clocking: port branch; design review R11); they are timed against the PHY clock at the pin"
