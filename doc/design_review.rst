@@ -78,8 +78,8 @@ First review
      - Each emulator half keeps frame state through an lclk reset. An open d2h frame is ended
        with one beat of data 0, last 1 and error 1. The rest of an interrupted host frame is taken
        and discarded up to its last dword and then reported with status 11.
-     - ``+test=resets``
-     - passed in the sign-off's bench run (runs/bench.rst)
+     - ``+test=resets``, ``+test=cut`` (a host frame stalled part way at the reset)
+     - passed in the bench of run P's whole sign-off (runs/signoff.rst)
    * - R8
      - R_ERRp or a SYNC escape on a host frame was neither reported nor cleaned up.
      - serious
@@ -102,7 +102,9 @@ First review
      - The scan feeds of the port, emu_clk and hclk roots pass a shift-only delay, the scan_clk
        pin is at the south centre, and skew is judged over all scan flops.
      - insertion and skew script in shift mode, shift-mode hold at sign-off
-     - not met: scan_clk skew 1.089 ns over all scan flops on the tree of run H
+     - not met: on run P's routed layout scan_clk insertion 4.893 ns and skew 2.762 ns at the
+       slow corner (``make check-clock-tree``); shift hold at sign-off -1.619 ns (listed in
+       ``signoff/pending``)
    * - R11
      - The mux stack and the spread of the PHY pins put port insertion at 1.07 to 1.17 ns
        against 1.1 ns.
@@ -110,7 +112,9 @@ First review
      - The port branch has its own final gate, and the PHY pins and port registers are packed
        within 0.15 mm of it.
      - insertion and skew script after the clock tree, port budgets at sign-off
-     - met on the tree of run H: 0.792 ns, skew 0.118 ns; port budgets at sign-off not run
+     - met on run P's routed layout: 1.033 ns, skew 0.175 ns at the slow corner; at run P's
+       sign-off the PHY outputs met setup (+0.015 ns, gen2 slow) and hold (+0.200 ns or more in
+       gen2 and gen1)
    * - m1
      - The HOLD figure counted events that met an ALIGN insertion, and the FIFO threshold left
        no room for an ALIGN pair.
@@ -133,14 +137,15 @@ First review
      - Test muxes put scan_clk on the synchronizers, and in test_mode each reset comes from its
        port.
      - scan shift simulation
-     - not run yet on the current placement
+     - passed on run P's routed netlist: all 16 chains, PHY clocks toggling and held high
    * - m4
      - Hold into the SRAM inputs is 1.04 ns at the slow corner, more than planned.
      - minor
      - The SRAM clock is taken about 0.4 ns early, and about one delay cell is budgeted for each
        of the 1,668 input pins.
      - hold at sign-off, slow and fast
-     - hold +0.100 ns at the fast corner after the tree of run J, placement parasitics; sign-off not run
+     - met at run P's sign-off: worst hold in gen2 and gen1 +0.031 ns at the fast corner, into
+       ``u_bank_4`` data inputs
    * - m5
      - The size estimate left out read ports, hold cells, ties and the clock tree, and the die
        could not hold the plan's own core.
@@ -201,7 +206,8 @@ Second review
        outputs of its gates by a clock-sense constraint. Each leg's gate is the kit's integrated
        clock gate, whose enable is timed against the live clock at both roots.
      - sign-off timing in ``gen2`` and ``gen1``, rate-switch simulation
-     - rate-switch simulation passes on the RTL (3.333 ns); sign-off timing not run
+     - rate-switch simulation passes on run P's routed netlist (3.333 ns); sign-off timing ran
+       in ``gen2`` and ``gen1`` on run P, where the misses are data paths, not the legs' gates
    * - S5
      - An lclk reset lost the status of a host frame already accepted, so the emulator waited
        for ever. After an emulator reset, the status of an earlier frame was taken as that of
@@ -221,4 +227,7 @@ Second review
        synchronizers take scan_clk through clock muxes of their own. The shift simulation runs
        with the PHY clocks toggling and again with them held high.
      - scan shift simulation
-     - not run yet
+     - failed at first with the PHY clocks held high: a gate's latch takes the forced-off
+       enable only while its clock is low. A nor2b after each functional gate now holds the leg
+       low in test_mode; run P's routed netlist then passed with the PHY clocks toggling and
+       held high
