@@ -47,7 +47,18 @@ proc scan_feed {block root} {
       if {[$driver isOutputSignal]} {
         set leg [$driver getInst]
         if {![string match *lgcp* [[$leg getMaster] getName]]} continue
+        # back through the scan_clk feed tree's buffers to the port
         set clock_net [[$leg findITerm CLK] getNet]
+        while {[llength [$clock_net getBTerms]] == 0} {
+          set upstream ""
+          foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+              set upstream [[[$iterm getInst] findITerm A] getNet]
+            }
+          }
+          if {$upstream eq "" || $upstream eq "NULL"} break
+          set clock_net $upstream
+        }
         foreach source [$clock_net getBTerms] {
           if {[$source getName] eq "scan_clk"} {
             return [get_pins "[$leg getName]/CLK"]
@@ -108,4 +119,28 @@ puts "shift hold: [llength $shared_inputs] register inputs split from shared net
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
+# The reset trees and the scan_clk feed tree (flow/cts_pre.tcl) are kept from
+# later repair, which times neither in gen2 and would buffer them as data.
+set kept 0
+set handle [open [file join [file dirname $::env(DB)] kept_trees.txt]]
+set pending {}
+foreach name [split [string trim [read $handle]] \n] {
+  lappend pending [$block findNet $name]
+}
+close $handle
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  incr kept
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+      }
+    }
+  }
+}
+puts "kept trees: $kept nets of the reset and scan_clk feed trees set dont_touch"
 write_db $::env(DB)
