@@ -64,5 +64,6 @@ foreach end [get_fanout -from [get_pins -of_objects $leg_enables -filter "direct
 }
 # leg enables reach these first stages only
 set_max_delay 6.666 -ignore_clock_latency -from $leg_enables -to $enable_syncs
-# no hold check into these first stages
+# no hold check into these first stages (proof: Harleston-SSA specification,
+# Timing budgets, Exceptions inside one clock)
 set_false_path -hold -from $leg_enables -to $enable_syncs

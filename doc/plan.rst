@@ -941,6 +941,35 @@ bits, registered), the crossbar's 12:1 read return, and the TX-to-port path acro
 difference. Each is registered at both ends, and no multicycle path is planned. RTL is pipelined to
 about 20 gate levels between registers.
 
+Exceptions inside one clock
+---------------------------
+
+One exception can lie inside one clock: the hold false path from the clock mux's leg-enable
+registers (``enable_g2_q``, ``enable_g1_q``) to the first stages of the synchronizers that read
+them. In ``gen2`` the enable of the Gen2 leg is launched by pclk_g2 and read by the rate-status
+synchronizer of the settings (``u_settings.u_sync_leg_live``), which runs on lclk, itself pclk_g2
+in that mode; ``gen1`` is the same with pclk_g1. A setup bound of one Gen2 period stays on these
+paths (``set_max_delay``). The hold check may be dropped, by this argument:
+
+1. Every endpoint of the exception is the first stage of a two-flop synchronizer. The constraint
+   selects only ``stage1_q`` inputs in the fanout of the enables, and the sign-off's crossings
+   check finds each of them in a synchronizer whose first stage feeds only its second.
+2. A hold miss at a first stage can only make it take the enable's new value at the edge that
+   launched it, one cycle earlier than with hold met. It cannot make it take any other value,
+   since the enable register has one value before that edge and one after.
+3. The synchronizer's output is therefore the enable's value delayed by one or two cycles
+   instead of two. A synchronizer already gives either delay, because a first stage that goes
+   metastable may resolve to the old or the new value.
+4. The only reader is ``switch_done`` in the settings, which lets the next rate select go out
+   once the last switch has finished. Rate select reaches the legs through synchronizers in the
+   PHY domains, and each leg's enable rises only after the other leg's enable has been seen low
+   through its own synchronizer, so the handshake is correct for any delay of the status, and
+   one cycle earlier changes nothing but the time of ``switch_done``. Software reads the same
+   bits as a status register, and polls it.
+
+So the design behaves the same with or without hold at these endpoints. The rate-switch
+simulation of the routed netlist (``make check-rate``) runs four switches through this path.
+
 PHY ports
 ---------
 
