@@ -102,9 +102,10 @@ First review
      - The scan feeds of the port, emu_clk and hclk roots pass a shift-only delay, the scan_clk
        pin is at the south centre, and skew is judged over all scan flops.
      - insertion and skew script in shift mode, shift-mode hold at sign-off
-     - not met: on run P's routed layout scan_clk insertion 4.893 ns and skew 2.762 ns at the
-       slow corner (``make check-clock-tree``); shift hold at sign-off -1.619 ns (listed in
-       ``signoff/pending``)
+     - not met: on run Q's routed layout scan_clk insertion 3.596 ns and skew 0.730 ns at the
+       slow corner (``make check-clock-tree``; run P had 4.893 and 2.762 ns before the scan_clk
+       feed got a tree); shift hold at sign-off -0.037 ns at 3 ends (run P -1.619 ns at 2,190),
+       listed in ``signoff/pending``
    * - R11
      - The mux stack and the spread of the PHY pins put port insertion at 1.07 to 1.17 ns
        against 1.1 ns.
@@ -112,9 +113,10 @@ First review
      - The port branch has its own final gate, and the PHY pins and port registers are packed
        within 0.15 mm of it.
      - insertion and skew script after the clock tree, port budgets at sign-off
-     - met on run P's routed layout: 1.033 ns, skew 0.175 ns at the slow corner; at run P's
-       sign-off the PHY outputs met setup (+0.015 ns, gen2 slow) and hold (+0.200 ns or more in
-       gen2 and gen1)
+     - met on run Q's routed layout: 1.057 ns, skew 0.180 ns at the slow corner; at run Q's
+       sign-off the PHY outputs met setup (+0.044 ns, gen2 slow) and hold (+0.203 ns or more in
+       gen2 and gen1), and the clocks check passed with the port registers listed as clocked
+       apart for pin timing
    * - m1
      - The HOLD figure counted events that met an ALIGN insertion, and the FIFO threshold left
        no room for an ALIGN pair.
@@ -137,15 +139,16 @@ First review
      - Test muxes put scan_clk on the synchronizers, and in test_mode each reset comes from its
        port.
      - scan shift simulation
-     - passed on run P's routed netlist: all 16 chains, PHY clocks toggling and held high
+     - passed on the routed netlists of runs P and Q: all 16 chains, PHY clocks toggling and
+       held high
    * - m4
      - Hold into the SRAM inputs is 1.04 ns at the slow corner, more than planned.
      - minor
      - The SRAM clock is taken about 0.4 ns early, and about one delay cell is budgeted for each
        of the 1,668 input pins.
      - hold at sign-off, slow and fast
-     - met at run P's sign-off: worst hold in gen2 and gen1 +0.031 ns at the fast corner, into
-       ``u_bank_4`` data inputs
+     - met at the sign-off of runs P and Q: worst hold in gen2 and gen1 +0.031 and +0.037 ns at
+       the fast corner
    * - m5
      - The size estimate left out read ports, hold cells, ties and the clock tree, and the die
        could not hold the plan's own core.

@@ -25,3 +25,5 @@ N,TAG_COUNT 10,global route,global route,,,,464,,5752995,global_route.rst
 N2-cts,TAG_COUNT 10,clock tree,clock tree,-0.135,-1.35,0.083,,,5752995,global_route.rst
 N2,TAG_COUNT 10,detailed route,global route,-1.004,-46.2,,1176,2,5752995,global_route.rst
 P,TAG_COUNT 10,GDS and whole sign-off,sign-off extraction,-1.762,-904.8,-1.619,1246,0,5752995,signoff.rst
+X,TAG_COUNT 10,detailed route and sign-off slack (trial of the scan_clk feed tree on 7 threads),sign-off extraction,-2.183,-1286,-0.037,813,1,5752995,signoff.rst
+Q,TAG_COUNT 10,GDS and whole sign-off,sign-off extraction,-2.183,-1286,-0.037,813,1,5752995,signoff.rst
