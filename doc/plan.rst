@@ -1035,7 +1035,8 @@ Floorplan
 =========
 
 The die is a 3:2 rectangle with the long edges north and south, within 7 mm\ :sup:`2`, so at most
-3.24 x 2.16 mm. The outline is fixed at RTL freeze from the measured area.
+3.24 x 2.16 mm. The outline was fixed at RTL freeze from the measured area: 2937.60 x 1958.40 um,
+with the core 11.04 um in from the west and east edges and 11.34 um from the north and south.
 
 Size estimate
 -------------

@@ -21,11 +21,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # floorplan
-# flow/outline.py writes the 3:2 outline for 62% from the synthesized netlist,
-# with 11 um from the die edge to the core for the pins.
-include $(WORK_HOME)/outline.mk
-export DIE_AREA
-export CORE_AREA
+# The outline was fixed at RTL freeze, for 62% of the cells and SRAMs then
+# measured, with 11 um from the die edge to the core for the pins.
+export DIE_AREA = 0 0 2937.60 1958.40
+export CORE_AREA = 11.04 11.34 2926.56 1946.70
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2

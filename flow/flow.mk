@@ -36,18 +36,19 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) $(S
 	  $(STAGE_TIME) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
 	scripts/cell_counts.py $(SYNTH_DIR)/synth_cells.txt | tee $(SYNTH_DIR)/counts.txt
 
-# outline from the netlist
+# starting utilization of the frozen core
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-$(FLOW_BUILD)/outline.mk: $(SYNTH_NETLIST) flow/outline.py
+FROZEN_CORE = $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
+$(FLOW_BUILD)/utilization.txt: $(SYNTH_NETLIST) flow/utilization.py flow/config.mk
 	mkdir -p $(FLOW_BUILD)
-	flow/outline.py --netlist $(SYNTH_NETLIST) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-	  --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --output $@
+	flow/utilization.py --netlist $(SYNTH_NETLIST) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --core "$(FROZEN_CORE)" --output $@
 	cat $@
 
 # layout stages
 # The stock flow is told that its own synthesis outputs are up to date, so a
 # new netlist restarts it by removing the first database.
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/outline.mk
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/utilization.txt
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $@
 	cp constraints/gen2.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -104,14 +105,14 @@ gds: route
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 
 # floorplan and scan targets
-check-floorplan:
+check-floorplan: $(FLOW_BUILD)/utilization.txt
 	scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --chains $(FLOW_BUILD)/scan_chains.tsv --config flow/config.mk \
-	  --outline $(FLOW_BUILD)/outline.mk
+	  --utilization $(FLOW_BUILD)/utilization.txt
 
 check-floorplan-bad:
 	! scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	  --chains tests/cases/floorplan_bad/scan_chains.tsv --config tests/cases/floorplan_bad/config.mk \
-	  --outline tests/cases/floorplan_bad/outline.mk
+	  --utilization tests/cases/floorplan_bad/utilization.txt
 
 # timing by mode at a saved stage
 STAGE ?= place

@@ -89,7 +89,7 @@ def read_config(path):
     return settings
 
 
-def read_outline(path):
+def read_utilization(path):
     text = open(path).read()
     area = re.search(r"SRAMs (\d+(?:\.\d+)?) um2", text)
     core = re.search(r"^CORE_AREA\s*=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
@@ -110,7 +110,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--outline", required=True)
+    parser.add_argument("--utilization", required=True)
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -130,12 +130,13 @@ def main():
     check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
           f"utilization {100 * utilization:.1f}% of a core of {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, within {UTILIZATION_RANGE[0]:.0%} to {UTILIZATION_RANGE[1]:.0%}")
 
-    # The outline is sized from the synthesized netlist, so its own figure is
-    # the starting utilization; the placed one above includes the tree and repair.
-    starting = read_outline(args.outline) if os.path.exists(args.outline) else None
-    check(starting is not None and abs(starting - STARTING_UTILIZATION) <= STARTING_TOLERANCE,
-          f"starting utilization {'unreadable' if starting is None else f'{100 * starting:.1f}%'} in {args.outline}, "
-          f"{STARTING_UTILIZATION:.0%} within {100 * STARTING_TOLERANCE:.1f} points")
+    # The outline was fixed at RTL freeze, so the synthesized netlist's share of
+    # the core can only grow from the starting figure; the placed one above
+    # includes the tree and repair.
+    starting = read_utilization(args.utilization) if os.path.exists(args.utilization) else None
+    check(starting is not None and starting >= STARTING_UTILIZATION - STARTING_TOLERANCE,
+          f"starting utilization {'unreadable' if starting is None else f'{100 * starting:.1f}%'} in {args.utilization}, "
+          f"at least {STARTING_UTILIZATION:.0%} less {100 * STARTING_TOLERANCE:.1f} points")
 
     # macros
     macros = {name: c for name, c in components.items() if c[0] == SRAM}

@@ -71,9 +71,10 @@ modes = ["gen2", "gen1"]
 
 # goals
 
+# outline fixed at RTL freeze, 2937.60 x 1958.40 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5753000
 
 [[goal]]
 figure = "bench_rx_line_rate_pct"
