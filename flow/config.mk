@@ -36,6 +36,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
+# parasitic estimates for every stage, fitted to run Q's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
@@ -43,6 +46,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+# Extracted load on the long nets of run Q was 1.18 times the global-route
+# estimate at the median and 1.27 at the upper quartile.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

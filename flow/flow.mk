@@ -66,10 +66,10 @@ $(ORFS_RESULTS)/$(1).sum: FORCE
 	rm -f $$@.new
 STAGE_SUMS += $(ORFS_RESULTS)/$(1).sum
 endef
-$(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/pins.tcl flow/tracks.tcl flow/routing.tcl flow/scan_swap.tcl constraints/*.sdc))
+$(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/wire_rc.tcl flow/pins.tcl flow/tracks.tcl flow/routing.tcl flow/scan_swap.tcl constraints/*.sdc))
 $(eval $(call stage_inputs,2_2_floorplan_macro,flow/macros.tcl flow/preplace.tcl flow/return_region.tcl))
 $(eval $(call stage_inputs,2_4_floorplan_pdn,flow/pdn.tcl))
-$(eval $(call stage_inputs,3_1_place_gp_skip_io,flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))
+$(eval $(call stage_inputs,3_1_place_gp_skip_io,tools/tools.mk flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))
 $(eval $(call stage_inputs,4_1_cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl flow/latency.tcl))
 $(eval $(call stage_inputs,5_1_grt,flow/routing.tcl flow/global_route_pre.tcl))
 
@@ -86,9 +86,10 @@ place: floorplan
 # database, under the shift constraints that the stock flow does not read.
 cts: place $(FLOW_BUILD)/scan_balance.log
 
-$(FLOW_BUILD)/scan_balance.log: $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/4_1_cts.sum flow/scan_balance.tcl
+$(FLOW_BUILD)/scan_balance.log: $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/4_1_cts.sum flow/scan_balance.tcl flow/scan_inputs.tcl
 	$(STAGE_TIME) $(ORFS) cts
 	DB=$(ORFS_RESULTS)/4_cts.odb $(PNR_RUN) flow/scan_balance.tcl > $@.tmp 2>&1
+	DB=$(ORFS_RESULTS)/4_cts.odb $(PNR_RUN) flow/scan_inputs.tcl >> $@.tmp 2>&1
 	mv $@.tmp $@
 	DB=$(ORFS_RESULTS)/4_cts.odb DEF=$(FLOW_BUILD)/cts.def $(PNR_RUN) flow/write_def.tcl
 

@@ -15,7 +15,7 @@ if {$::env(STAGE) ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/$::env(MODE).sdc
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # results by mode
