@@ -5,10 +5,18 @@ config=signoff/harleston_ssa.toml
 out=build/signoff
 flow=build/harleston_ssa
 
-# sources, bench, mutants and lock
-signoff run $config --only lock,design,bench,coverage,mutants --out $out/ci_bench
+mkdir -p $out
+section() {
+  echo "== $1 at $SECONDS s"
+}
+
+# sources, bench, mutants and lock, beside the flow on the cores it leaves free
+section bench
+taskset -c 8-14 signoff run $config --only lock,design,bench,coverage,mutants --out $out/ci_bench > $out/ci_bench.log 2>&1 &
+bench=$!
 
 # full-size flow as far as it reaches
+section flow
 make synth
 make place
 make timing STAGE=place | tee $flow/timing_place.txt
@@ -29,6 +37,7 @@ scripts/ci_slack.py $flow/timing_cts.txt signoff/pending --hold
 make grt
 
 # detailed route: a router violation fails unless signoff/pending lists routing
+section route
 make route
 reports=$flow/reports/ihp-sg13g2/harleston_ssa/base
 logs=$flow/logs/ihp-sg13g2/harleston_ssa/base
@@ -39,11 +48,28 @@ if scripts/ci_route_drc.py $bad/5_route_drc.rpt $bad/5_2_route.log $bad/pending;
   exit 1
 fi
 
-# routed timing on the sign-off's own extraction; a miss fails unless pending lists it
-signoff run $config --only parasitics,slack -D layout=$flow/routed.def --out $out/ci_routed
+# the bench's verdict
+section "bench wait"
+if ! wait $bench; then
+  cat $out/ci_bench.log
+  exit 1
+fi
+cat $out/ci_bench.log
 
-# the last netlist of the flow against the RTL, through the synthesized netlist
-make equivalence EQUIV_NETLIST=$flow/routed.def
+# the last netlist of the flow against the RTL, through the synthesized netlist,
+# beside the routed timing
+section routed
+make equivalence EQUIV_NETLIST=$flow/routed.def > $out/ci_equivalence.log 2>&1 &
+equivalence=$!
+
+# routed timing on the sign-off's own extraction; a miss fails unless pending lists it
+taskset -c 8-14 signoff run $config --only parasitics,slack -D layout=$flow/routed.def --out $out/ci_routed
+
+if ! wait $equivalence; then
+  tail -100 $out/ci_equivalence.log
+  exit 1
+fi
+tail -20 $out/ci_equivalence.log
 
 # the project's own checks on the routed netlist; one that fails must stand in
 # signoff/pending under its row, and each must fail on its bad input
@@ -57,6 +83,7 @@ own_check() {
     fi
   fi
 }
+section "own checks"
 own_check check-x x_check
 own_check check-x-layout x_check
 own_check check-scan scan_shift
@@ -64,3 +91,4 @@ own_check check-rate rate_switch
 own_check check-clock-tree clock_tree
 own_check check-hold hold_bound
 make checks-bad
+section end
