@@ -7,6 +7,7 @@ BUILD := build
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include model/model.mk
 -include scripts/checks.mk
 
@@ -16,6 +17,7 @@ help:
 	@echo "make ci        what continuous integration runs"
 	@echo "make bench     lock, design and bench checks of the sign-off"
 	@echo "make signoff   every level from a clean checkout, then the whole sign-off"
+	@echo "make views     hand-off views of the final layout (GDS, LEF, Liberty, netlists, SPEF, SDC)"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
