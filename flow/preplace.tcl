@@ -253,19 +253,10 @@ foreach sram [$block getInsts] {
 
   # Later setup repair moves registers along late paths. In run Q it took bank
   # 7's address registers across the SRAM row to the north of the band, and the
-  # address pins then saw 1.9 kohm of wire. A region over the bank rows and
-  # three more keeps every one of them on its pin edge.
-  set region_rows [expr {$bank_rows + 3}]
-  set edge_row [expr {$first_row - $step}]
-  set far_row [expr {$first_row + $step * $region_rows}]
-  set y_low [expr {$core_y + min($edge_row + 1, $far_row + 1) * $row_height}]
-  set y_high [expr {$core_y + max($edge_row, $far_row) * $row_height}]
-  set region [odb::dbRegion_create $block "[$sram getName]_registers"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $y_low] [$box xMax] [ord::microns_to_dbu $y_high]
-  set group [odb::dbGroup_create $region "[$sram getName]_registers"]
+  # address pins then saw 1.9 kohm of wire. These registers stay locked where
+  # they are placed here, which the release after global placement leaves.
   foreach item $registers {
-    $group addInst [lindex $item 1]
+    [lindex $item 1] setPlacementStatus LOCKED
   }
 }
 
