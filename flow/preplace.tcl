@@ -250,14 +250,6 @@ foreach sram [$block getInsts] {
     incr index
   }
   puts "[$sram getName]: $index registers at its pins"
-
-  # Later setup repair moves registers along late paths. In run Q it took bank
-  # 7's address registers across the SRAM row to the north of the band, and the
-  # address pins then saw 1.9 kohm of wire. These registers stay locked where
-  # they are placed here, which the release after global placement leaves.
-  foreach item $registers {
-    [lindex $item 1] setPlacementStatus LOCKED
-  }
 }
 
 source [file join [file dirname [info script]] return_region.tcl]
