@@ -25,10 +25,13 @@ bench:
 ci:
 	scripts/ci.sh
 
-# the README's picture, from the flow's layout image
+# the README's picture, from the routed layout or else the placed one
 .PHONY: picture
-picture: layout-image
-	convert $(BUILD)/$(DESIGN)/layout.png -resize 640x -colors 32 runs/layout_placed.png
+picture: PICTURE_DEF = $(firstword $(wildcard $(FLOW_BUILD)/routed.def $(FLOW_BUILD)/placed.def))
+picture:
+	test -n "$(PICTURE_DEF)"
+	scripts/layout_picture.py --def $(PICTURE_DEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	  --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --output runs/layout.png
 
 # every stage to GDS, the whole sign-off and the project's own checks
 signoff:
