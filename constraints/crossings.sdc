@@ -14,9 +14,9 @@ set_false_path -hold -from [get_clocks $lclk_source] -to [get_clocks emu_clk]
 set_false_path -hold -from [get_clocks emu_clk] -to [get_clocks $lclk_source]
 
 # lclk and ahb
-# lclk to hclk passes the settings handshake and its held read data
+# lclk to hclk passes the settings acknowledge and its held read data, register to register
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks $lclk_source] -to [get_clocks hclk]
-# hclk to lclk passes the settings handshake and its held address and data
+# hclk to lclk passes the settings request and its held address and data, register to register
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks $lclk_source]
 # no hold check into a synchronizer from lclk
 set_false_path -hold -from [get_clocks $lclk_source] -to [get_clocks hclk]

@@ -1022,6 +1022,80 @@ against hclk, with minimum delays of 0. An emulator input leaves 20 - 10 - 0.6 =
 AHB input 10 - 4.5 - 0.3 = 5.2 ns, to the first register after clock insertion is taken into
 account. Both are registered at the port.
 
+Settings handshake
+------------------
+
+An access to an lclk-side register crosses between hclk and lclk by a four-phase handshake. The
+AHB slave loads the address, the write flag and the write data into its holding registers and
+raises ``reg_request`` at the same hclk edge. The settings take the request through a two-flop
+synchronizer, and in the first lclk cycle in which they see it they copy the holding registers into
+lclk registers. Decode, write and read all work from these copies one lclk cycle later, when the
+read value is loaded into ``reg_rdata`` and ``reg_acknowledge`` rises. The slave takes the
+acknowledge through a second synchronizer and loads ``reg_rdata`` into ``lclk_rdata_q``, which
+drives ``ahb_rdata`` through a two-input mux until the next address phase. The request falls when
+the slave sees the acknowledge, and the acknowledge falls when the settings see the request low.
+
+Every path under the crossing bound of one Gen2 period therefore runs from a register to a
+register, with no logic between them but the load enable of the capturing register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 20
+
+   * - Launched by
+     - Clock
+     - Captured by
+     - Load enable
+   * - ``u_ahb_slave.request_q``
+     - hclk
+     - ``u_settings.u_sync_request``
+     - none
+   * - ``u_ahb_slave.reg_address``, ``reg_write``, ``reg_wdata[5:0]``
+     - hclk
+     - ``u_settings.address_q``, ``write_q``, ``wdata_q``
+     - synchronized request
+   * - ``u_settings.reg_acknowledge``
+     - lclk
+     - ``u_ahb_slave.u_sync_acknowledge``
+     - none
+   * - ``u_settings.reg_rdata``
+     - lclk
+     - ``u_ahb_slave.lclk_rdata_q``
+     - synchronized acknowledge, on a read
+
+The holding registers are launched with the request and stay put until the acknowledge is seen,
+and ``reg_rdata`` is launched with the acknowledge and stays put until the next request, so each
+copy is taken at least one period of the capturing clock after its data settled.
+
+The wait states follow from the handshake. With L the lclk period and d at most 6.666 ns on a
+crossing path, a two-flop synchronizer shows a change within d + 2 periods of its own clock.
+Counted from the edge that ends the address phase, the request rises after 20 ns (the data and
+start cycles). The settings see it within d + 2L, copy it in the next lclk cycle and acknowledge
+in the one after. The slave sees the acknowledge within d + 20 ns and raises ``ahb_readyout`` at
+the following edge, so an access ends within 50 + 2d + 4L ns. An access that directly follows
+another must also wait until the earlier acknowledge has fallen and been seen, which adds up to
+2d + 3L. The number of wait states is the bound divided by the 10 ns hclk period and rounded
+down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Rate
+     - L (ns)
+     - Single access, 50 + 2d + 4L
+     - After another, 50 + 4d + 7L
+   * - Gen2
+     - 6.666
+     - 89.996 ns, 8 wait states
+     - 123.326 ns, 12 wait states
+   * - Gen1
+     - 13.332
+     - 116.660 ns, 11 wait states
+     - 169.988 ns, 16 wait states
+
+These bounds leave out an access during a rate switch, when lclk stops for the gap of the switch.
+
 IR drop
 -------
 

@@ -43,6 +43,8 @@ module ssa_ahb_slave #(
   logic        readyout_q;
   logic        resp_q;
   logic [31:0] rdata_q;
+  logic [31:0] lclk_rdata_q;
+  logic        lclk_read_q;
   logic [9:0]  address_q;
   logic        write_q;
   logic [31:0] wdata_q;
@@ -180,8 +182,20 @@ module ssa_ahb_slave #(
       rdata_q <= (ahb_write | size_error) ? '0 : local_rdata;
     end else if ((state_q == IDLE) & address_phase) begin
       rdata_q <= '0;
+    end
+  end
+
+  // read snapshot from the lclk side
+  // the mux to the bus stands after this register to keep logic off the crossing
+  always_ff @(posedge hclk) begin
+    if ((state_q == WAIT_ACK) & acknowledge_synced & ~write_q) begin
+      lclk_rdata_q <= reg_rdata;
+    end
+
+    if ((state_q == IDLE) & address_phase) begin
+      lclk_read_q <= 1'b0;
     end else if ((state_q == WAIT_ACK) & acknowledge_synced) begin
-      rdata_q <= write_q ? '0 : reg_rdata;
+      lclk_read_q <= ~write_q;
     end
   end
 
@@ -215,7 +229,7 @@ module ssa_ahb_slave #(
   assign reg_request  = request_q;
   assign ahb_readyout = readyout_q;
   assign ahb_resp     = resp_q;
-  assign ahb_rdata    = rdata_q;
+  assign ahb_rdata    = lclk_read_q ? lclk_rdata_q : rdata_q;
 
 `ifndef SYNTHESIS
   // holding registers stay put while the request is up

@@ -41,7 +41,11 @@ module ssa_settings (
   localparam int COUNTER_COUNT = 9;
 
   logic                 request_synced;
-  logic                 access;
+  logic                 capture;
+  logic                 access_q;
+  logic [9:0]           address_q;
+  logic                 write_q;
+  logic [5:0]           wdata_q;
   logic                 write_access;
   logic [1:0]           leg_live;
   logic                 rate_q;
@@ -72,16 +76,34 @@ module ssa_settings (
   );
 
   // one access per rising request
-  assign access         = request_synced & ~reg_acknowledge;
-  assign write_access   = access & reg_write;
-  assign port_space     = reg_address[9:6] == 4'h1;
-  assign port_select    = reg_address[5:4];
-  assign register_index = reg_address[3:0];
+  // the held request is copied before any decode to keep logic off the crossing
+  assign capture = request_synced & ~access_q & ~reg_acknowledge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+    end else begin
+      access_q <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      address_q <= reg_address;
+      write_q   <= reg_write;
+      wdata_q   <= reg_wdata[5:0];
+    end
+  end
+
+  assign write_access   = access_q & write_q;
+  assign port_space     = address_q[9:6] == 4'h1;
+  assign port_select    = address_q[5:4];
+  assign register_index = address_q[3:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_acknowledge <= 1'b0;
-    end else if (access) begin
+    end else if (access_q) begin
       reg_acknowledge <= 1'b1;
     end else if (~request_synced) begin
       reg_acknowledge <= 1'b0;
@@ -95,16 +117,16 @@ module ssa_settings (
       control_q <= {4{CONTROL_RESET[3:0]}};
       quota_q   <= {4{6'(QUOTA_DEFAULT)}};
     end else if (write_access) begin
-      if (reg_address == REG_RATE[11:2]) begin
-        rate_q <= reg_wdata[0];
+      if (address_q == REG_RATE[11:2]) begin
+        rate_q <= wdata_q[0];
       end
 
       for (int p = 0; p < 4; p++) begin
         if (port_space & (port_select == 2'(p)) & (register_index == REG_CONTROL[5:2])) begin
-          control_q[p] <= reg_wdata[3:0];
+          control_q[p] <= wdata_q[3:0];
         end
         if (port_space & (port_select == 2'(p)) & (register_index == REG_QUOTA[5:2])) begin
-          quota_q[p] <= reg_wdata[5:0];
+          quota_q[p] <= wdata_q;
         end
       end
     end
@@ -188,9 +210,9 @@ module ssa_settings (
 
   always_comb begin
     read_value = '0;
-    if (reg_address == REG_RATE[11:2]) begin
+    if (address_q == REG_RATE[11:2]) begin
       read_value = {31'd0, rate_q};
-    end else if (reg_address == REG_RATE_STATUS[11:2]) begin
+    end else if (address_q == REG_RATE_STATUS[11:2]) begin
       read_value = {30'd0, leg_live};
     end else if (port_space) begin
       read_value = port_value[port_select];
@@ -198,7 +220,7 @@ module ssa_settings (
   end
 
   always_ff @(posedge clk) begin
-    if (access & ~reg_write) begin
+    if (access_q & ~write_q) begin
       reg_rdata <= read_value;
     end
   end
