@@ -86,6 +86,20 @@ foreach inst $mux_cells {
 }
 puts "clock mux: [llength $mux_cells] cells placed at the south centre"
 
+# clock input buffers
+# Every switching port must meet a buffer before any logic, and the PHY clocks
+# went straight into the legs and synchronizer muxes. Each gets one buffer at
+# its pin, in the first row.
+foreach port {pclk_g2 pclk_g1} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set buffer [insert_buffer -net [get_nets $port] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_input -net_name ${port}_input]
+  set inst [$block findInst [get_full_name $buffer]]
+  set x [expr {$core_x + round(($pin_x - [width_of $inst] / 2.0 - $core_x) / $site_width) * $site_width}]
+  place_cell $block $inst $x $core_y
+  puts "clock input buffer [$inst getName] at [format %.2f $x] um"
+}
+
 # phy port registers beside their pins
 # Nine rows of registers one beside each pin (1.92 um apart), so that each
 # row holds every ninth register without overlap.
