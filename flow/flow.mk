@@ -98,7 +98,16 @@ grt: cts
 
 route: grt
 	$(STAGE_TIME) $(ORFS) route
+	$(MAKE) --no-print-directory $(ORFS_RESULTS)/5_4_eco.odb
 	DB=$(ORFS_RESULTS)/5_route.odb DEF=$(FLOW_BUILD)/routed.def $(PNR_RUN) flow/write_def.tcl
+
+# The last setup misses are repaired on the routed and filled database, and the
+# result stands in as the stage's database for the finish.
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT)
+	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco.log 2>&1
+	grep "^eco " $(FLOW_BUILD)/eco.log
+	cp $@ $(ORFS_RESULTS)/5_route.odb
 
 gds: route
 	$(STAGE_TIME) $(ORFS) finish
