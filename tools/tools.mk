@@ -11,6 +11,12 @@ PNR_RUN = taskset -c $(FLOW_CPUS) $(PLACE_AND_ROUTE) -exit
 # It is told that area is cheap here and to close every end within reach.
 PNR_MAKE_VARS = OPENROAD_EXE=$(PLACE_AND_ROUTE) PNR_CLOSE_REACHABLE=1 PNR_AREA_PER_PERIOD=10
 
+# routed-timing ECO
+# The routed database is repaired on the router's own extraction, under the
+# gen2 constraints whose slow corner binds, with a small margin either way.
+ECO_SCRIPT := tools/eco.tcl
+ECO_VARS = ECO_SDC=constraints/gen2.sdc ECO_ROUNDS=3 ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.05
+
 # equivalence
 EQUIVALENCE := eqcheck
 EQUIVALENCE_JOB := tools/equivalence.yaml
