@@ -30,6 +30,11 @@ foreach name [dict keys $roots] {
     }
   }
 }
+
+# The core root's net gives way to the trunk's taps and SRAM branch.
+source [file join [file dirname [info script]] clock_trunk.tcl]
+set root_nets [lsearch -all -inline -exact -not $root_nets [$core_net getName]]
+lappend root_nets {*}$::core_tap_names $::sram_branch_name
 puts "clock tree roots: $root_nets"
 
 # reset trees
@@ -98,14 +103,44 @@ while {[llength $pending] > 0} {
 if {[llength $buffers] > 0} {
   remove_buffers {*}$buffers
 }
-puts "scan_clk feed tree: [llength $buffers] buffers removed"
-lappend root_nets [$scan_net getName]
+
+# The core root's scan leg stays alone on the port's net. Every core register
+# shifts through it, and behind the feed tree, which is as deep as the way to
+# the north and west roots, scan_clk reached the core registers 0.52 ns after
+# lclk in run Q. The other legs are delayed to the core's latency in shift.
+set feed_pins {}
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set leg [$iterm getInst]
+  set core_leg 0
+  foreach out [$leg getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      foreach load [[$out getNet] getITerms] {
+        if {[$load getInst] eq $core_root} { set core_leg 1 }
+      }
+    }
+  }
+  if {!$core_leg} {
+    lappend feed_pins "[$leg getName]/[[$iterm getMTerm] getName]"
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $feed_pins] -buffer_name scan_feed -net_name scan_feed
+set feed_net [[$block findITerm [lindex $feed_pins 0]] getNet]
+puts "scan_clk feed tree: [llength $buffers] buffers removed, [llength $feed_pins] legs behind the feed"
+lappend root_nets [$feed_net getName]
 lappend kept_roots [$scan_net getName]
 set handle [open [file join $::env(RESULTS_DIR) kept_trees.txt] w]
 puts $handle [join $kept_roots \n]
 close $handle
 
-# Left unbounded, the tree builder spent 0.88 ns of skew on the core tree in run
-# K, and scan_clk reaches every flop through these trees, with 0.6 ns of skew
-# allowed across all of them. The bound includes the reserve for routing.
-set ::env(CTS_ARGS) [list -clk_nets $root_nets -sink_clustering_size 8 -no_tree_balance -max_skew 0.5]
+# tree builder
+# Left unbounded, the builder spent 0.88 ns of skew on the core tree in run K,
+# and a bound of 0.5 ns still let it spread the SRAM branch over 0.33 ns. A
+# bound of 0 keeps every tree balanced, and repair then leaves it alone.
+# The builder prices its lower levels by the signal wire estimate, which the
+# flow fits to data nets, so it gets the platform's clock wire values (those
+# of the clock tree check) until flow/cts_post.tcl has balanced the tree.
+# Clock wires are estimated on Metal4 and Metal5, the layers of the trunk.
+set_wire_rc -signal -resistance 2.48603E-03 -capacitance 1.44812E-04
+set_wire_rc -clock -layers {Metal4 Metal5}
+set ::env(CTS_ARGS) [list -clk_nets $root_nets -sink_clustering_size 8 -no_tree_balance -max_skew 0]

@@ -73,7 +73,8 @@ proc scan_feed {block root} {
 # scan feed delays
 # In shift every register runs on scan_clk, and the latency of the lclk core
 # tree is the aim. Each other root's feed gets delay cells until it lands
-# within half a cell of that aim; these cells act only in shift.
+# within 0.15 ns of that aim, with a small buffer for the last step. These
+# cells act only in shift.
 set core_root [lindex [lsort -real -decreasing -index 1 [lmap {root pins} $sinks {list $root [llength $pins]}]] 0 0]
 set aim [mean_latency [dict get $sinks $core_root]]
 puts "scan balance: aim [format %.3f $aim] ns at $core_root"
@@ -86,8 +87,9 @@ dict for {root pins} $sinks {
   }
   set latency [mean_latency $pins]
   set added 0
-  while {$aim - $latency > 0.35 && $added < 8} {
-    set cell [expr {$aim - $latency > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  while {$aim - $latency > 0.15 && $added < 10} {
+    set gap [expr {$aim - $latency}]
+    set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
     insert_buffer -buffer_cell $cell -load_pins [list $feed] -buffer_name scan_balance -net_name scan_balance
     estimate_parasitics -placement
     set latency [mean_latency $pins]
