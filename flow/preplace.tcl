@@ -193,9 +193,9 @@ for {set port 0} {$port < 4} {incr port} {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
     if {[string match "u_page_buffer.write_port\\\[$port\\\].*" $name]} {
       lappend write_buffer $inst
-    } elseif {[regexp {^u_page_buffer\.(rd_data|rd_data_valid|read_select_q)\[(\d+)\]} $name match bus bit]} {
+    } elseif {[regexp {^u_page_buffer\.(rd_data|rd_data_valid)\[(\d+)\]} $name match bus bit]} {
       # synthesis flattens the per-port vectors
-      set width [dict get {rd_data 64 rd_data_valid 1 read_select_q 12} $bus]
+      set width [dict get {rd_data 64 rd_data_valid 1} $bus]
       if {$bit / $width == $port} {
         lappend read_return $inst
       }

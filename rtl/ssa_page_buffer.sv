@@ -34,6 +34,8 @@ module ssa_page_buffer (
 
   import ssa_pkg::PORT_COUNT;
   import ssa_pkg::BANK_COUNT;
+  import ssa_pkg::COLUMN_COUNT;
+  import ssa_pkg::COLUMN_BANKS;
   import ssa_pkg::PAGE_COUNT;
 
   localparam int READ_WAIT_LIMIT = 3;
@@ -61,11 +63,15 @@ module ssa_page_buffer (
 
   logic [3:0]        read_issued_q;
   logic [3:0]        read_addressed_q;
+  logic [3:0]        read_selected_q;
+  logic [3:0]        read_collected_q;
   logic [3:0][3:0]   read_bank_q;
   logic [3:0][3:0]   read_bank_delay_q;
-  logic [3:0][11:0]  read_select_q;
+  logic [11:0][3:0]  bank_select_q;
 
-  logic [3:0][63:0]  return_data;
+  logic [2:0][3:0][63:0] column_return;
+  logic [2:0][3:0][63:0] column_data_q;
+  logic [3:0][63:0]      return_data;
   logic [5:0]        granted_page;
   logic [47:0]       page_free;
 
@@ -232,22 +238,27 @@ module ssa_page_buffer (
     end
   end
 
-  // the bank select reaches the return mux three cycles after the grant,
-  // behind the bank input register, the macro access and the capture register
+  // read return pipeline
+  // The bank select is registered once per bank and port, and reaches its bank's
+  // and-or three cycles after the grant, with the read data in the capture register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued_q    <= '0;
       read_addressed_q <= '0;
-      read_select_q    <= '0;
+      read_selected_q  <= '0;
+      read_collected_q <= '0;
+      bank_select_q    <= '0;
       rd_data_valid    <= '0;
     end else begin
       read_issued_q    <= rd_ready;
       read_addressed_q <= read_issued_q;
-      for (int port = 0; port < PORT_COUNT; port++) begin
-        for (int bank = 0; bank < BANK_COUNT; bank++) begin
-          read_select_q[port][bank] <= read_addressed_q[port] && read_bank_delay_q[port] == 4'(bank);
+      read_selected_q  <= read_addressed_q;
+      read_collected_q <= read_selected_q;
+      rd_data_valid    <= read_collected_q;
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        for (int port = 0; port < PORT_COUNT; port++) begin
+          bank_select_q[bank][port] <= read_addressed_q[port] && read_bank_delay_q[port] == 4'(bank);
         end
-        rd_data_valid[port] <= |read_select_q[port];
       end
     end
   end
@@ -259,14 +270,30 @@ module ssa_page_buffer (
     end
   end
 
-  // return mux, one and-or stage between the capture and port registers
+  // column stage
+  always_comb begin
+    for (int column = 0; column < COLUMN_COUNT; column++) begin
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        column_return[column][port] = '0;
+        for (int row = 0; row < COLUMN_BANKS; row++) begin
+          if (bank_select_q[column * COLUMN_BANKS + row][port]) begin
+            column_return[column][port] = column_return[column][port] | bank_rdata[column * COLUMN_BANKS + row];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_data_q <= column_return;
+  end
+
+  // port stage
   always_comb begin
     for (int port = 0; port < PORT_COUNT; port++) begin
       return_data[port] = '0;
-      for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        if (read_select_q[port][bank]) begin
-          return_data[port] = return_data[port] | bank_rdata[bank];
-        end
+      for (int column = 0; column < COLUMN_COUNT; column++) begin
+        return_data[port] = return_data[port] | column_data_q[column][port];
       end
     end
   end
