@@ -45,7 +45,12 @@ module ssa_page_buffer (
   logic [3:0][5:0]   head_word;
   logic [3:0][63:0]  head_data;
   logic [3:0][1:0]   head_mask;
+  logic [3:0]        head_new;
   logic [3:0]        head_pop;
+
+  logic [2:0][3:0][7:0]  column_write_addr_q;
+  logic [2:0][3:0][63:0] column_write_data_q;
+  logic [2:0][3:0][1:0]  column_write_mask_q;
 
   logic [11:0][3:0]  write_request;
   logic [11:0][3:0]  read_request;
@@ -91,15 +96,30 @@ module ssa_page_buffer (
       .head_word  (head_word[port]),
       .head_data  (head_data[port]),
       .head_mask  (head_mask[port]),
+      .head_new   (head_new[port]),
       .head_pop   (head_pop[port])
     );
+  end
+
+  // write head copies at each column
+  // Each column keeps its own copy of every port's head, taken a cycle after the
+  // head, so that the head's wires cross the band without logic. A new head is
+  // therefore not requested until its copies have been taken.
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < COLUMN_COUNT; column++) begin
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        column_write_addr_q[column][port] <= {head_page[port][1:0], head_word[port]};
+        column_write_data_q[column][port] <= head_data[port];
+        column_write_mask_q[column][port] <= head_mask[port];
+      end
+    end
   end
 
   // bank requests
   always_comb begin
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       for (int port = 0; port < PORT_COUNT; port++) begin
-        write_request[bank][port] = head_valid[port] && head_page[port][5:2] == 4'(bank);
+        write_request[bank][port] = head_valid[port] && !head_new[port] && head_page[port][5:2] == 4'(bank);
         read_request[bank][port]  = rd_valid[port] && rd_page[port][5:2] == 4'(bank);
       end
     end
@@ -157,9 +177,9 @@ module ssa_page_buffer (
       bank_wmask[bank] = '0;
       for (int port = 0; port < PORT_COUNT; port++) begin
         if (write_grant[bank][port]) begin
-          bank_addr[bank]  = bank_addr[bank] | {head_page[port][1:0], head_word[port]};
-          bank_wdata[bank] = bank_wdata[bank] | head_data[port];
-          bank_wmask[bank] = bank_wmask[bank] | head_mask[port];
+          bank_addr[bank]  = bank_addr[bank] | column_write_addr_q[bank / COLUMN_BANKS][port];
+          bank_wdata[bank] = bank_wdata[bank] | column_write_data_q[bank / COLUMN_BANKS][port];
+          bank_wmask[bank] = bank_wmask[bank] | column_write_mask_q[bank / COLUMN_BANKS][port];
         end
         if (read_grant[bank][port]) begin
           bank_addr[bank] = bank_addr[bank] | {rd_page[port][1:0], rd_word[port]};
