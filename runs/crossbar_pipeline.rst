@@ -48,6 +48,11 @@ heads (888), the third read-ahead word of each replay engine with its wider poin
 bits of pipeline control. The equivalence checker proved the synthesized netlist equal to the
 RTL.
 
+An early sign-off run on the synthesized netlist passed its sdc and constrained items, with 99,714
+timed endpoints against 93,810 before. Its exceptions item failed on the two scan output
+exceptions of the test constraints, which match no path while the chains are unstitched, and it
+failed in the same way on the netlist from before the change.
+
 The sign-off's bench check passed 18 of 18 items on the change, with ``rx_line_rate_pct`` 100 and
 ``hold_response_lclk`` 8 as in run Q's bench check. Most runs end up to 100 ns later than there,
 and gen1 ends at 241,061 ns against 244,381 ns, because replay drains faster with three words
