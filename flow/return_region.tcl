@@ -11,7 +11,7 @@ set halo 10.0
 set members {}
 set pending {}
 foreach inst [$block getInsts] {
-  if {[string match {u_page_buffer.rd_data*} [$inst getName]]} {
+  if {[regexp {^u_page_buffer\.(rd_data|column_data_q|bank_select_q)} [$inst getName]]} {
     lappend members $inst
     lappend pending $inst
   }
