@@ -74,8 +74,7 @@ limits, the SRAM contents and the replay engine with its free pipeline. Every re
 from the values of the previous cycle. The drive of each port offers, each cycle, nothing, a new
 Data FIS on a tag (the DMA Setup and SOF taken together), a payload word or the last payload
 word. The emulator is ready or not each cycle, and where two ports write one bank in the same
-cycle either may win, which covers the round robin. A new head of a write buffer is requested
-from the cycle after it is loaded, as in the design, where it waits for its column copies.
+cycle either may win, which covers the round robin.
 
 The pipelines are modelled as follows (cycle 0 is the cycle in which the stage is entered).
 
@@ -144,11 +143,8 @@ Every Data FIS in the model starts at word 0 of a new page, and the page holding
 is freed when that word is replayed. The model therefore leaves out page packing across FISes,
 by which the design continues a tag's next Data FIS in its partly written tail page, and the
 conditional free of that tail page at the end of a FIS. It also leaves out inline FISes, the
-Data FIS header, dword packing in words (a word is one unit), the read data latency and the
-read-ahead buffer, the d2h FIFO, emulator resets and the abandoning of a FIS, and
-``TAG_COUNT`` checks. The model takes a read's data from the SRAM at its grant, which is exact
-because each bank serves its accesses in grant order and the return stages only carry data
-already read. Port 1 carries one-word FISes on one tag, which is enough to collide with
+Data FIS header, dword packing in words (a word is one unit), the read data latency, the d2h FIFO, emulator resets and the abandoning of a FIS, and
+``TAG_COUNT`` checks. Port 1 carries one-word FISes on one tag, which is enough to collide with
 port 0 on a bank but not to keep a bank busy for three cycles. Only the append-first order of a
 same-cycle append and free is checked. Starvation is not checked: rumur's liveness check did not
 finish on this model.
@@ -158,10 +154,6 @@ it. The page run keeps two words per page, so that replay reads a page right beh
 
 Results
 -------
-
-The buffer runs below were made before the write head's wait for its column copies was added to
-the model. The changed model has not been run, because rumur was not installed where the change
-was made.
 
 .. list-table:: Model runs (two threads, machine shared with other jobs)
    :header-rows: 1

@@ -343,78 +343,18 @@ reads, and among writers, and among readers, the ports are served in rotation. W
 one bank have both waited three cycles, one of them can wait four.
 
 Each port has a two-entry write buffer to cover deferred writes. ``wr_ready`` depends only on the
-buffer's state. A write accepted in cycle a is granted in cycle a + 2 at the earliest, and the
-grants of one port are at least two cycles apart (see `Crossbar pipeline`_). A write granted in
-cycle g is reported by ``wr_done`` in cycle g + 1 and reaches the SRAM at the edge that ends that
-cycle. The writes of each port complete in order, and a read granted in or after the ``wr_done``
-cycle returns the new data. A read granted in cycle r returns its data in cycle r + 5, and the
-read data is 0 in the other cycles.
+buffer's state. A write accepted in cycle a is granted in cycle a + 1 at the earliest. A write
+granted in cycle g is reported by ``wr_done`` in cycle g + 1 and reaches the SRAM at the edge
+that ends that cycle. The writes of each port complete in order, and a read granted in or after
+the ``wr_done`` cycle returns the new data. A read granted in cycle r returns its data in cycle
+r + 4 (bank input register, SRAM, capture register, a 12:1 AND-OR stage into the port's
+register), and the read data is 0 in the other cycles.
 
 At line rate each port writes one 64-bit word every four lclk cycles (0.25 accesses a cycle),
 and each replay stream reads one word every two emu_clk cycles (0.167 accesses per lclk cycle at
 Gen2). One writer and four readers on one bank load it to 0.25 + 4 x 0.167 = 0.92 accesses a
 cycle. Four writers on one bank load it to 1.0, which happens only near full, when allocation
 falls back to shared banks. The writer cap then keeps replay draining.
-
-Crossbar pipeline
-~~~~~~~~~~~~~~~~~
-
-The crossbar is registered wherever its buses cross the SRAM band, so that no path carries select
-logic across it. Bank b is placed in column b / 4 (banks 0 to 3 in the west column, 4 to 7 in the
-middle and 8 to 11 in the east), so page p lies in column p / 16.
-
-.. list-table:: Read granted in cycle r
-   :header-rows: 1
-   :widths: 12 50 38
-
-   * - Valid in
-     - Register
-     - Placed
-   * - r + 1
-     - bank input registers (``addr_q``, enables)
-     - the bank's pin channel
-   * - r + 2
-     - SRAM output (``A_DOUT``)
-     - 
-   * - r + 3
-     - capture register (``rdata``) and the bank's select of each port (``bank_select_q``)
-     - the bank's pin channel
-   * - r + 4
-     - column register (``column_data_q``), for each port the AND-OR of the column's four banks
-     - the column
-   * - r + 5
-     - port read register (``rd_data``), the OR of the three column registers
-     - north of the band, in the port's quarter
-
-Each select register is used only at its own bank. A column register is 0 when none of its banks
-returns data for the port, so the last stage needs no select.
-
-.. list-table:: Write accepted in cycle a
-   :header-rows: 1
-   :widths: 12 50 38
-
-   * - Valid in
-     - Register
-     - Placed
-   * - a + 1
-     - head of the write buffer (``head_data``, page, word, mask)
-     - south of the band, in the port's quarter
-   * - a + 2
-     - column copies of the head (``column_write_data_q``, address, mask), one for each column
-       and port
-     - the column
-   * - a + 3
-     - bank input registers (``wdata_q``), ``wr_done``
-     - the bank's pin channel
-
-A head is requested only from the cycle after it is loaded, when its column copies hold it, and
-its grant can come in cycle a + 2. This costs one cycle per write. A port needs a grant every four
-cycles at line rate and can be granted every second cycle.
-
-The column stages lie outside the arbitration. Every access enters its bank through the bank
-input registers in the cycle after its grant, so the SRAM serves the accesses of a bank in grant
-order. The rules stated at the grant (the received count that rises with ``wr_done``, and the
-free of a page once its last read is granted) hold as before.
 
 Replay
 ------
@@ -426,20 +366,14 @@ sequence of beats on the d2h stream. The first beat is dword 0 of the FIS. The l
 A Data FIS is sent as its header dword followed by its payload, which is read from the tag's head
 page at the replay offset (cut-through). Replay reads only dwords counted in the tag's received
 count, which rises with ``wr_done``, when the bank grants the write, and not when the word enters
-the write buffer. Replay reads up to three words ahead. A page is freed once its last read has been
+the write buffer. Replay reads up to two words ahead. A page is freed once its last read has been
 granted, because the bank then serves that read ahead of any later write to the page. After each
 free the head is looked up again, which takes two cycles.
 
 A dword is sent only once a later dword of the same FIS has been read, or once the FIS's end
 entry is in the order queue. The last payload dword therefore always carries last and the end
-status, even when replay has caught up with the writer.
-
-A read-ahead slot is held for 9 cycles from the pop of one word to the pop of the next. This is
-one cycle to request, one to be granted, five for the read to return and two to send the word's
-dwords. With three slots a ready stream gets 6 dwords in 9 cycles, 0.67 dwords per lclk cycle,
-and 0.5 when every read waits three cycles at its bank. A stream at 50 MHz takes 0.33 dwords per
-lclk cycle at Gen2 and 0.67 at Gen1, where the drive delivers 0.5 at line rate, so replay keeps up
-with the writer at both rates. Two slots would give 0.44, below the Gen1 line rate.
+status, even when replay has caught up with the writer. With a ready stream replay sends about
+0.53 dwords per lclk cycle, and a stream at 50 MHz takes 0.33 at Gen2.
 
 Store-and-forward would deadlock. Four 8 KB FISes would need 64 pages, and the buffer holds 48.
 
@@ -1003,9 +937,9 @@ Timing budgets
 ==============
 
 The timing-critical paths at 6.666 ns are the SRAM read, the tag file read ports (32:1 of up to 53
-bits, registered), the crossbar's wires across the band (see `Crossbar pipeline`_), and the
-TX-to-port path across the latency difference. Each is registered at both ends, and no
-multicycle path is planned. RTL is pipelined to about 20 gate levels between registers.
+bits, registered), the crossbar's 12:1 read return, and the TX-to-port path across the latency
+difference. Each is registered at both ends, and no multicycle path is planned. RTL is pipelined to
+about 20 gate levels between registers.
 
 Exceptions inside one clock
 ---------------------------
@@ -1428,13 +1362,10 @@ The figures below come from runs and are entered here as they become available.
      - 10 (synthesis, runs/sizing.rst)
    * - cells after synthesis
      - 114,750
-     - 117,927 with the crossbar pipeline (115,332 before it)
+     - 115,271
    * - flops after synthesis
      - 27,030
-     - 25,299 with the crossbar pipeline (23,355 before it)
-   * - starting utilization of the frozen core
-     - 62%
-     - 64.5% with the crossbar pipeline (62.0% before it)
+     - 23,355
    * - standard-cell area
      - 2.681 mm\ :sup:`2`
      - 1.984 mm\ :sup:`2` before scan

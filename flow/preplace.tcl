@@ -207,9 +207,9 @@ for {set port 0} {$port < 4} {incr port} {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
     if {[string match "u_page_buffer.write_port\\\[$port\\\].*" $name]} {
       lappend write_buffer $inst
-    } elseif {[regexp {^u_page_buffer\.(rd_data|rd_data_valid)\[(\d+)\]} $name match bus bit]} {
+    } elseif {[regexp {^u_page_buffer\.(rd_data|rd_data_valid|read_select_q)\[(\d+)\]} $name match bus bit]} {
       # synthesis flattens the per-port vectors
-      set width [dict get {rd_data 64 rd_data_valid 1} $bus]
+      set width [dict get {rd_data 64 rd_data_valid 1 read_select_q 12} $bus]
       if {$bit / $width == $port} {
         lappend read_return $inst
       }
@@ -218,44 +218,6 @@ for {set port 0} {$port < 4} {incr port} {
   seed_registers $block $write_buffer $x0 $x1 [expr {$south_last - $band_rows + 1}] $south_last
   seed_registers $block $read_return $x0 $x1 [expr {$north_last + $band_rows - 1}] $north_last
   puts "port $port: [llength $write_buffer] write buffer and [llength $read_return] read return registers"
-}
-
-# crossbar column registers
-# Each SRAM column's read register, its bank selects and its copies of the
-# write heads stand by the column, over the column's width: the read side in
-# the rows just above the port read registers north of the band, the write
-# copies in the rows just below the write buffers south of it. Left to the
-# placer in run S, they spread over the north region and global routing
-# failed with the band's upper edge at 183%.
-set column_spans {}
-foreach column {0 1 2} {
-  set x0 1e9
-  set x1 0
-  for {set row 0} {$row < 4} {incr row} {
-    set box [[$block findInst "u_page_buffer.u_bank_[expr {$column * 4 + $row}].u_sram"] getBBox]
-    set x0 [expr {min($x0, [ord::dbu_to_microns [$box xMin]])}]
-    set x1 [expr {max($x1, [ord::dbu_to_microns [$box xMax]])}]
-  }
-  lappend column_spans [list $x0 $x1]
-}
-set column_read {{} {} {}}
-set column_write {{} {} {}}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_page_buffer\.(column_data_q|bank_select_q|column_write_addr_q|column_write_data_q|column_write_mask_q)\[(\d+)\]} $name match bus bit]} continue
-  set column [expr {$bit / [dict get {column_data_q 256 bank_select_q 16 column_write_addr_q 32 column_write_data_q 256 column_write_mask_q 8} $bus]}]
-  if {[string match column_write* $bus]} {
-    lset column_write $column [concat [lindex $column_write $column] [list $inst]]
-  } else {
-    lset column_read $column [concat [lindex $column_read $column] [list $inst]]
-  }
-}
-foreach column {0 1 2} {
-  lassign [lindex $column_spans $column] x0 x1
-  seed_registers $block [lindex $column_read $column] $x0 $x1 [expr {$north_last + $band_rows}] [expr {$north_last + $band_rows + 3}]
-  seed_registers $block [lindex $column_write $column] $x0 $x1 [expr {$south_last - $band_rows}] [expr {$south_last - $band_rows - 5}]
-  puts "column $column: [llength [lindex $column_read $column]] read and [llength [lindex $column_write $column]] write registers"
 }
 
 # bank registers beside their SRAM pins

@@ -4,14 +4,15 @@ set row_height 3.78
 set halo 10.0
 
 # read return
-# The or of the three column registers ahead of the port read registers is
-# fenced just north of the band, so that the column buses leave the band on
-# the open horizontal layers there. Left free, the return logic settled on the
-# middle column's upper channel and overflowed its mouths.
+# The and-or stage between the banks' read registers and the port read
+# registers settles at the middle of the band when left free, so the read
+# data of all twelve banks converges on the middle column's upper channel and
+# overflows its mouths. A fence just north of the band gives it the open
+# horizontal layers there instead.
 set members {}
 set pending {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_page_buffer\.(rd_data|column_data_q|bank_select_q)} [$inst getName]]} {
+  if {[string match {u_page_buffer.rd_data*} [$inst getName]]} {
     lappend members $inst
     lappend pending $inst
   }

@@ -91,7 +91,6 @@ type
     -- write buffer
     pending_count: 0..2;
     pending: array [0..1] of pending_t;
-    head_new: boolean;
 
     -- order queue
     queue_head: queue_index_t;
@@ -203,7 +202,7 @@ end;
 function writers_meet(b: bank_t): boolean;
 begin
   return forall p: port_t do
-    s.port[p].pending_count > 0 & !s.port[p].head_new & bank_of(s.port[p].pending[0].page) = b
+    s.port[p].pending_count > 0 & bank_of(s.port[p].pending[0].page) = b
   end;
 end;
 
@@ -323,8 +322,7 @@ begin
     any_read := false;
     urgent := false;
     for p: port_t do
-      write_req[p] := pre.port[p].pending_count > 0 & !pre.port[p].head_new
-                      & bank_of(pre.port[p].pending[0].page) = b;
+      write_req[p] := pre.port[p].pending_count > 0 & bank_of(pre.port[p].pending[0].page) = b;
       read_req[p] := pre.port[p].replay_req & bank_of(pre.port[p].replay_page) = b;
       any_write := any_write | write_req[p];
       any_read := any_read | read_req[p];
@@ -587,9 +585,6 @@ begin
       if event[p] != EVENT_WORD & event[p] != EVENT_LAST & write_grant[p] then
         w.pending_count := v.pending_count - 1;
       endif;
-
-      -- a new head waits one cycle for its column copies
-      w.head_new := (write_grant[p] | (v.pending_count = 0)) & (w.pending_count > 0);
     endalias;
     endalias;
   endfor;
@@ -687,7 +682,6 @@ begin
       w.alloc_req := false;
       w.held := 0;
       w.pending_count := 0;
-      w.head_new := false;
       w.queue_head := 0;
       w.queue_count := 0;
       for t: tag_t do

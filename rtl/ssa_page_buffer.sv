@@ -34,8 +34,6 @@ module ssa_page_buffer (
 
   import ssa_pkg::PORT_COUNT;
   import ssa_pkg::BANK_COUNT;
-  import ssa_pkg::COLUMN_COUNT;
-  import ssa_pkg::COLUMN_BANKS;
   import ssa_pkg::PAGE_COUNT;
 
   localparam int READ_WAIT_LIMIT = 3;
@@ -45,12 +43,7 @@ module ssa_page_buffer (
   logic [3:0][5:0]   head_word;
   logic [3:0][63:0]  head_data;
   logic [3:0][1:0]   head_mask;
-  logic [3:0]        head_new;
   logic [3:0]        head_pop;
-
-  logic [2:0][3:0][7:0]  column_write_addr_q;
-  logic [2:0][3:0][63:0] column_write_data_q;
-  logic [2:0][3:0][1:0]  column_write_mask_q;
 
   logic [11:0][3:0]  write_request;
   logic [11:0][3:0]  read_request;
@@ -68,15 +61,11 @@ module ssa_page_buffer (
 
   logic [3:0]        read_issued_q;
   logic [3:0]        read_addressed_q;
-  logic [3:0]        read_selected_q;
-  logic [3:0]        read_collected_q;
   logic [3:0][3:0]   read_bank_q;
   logic [3:0][3:0]   read_bank_delay_q;
-  logic [11:0][3:0]  bank_select_q;
+  logic [3:0][11:0]  read_select_q;
 
-  logic [2:0][3:0][63:0] column_return;
-  logic [2:0][3:0][63:0] column_data_q;
-  logic [3:0][63:0]      return_data;
+  logic [3:0][63:0]  return_data;
   logic [5:0]        granted_page;
   logic [47:0]       page_free;
 
@@ -96,30 +85,15 @@ module ssa_page_buffer (
       .head_word  (head_word[port]),
       .head_data  (head_data[port]),
       .head_mask  (head_mask[port]),
-      .head_new   (head_new[port]),
       .head_pop   (head_pop[port])
     );
-  end
-
-  // write head copies at each column
-  // Each column keeps its own copy of every port's head, taken a cycle after the
-  // head, so that the head's wires cross the band without logic. A new head is
-  // therefore not requested until its copies have been taken.
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < COLUMN_COUNT; column++) begin
-      for (int port = 0; port < PORT_COUNT; port++) begin
-        column_write_addr_q[column][port] <= {head_page[port][1:0], head_word[port]};
-        column_write_data_q[column][port] <= head_data[port];
-        column_write_mask_q[column][port] <= head_mask[port];
-      end
-    end
   end
 
   // bank requests
   always_comb begin
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
       for (int port = 0; port < PORT_COUNT; port++) begin
-        write_request[bank][port] = head_valid[port] && !head_new[port] && head_page[port][5:2] == 4'(bank);
+        write_request[bank][port] = head_valid[port] && head_page[port][5:2] == 4'(bank);
         read_request[bank][port]  = rd_valid[port] && rd_page[port][5:2] == 4'(bank);
       end
     end
@@ -177,9 +151,9 @@ module ssa_page_buffer (
       bank_wmask[bank] = '0;
       for (int port = 0; port < PORT_COUNT; port++) begin
         if (write_grant[bank][port]) begin
-          bank_addr[bank]  = bank_addr[bank] | column_write_addr_q[bank / COLUMN_BANKS][port];
-          bank_wdata[bank] = bank_wdata[bank] | column_write_data_q[bank / COLUMN_BANKS][port];
-          bank_wmask[bank] = bank_wmask[bank] | column_write_mask_q[bank / COLUMN_BANKS][port];
+          bank_addr[bank]  = bank_addr[bank] | {head_page[port][1:0], head_word[port]};
+          bank_wdata[bank] = bank_wdata[bank] | head_data[port];
+          bank_wmask[bank] = bank_wmask[bank] | head_mask[port];
         end
         if (read_grant[bank][port]) begin
           bank_addr[bank] = bank_addr[bank] | {rd_page[port][1:0], rd_word[port]};
@@ -258,27 +232,22 @@ module ssa_page_buffer (
     end
   end
 
-  // read return pipeline
-  // The bank select is registered once per bank and port, and reaches its bank's
-  // and-or three cycles after the grant, with the read data in the capture register.
+  // the bank select reaches the return mux three cycles after the grant,
+  // behind the bank input register, the macro access and the capture register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued_q    <= '0;
       read_addressed_q <= '0;
-      read_selected_q  <= '0;
-      read_collected_q <= '0;
-      bank_select_q    <= '0;
+      read_select_q    <= '0;
       rd_data_valid    <= '0;
     end else begin
       read_issued_q    <= rd_ready;
       read_addressed_q <= read_issued_q;
-      read_selected_q  <= read_addressed_q;
-      read_collected_q <= read_selected_q;
-      rd_data_valid    <= read_collected_q;
-      for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        for (int port = 0; port < PORT_COUNT; port++) begin
-          bank_select_q[bank][port] <= read_addressed_q[port] && read_bank_delay_q[port] == 4'(bank);
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        for (int bank = 0; bank < BANK_COUNT; bank++) begin
+          read_select_q[port][bank] <= read_addressed_q[port] && read_bank_delay_q[port] == 4'(bank);
         end
+        rd_data_valid[port] <= |read_select_q[port];
       end
     end
   end
@@ -290,30 +259,14 @@ module ssa_page_buffer (
     end
   end
 
-  // column stage
-  always_comb begin
-    for (int column = 0; column < COLUMN_COUNT; column++) begin
-      for (int port = 0; port < PORT_COUNT; port++) begin
-        column_return[column][port] = '0;
-        for (int row = 0; row < COLUMN_BANKS; row++) begin
-          if (bank_select_q[column * COLUMN_BANKS + row][port]) begin
-            column_return[column][port] = column_return[column][port] | bank_rdata[column * COLUMN_BANKS + row];
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    column_data_q <= column_return;
-  end
-
-  // port stage
+  // return mux, one and-or stage between the capture and port registers
   always_comb begin
     for (int port = 0; port < PORT_COUNT; port++) begin
       return_data[port] = '0;
-      for (int column = 0; column < COLUMN_COUNT; column++) begin
-        return_data[port] = return_data[port] | column_data_q[column][port];
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        if (read_select_q[port][bank]) begin
+          return_data[port] = return_data[port] | bank_rdata[bank];
+        end
       end
     end
   end

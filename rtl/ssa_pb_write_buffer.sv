@@ -12,7 +12,6 @@ module ssa_pb_write_buffer (
   output logic [5:0]  head_word,
   output logic [63:0] head_data,
   output logic [1:0]  head_mask,
-  output logic        head_new,
   input  logic        head_pop
 );
 
@@ -38,11 +37,8 @@ module ssa_pb_write_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid     <= 1'b0;
-      head_new       <= 1'b0;
       second_valid_q <= 1'b0;
     end else begin
-      head_new <= load_head_from_input | load_head_from_second;
-
       if (load_head_from_input) begin
         head_valid <= 1'b1;
       end else if (load_head_from_second) begin

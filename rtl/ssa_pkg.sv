@@ -8,8 +8,6 @@ package ssa_pkg;
   localparam int PAGE_COUNT      = 48;
   localparam int PAGE_DWORDS     = 128;
   localparam int BANK_COUNT      = 12;
-  localparam int COLUMN_COUNT    = 3;
-  localparam int COLUMN_BANKS    = 4;
   localparam int QUOTA_DEFAULT   = 12;
   localparam int FIFO_WIDTH      = 34;
   localparam int FIFO_ADDR_WIDTH = 4;

@@ -57,7 +57,6 @@ module ssa_replay_engine #(
   localparam logic [1:0] KIND_END = 2'd2;
 
   localparam logic [4:0] DEPTH_LIMIT = 5'(TAG_COUNT - 1);
-  localparam logic [1:0] READ_AHEAD = 2'd3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -82,12 +81,12 @@ module ssa_replay_engine #(
   logic [1:0]          outstanding;
   logic                read_two;
 
-  logic [63:0]         buffer_word [3];
-  logic [2:0]          buffer_first_half;
-  logic [2:0]          buffer_last_half;
-  logic [1:0]          grant_pointer;
-  logic [1:0]          buffer_write_pointer;
-  logic [1:0]          buffer_read_pointer;
+  logic [63:0]         buffer_word [2];
+  logic [1:0]          buffer_first_half;
+  logic [1:0]          buffer_last_half;
+  logic                grant_pointer;
+  logic                buffer_write_pointer;
+  logic                buffer_read_pointer;
   logic [1:0]          buffer_count;
 
   logic                half_sent;
@@ -159,7 +158,7 @@ module ssa_replay_engine #(
   assign two_ready = !offset[0] && (closed ? fis_left >= 12'd2 : available >= 13'd2);
 
   assign read_possible = data_phase && page_valid && !free_req && !rd_valid && one_ready;
-  assign read_request = read_possible && !flushing && {1'b0, outstanding} + {1'b0, buffer_count} < {1'b0, READ_AHEAD};
+  assign read_request = read_possible && !flushing && {1'b0, outstanding} + {1'b0, buffer_count} < 3'd2;
   assign rd_page = page;
   assign rd_word = offset[6:1];
   assign read_grant = rd_valid && rd_ready;
@@ -272,26 +271,26 @@ module ssa_replay_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_pointer <= 2'd0;
-      buffer_write_pointer <= 2'd0;
-      buffer_read_pointer <= 2'd0;
+      grant_pointer <= 1'b0;
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
       buffer_count <= 2'd0;
     end else if (flushing) begin
-      grant_pointer <= 2'd0;
-      buffer_write_pointer <= 2'd0;
-      buffer_read_pointer <= 2'd0;
+      grant_pointer <= 1'b0;
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
       buffer_count <= 2'd0;
     end else begin
       if (read_grant) begin
-        grant_pointer <= grant_pointer == 2'd2 ? 2'd0 : grant_pointer + 2'd1;
+        grant_pointer <= !grant_pointer;
       end
 
       if (buffer_push) begin
-        buffer_write_pointer <= buffer_write_pointer == 2'd2 ? 2'd0 : buffer_write_pointer + 2'd1;
+        buffer_write_pointer <= !buffer_write_pointer;
       end
 
       if (buffer_pop) begin
-        buffer_read_pointer <= buffer_read_pointer == 2'd2 ? 2'd0 : buffer_read_pointer + 2'd1;
+        buffer_read_pointer <= !buffer_read_pointer;
       end
 
       buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
