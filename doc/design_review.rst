@@ -234,3 +234,82 @@ Second review
        enable only while its clock is low. A nor2b after each functional gate now holds the leg
        low in test_mode; run P's routed netlist then passed with the PHY clocks toggling and
        held high
+
+Review of the crossbar pipeline
+===============================
+
+A register stage at each SRAM column, with one more cycle of read latency and a copy of every
+write head at each column, was proposed after run Q's setup misses on the read return. It was
+reviewed against the requirements and the changed specification alone, and then withdrawn
+because global routing failed with it (``runs/crossbar_pipeline.rst``). The design as built has
+no column stage, so the rows below record the review and why none of its fixes was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - C1
+     - A port's last read of one Data FIS waits at a busy bank while its first read of the next
+       FIS is granted at another bank in the same cycle, and the column and port ORs merge the
+       two words.
+     - serious
+     - None needed: a port presents one read request (one page and word) at a time and holds
+       it until granted, so it never has two grants in one cycle, with or without the stage.
+     - the page buffer's read interface, one request per port
+     - by construction; no test aims at it
+   * - C2
+     - With the added cycle and three read-ahead slots, reads that wait three to six cycles at a
+       bank give replay 0.40 to 0.5 dwords per lclk cycle, against the 0.5 of Gen1 line rate.
+     - moderate
+     - Withdrawn with the stage. The design as built keeps a read latency of r + 4.
+     - ``+test=gen1``
+     - not applicable
+   * - C3
+     - A dword held until a later one is read, if "read" means returned, lengthens each slot
+       and lowers the replay rate further.
+     - moderate
+     - Withdrawn with the stage.
+     - none
+     - not applicable
+   * - C4
+     - The pipeline raised the starting utilization of the frozen core from 62.0% to 64.5%.
+     - moderate
+     - Withdrawn with the stage.
+     - floorplan check
+     - not applicable
+   * - C5
+     - A short emulator reset can end the flush before reads already granted have returned,
+       so stale words could arrive after it.
+     - moderate
+     - Raised against the pipeline's r + 5. In the design as built a Data FIS ends only when
+       no read is outstanding, and returned words are not pushed while flushing. The case of a
+       flush shorter than the read latency was not worked through cycle by cycle.
+     - ``+test=resets``
+     - open: reasoning only
+   * - C6
+     - The grant loop (request, bank arbiter, head pop) still crosses the band in one cycle,
+       with no derived budget.
+     - minor
+     - This path is in the design as built. It is timed by the sign-off and closed by the
+       layout (``runs/closure.rst``), without a derived budget in the specification.
+     - sign-off timing, gen2
+     - see the closure runs
+   * - C7
+     - The wiring count across the band used the planned outline and one 64-bit bus per port.
+     - minor
+     - Withdrawn with the stage.
+     - global route
+     - not applicable
+   * - C8
+     - The new select and column registers had no stated reset, so old read data could appear
+       in the first cycle after an lclk reset.
+     - minor
+     - Withdrawn with the stage.
+     - ``+test=resets``
+     - not applicable
