@@ -6,9 +6,3 @@
 # vias up to the straps.
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal5 0.05
-
-# clock layers
-# The core trunk and the builder's upper levels were planned on Metal4 and
-# Metal5. On run Q's placement, clock nets kept to Metal4 and above came out
-# about 0.2 ns shorter in insertion and 0.12 ns in skew at global route.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1

@@ -9,7 +9,8 @@ set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4-Metal5 0.10
 # TopMetal1 is the only upright layer over the SRAMs and carries no cell pins,
-# so it keeps no reserve. With its tracks at 3.28 um a gcell holds two of them
-# or fewer, and a reserve of 0.05 left run R's global route 370 tracks over on
-# this layer at 32% use, where detailed routing then finished clean.
-set_global_routing_layer_adjustment TopMetal1 0.0
+# so it keeps a small reserve. Without one (run T), global routing filled it over
+# the top SRAM row, and detailed routing stalled at about 1,200 violations there,
+# most of them shorts and spacing on Metal5 against the SRAMs' straps, where run R
+# with this reserve routed clean.
+set_global_routing_layer_adjustment TopMetal1 0.05
