@@ -747,49 +747,124 @@ Clock tree
 
 The mux sits at the centre of the south edge beside the PHY clock pins and the scan_clk pin.
 Insertion is measured from the clock's port, for lclk from pclk_g2 in ``gen2`` and from pclk_g1
-in ``gen1``.
+in ``gen1``. Each root has a tree of its own: the lclk port and core ORs, the emu_clk and hclk
+test muxes, and the clock muxes of the select synchronizers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 12 10 34
+   :widths: 16 44 20 20
 
    * - Group
      - Sinks
      - Insertion limit (ns)
      - Skew limit (ns)
-     - Plan at the slow corner
    * - lclk port
      - PHY port registers of all four lanes (172)
      - 1.1
      - 0.5
-     - own final gate and a two-level buffer branch, about 0.84 ns (derived below)
    * - lclk core
      - all other lclk flops and the twelve SRAM clock pins
      - 3.0
      - 0.8
-     - balanced tree aimed at 2.4 ns, SRAM clock pins about 0.4 ns early
    * - emu_clk
      - emulator-side flops
      - 2.7
      - 0.6
-     - from the north pin
    * - hclk
      - AHB-side flops
      - 2.7
      - 0.6
-     - from the west pin
    * - scan_clk
-     - every scan flop, through the scan feed of each root
+     - every scan flop, through the scan leg of each root
      - 2.7
      - 0.6 over all scan flops
-     - near 2.4 ns in every group
 
-In shift mode scan_clk reaches the lclk core tree through the core root's scan feed, so the tree
-below that root must stay within 2.7 ns less the scan_clk path to the root. The scan feeds of the
-port, emu_clk and hclk roots pass a delay that acts only in shift mode, so every group lands near
-the core's latency of about 2.4 ns and the port-to-core paths, which are timed on scan_clk in
-shift mode, stay within the 0.6 ns skew. The select synchronizers of the mux take scan_clk
-through test muxes of their own in test_mode.
+The lclk core tree starts with a trunk that is placed before the tree is built. The core root's
+OR is too weak for the long wire up to the registers, so it drives one buffer placed beside it,
+and that buffer drives about 720 um of wire to a buffer at the centroid of the core registers.
+The centroid buffer feeds two taps. The registers are split into two halves of equal count
+across the wider side of their spread, which gives a west and an east half, and each tap is
+placed at the centroid of its half. Trunk buffers are sg13g2_buf_16. A trunk point that falls on
+an SRAM or within 10 um of one is moved to the nearer long edge of that margin, because
+legalization would otherwise throw the buffer far away.
+
+Below each tap the tree builder clusters the registers of its half at a fanout of 8 or less, with
+a skew bound of 0. Each half is balanced on its own, and the two halves can end about 0.17 ns
+apart. After the build the earlier tap therefore gets buffers ahead of it until its mean arrival
+lies within 0.08 ns of the later tap.
+
+The twelve SRAM clock pins hang on a branch of their own, which leaves the centroid buffer one
+level above the taps. Delay cells at the root of the branch set the pins' mean arrival 0.4 ns
+before the mean of the core registers. This is the early SRAM clock of `SRAM read path`_. The
+early pins count in the core skew, so the spread of the core registers and the 0.4 ns together
+must fit within 0.8 ns. The trunk, the taps and the SRAM delay cells are kept from timing repair,
+which would otherwise size them for the data paths.
+
+In shift mode scan_clk reaches the core tree through the core root's scan leg. That leg stays
+alone on the net of the scan_clk port, because every core register shifts through it. The scan
+legs of the other roots sit behind one feed buffer. Each of those roots then gets delay cells,
+which act only in shift, until its mean latency lies within 0.15 ns of the core's. The
+port-to-core paths, which are timed on scan_clk in shift mode, therefore stay within the 0.6 ns
+skew. The select synchronizers of the mux take scan_clk through test muxes of their own in
+test_mode.
+
+Clock nets are routed on Metal4 to TopMetal1, the layers that the trunk and the builder's upper
+levels are estimated on. Data nets use Metal2 to TopMetal1.
+
+The table gives the trees as built on run Q's placement. The figures are placement estimates at
+the slow corner. The routed figures are given in the run records.
+
+.. list-table:: Levels and latency by group
+   :header-rows: 1
+   :widths: 22 10 38 15 15
+
+   * - Group
+     - Sinks
+     - Levels from the root
+     - Insertion (ns)
+     - Skew (ns)
+   * - lclk core registers
+     - 20,449
+     - drive buffer, centroid buffer, tap (with one buffer ahead of the east tap), 7 levels of
+       the tree builder
+     - 2.471 to 3.007
+     -
+   * - SRAM clock pins
+     - 12
+     - drive buffer, centroid buffer, one delay cell, branch buffer, 5 levels of the tree builder
+     - 2.161 to 2.586 (mean 2.254)
+     -
+   * - lclk core, all sinks
+     - 20,461
+     -
+     - 3.007
+     - 0.846
+   * - lclk port
+     - 172
+     - 4 levels of the tree builder
+     - 0.993
+     - 0.172
+   * - emu_clk
+     - 2,640
+     - 6 levels of the tree builder
+     - 1.361
+     - 0.242
+   * - hclk
+     - 80
+     - 6 levels of the tree builder
+     - 1.476
+     - 0.226
+   * - scan_clk
+     - 23,355
+     - core scan leg alone, other legs behind the feed buffer
+     - 2.950
+     - 0.527
+
+The core registers' mean was 2.642 ns, so the SRAM pins aimed at 2.242 ns. The same placement
+with the earlier tree, balanced as a whole from the core root, gave 3.482 ns of insertion and
+0.964 ns of skew in the core, and 4.012 ns and 1.142 ns on scan_clk. On this estimate the core
+is still 0.007 ns over its insertion limit and 0.046 ns over its skew limit, and scan_clk is
+0.25 ns over its insertion limit.
 
 Port branch latency
 ~~~~~~~~~~~~~~~~~~~
@@ -826,9 +901,10 @@ The port branch is estimated from the kit's slow-corner tables at an input slew 
      - 0.84
 
 This leaves 1.1 - 0.84 = 0.26 ns against the port insertion limit. The same stages give about
-0.42 ns at the fast corner. The full core tree could not serve the port registers. An output
-launched from it at 2.4 ns with 0.46 ns clock to output would reach the pin at about 2.9 ns, while
-the PHY budget leaves 6.666 - 4.3 - 0.2 = 2.17 ns.
+0.42 ns at the fast corner. The tree builder made four levels instead of two on run Q's
+placement, at 0.993 ns, which leaves 0.107 ns. The full core tree could not serve the port
+registers. An output launched at the core registers' mean of 2.64 ns with 0.46 ns clock to output
+would reach the pin at about 3.1 ns, while the PHY budget leaves 6.666 - 4.3 - 0.2 = 2.17 ns.
 
 Resets
 ------
@@ -1115,6 +1191,10 @@ with the core 11.04 um in from the west and east edges and 11.34 um from the nor
 Size estimate
 -------------
 
+The estimate below was made before synthesis, from contexts of 96 bits, and the band's position
+in `Placement`_ is derived from it. The counts that synthesis gave are recorded in the run record
+*Sizing by TAG_COUNT*.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 12 14 14 14
@@ -1174,9 +1254,10 @@ The tag files scale with ``TAG_COUNT``. Each context removed saves 4 x 96 = 384 
 1,780 cells, while the read-port registers stay. At ``TAG_COUNT`` 8 the total falls to about 86,000
 cells, a third less than at 32.
 
-The estimate counts contexts of 96 bits. The contexts as built hold 84, and the RTL's flop counts
-per port are lower than estimated, as below. The estimate is kept until synthesis gives the
-measured counts.
+The contexts as built hold 84 bits, and the RTL's flop counts per port are lower than estimated,
+as below. Synthesis of the final RTL gives 338 registers and about 1,680 cells for each context,
+and 27% fewer cells at 8 (111,442) than at 32 (151,720), because the units that do not scale are
+larger than estimated.
 
 .. list-table:: Flops per port in the RTL
    :header-rows: 1
@@ -1231,7 +1312,8 @@ Utilization counts the SRAMs, and the core sits inside a margin of 20 um on each
 ``TAG_COUNT`` is set after the first synthesis to the value that comes nearest 115,000 cells,
 which the estimate put at 24. Synthesis gave more cells outside the tag files than estimated,
 and 115,271 cells at 10, so ``TAG_COUNT`` is 10 and the queue depth reported to the host is 10.
-The measured counts are entered in `Measured figures`_.
+The outline was frozen for that count. The final RTL gives 115,667 cells at 10, still the nearest
+of the synthesized values.
 
 Placement
 ---------
@@ -1272,9 +1354,11 @@ About 840 wires cross the band north to south (about 210 for each port). On Meta
 0.42 um pitch with half the tracks usable they need 840 x 0.42 / (2 x 0.5) = 353 um of width.
 The corridors and the two sides give about 690 um.
 
-The PHY pins of all four lanes and the four clock and reset pins at the south centre, 176 pins at
-a pitch of four Metal2 tracks (1.68 um), span 294 um, so every one lies within 0.15 mm of the mux.
-Their order is given in *Harleston-SSA interface*, section PHY pin order.
+The 172 PHY pins of the four lanes lie at the centre of the south edge on Metal2, at a pitch of
+four Metal2 tracks (1.92 um). The four clock and reset pins of that edge take positions 86 to 89,
+between lanes 1 and 2 beside the mux. Every one of the 176 pins lies within 179 um of the centre of
+the south edge. Their order and positions are given in *Harleston-SSA interface*, section PHY pin
+order.
 
 Layers and power
 ----------------
