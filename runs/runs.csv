@@ -27,3 +27,9 @@ N2,TAG_COUNT 10,detailed route,global route,-1.004,-46.2,,1176,2,5752995,global_
 P,TAG_COUNT 10,GDS and whole sign-off,sign-off extraction,-1.762,-904.8,-1.619,1246,0,5752995,signoff.rst
 X,TAG_COUNT 10,detailed route and sign-off slack (trial of the scan_clk feed tree on 7 threads),sign-off extraction,-2.183,-1286,-0.037,813,1,5752995,signoff.rst
 Q,TAG_COUNT 10,GDS and whole sign-off,sign-off extraction,-2.183,-1286,-0.037,813,1,5752995,signoff.rst
+synth-sizing-3,TAG_COUNT 8/10/32 of the final RTL (251ae53),synthesis,,,,,,,,sizing.rst
+R,TAG_COUNT 10,detailed route and sign-off slack,sign-off extraction,-1.474,-76.97,0.062,610,0,5752995,closure.rst
+R-ECO,TAG_COUNT 10,routed ECO of run R and sign-off slack,sign-off extraction,-0.669,-33.89,0.063,610,0,5752995,closure.rst
+S,TAG_COUNT 10 with the crossbar pipeline,global route (failed on congestion),,,,,5171,,5752995,crossbar_pipeline.rst
+U,TAG_COUNT 10 with the crossbar pipeline seeded by column,global route (failed on congestion),,,,,1280,,5752995,crossbar_pipeline.rst
+T,TAG_COUNT 10,detailed route (stopped at about 1200 violations),,,,,469,1213,5752995,closure.rst

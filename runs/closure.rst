@@ -1,0 +1,109 @@
+Timing closure runs
+===================
+
+Run Q, the first full pass, missed setup at the slow corner in gen2 by 2.183 ns on 2,663
+endpoints, with 43 slew and 31 capacitance misses on the same long nets. The runs below took the
+misses in the order estimates, structure, placement, clock tree, repair and ECO. Each was judged
+on the sign-off's own extraction with ``signoff run --only parasitics,slack,electrical``, and
+the last one by the whole sign-off (``runs/signoff.rst``).
+
+Run R: estimates fitted to extraction
+-------------------------------------
+
+The flow's estimates came from the platform's wire values, which read run Q's global route at
+-1.139 ns where the extraction read -2.183 ns. ``runs/estimates.rst`` fits the layer values to
+run Q's extraction, and ``flow/wire_rc.tcl`` now serves every stage: on run Q's own global
+route it reads -2.168 ns. Run R took that file and every other fix that the records could
+justify:
+
+- repair with 20% of the slew and capacitance limits in hand, and long wires cut at 1000 um at
+  placement;
+- the bank registers locked beside their SRAM pins once legalized, since setup repair had moved
+  bank 7's address registers across the SRAM row (1.9 kohm of wire on the address pins);
+- TopMetal1 tracks at 3.28 um, the wire's width plus its spacing, against run Q's notch;
+- one delay cell at each scan input, against run Q's three shift hold misses;
+- setup repair told to close every end within reach and that area is cheap here, since run Q's
+  repair had stopped early with 694 ends missing (the router's settings, ``tools/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run Q
+     - Run R
+   * - global route, tracks over the reserve
+     - 813
+     - 610 (none over raw tracks)
+   * - detailed route
+     - 1 violation, 412 s
+     - 0 violations, 62 s
+   * - setup, gen2, slow
+     - -2.183 ns, 2,663 ends, -1286 ns
+     - -1.474 ns, 538 ends, -77.0 ns
+   * - PHY outputs, gen2, slow
+     - +0.044 ns
+     - -0.517 ns, 84 ends
+   * - setup, gen1, slow
+     - -1.312 ns
+     - -0.167 ns (same RTL)
+   * - hold, worst of all modes and corners
+     - -0.037 ns (shift)
+     - +0.062 ns
+   * - slew / capacitance over the limit, slow
+     - 43 / 31 pins
+     - 0 / 1 pin (320.5 fF)
+
+The worst paths of run R were the requests into the locked bank registers, and no longer the read
+return:
+
+.. code-block:: text
+
+   setup/gen2/slow: -1.4744 ns, g_port[3].u_port_engine.u_replay.offset[2] to
+     u_page_buffer.u_bank_4.addr_q[1]; 538 of 48350 endpoints miss, by 76.97 ns in all
+   _164662_/Y (sg13g2_nand2_1): 0.259 pF extracted, 0.063 pF at global route, 2.11 ns
+   phy_tx_data_1[10]: two delay cells of the hold repair after the tree, 1.12 ns at the slow
+     corner, with 0.537 ns of hold in hand at the fast corner
+
+The fitted estimates hold on average (global route read -1.14 ns where the extraction read
+-1.474 ns), but a single net can still come out four times heavier than estimated, and the
+repair after the tree padded the PHY outputs for a hold that the fast corner did not need.
+
+Routed ECO of run R
+-------------------
+
+The router's own repair of the routed layout (``tools/eco.tcl``: sizing and buffering on
+extracted wires, in rounds that are kept only when they gain) took its own reading of gen2 setup
+from -0.865 to -0.019 ns in one round, with no router violation left. The sign-off read the
+result at -0.669 ns on 326 endpoints (-33.9 ns in all): the PHY outputs met, and the worst path
+was the read return again (``read_select_q[40]`` to ``rd_data[209]``). The router's extraction
+and the sign-off's differ by about 0.65 ns here, since the sign-off's slow corner takes the rules'
+maximum, about 11% over nominal, and the kit's via resistance. The ECO stage was added to the
+flow after detailed routing, with the kit's via resistance and a setup margin of 0.5 ns.
+
+Why setup moved from run P to run Q
+-----------------------------------
+
+Runs P and Q had the same netlist and differed only in the scan_clk feed tree, and their
+worst slack moved from -1.762 to -2.183 ns. Run R shows why such a change moves the result: the
+repair works on estimates that are right on average but can be a factor of four off on a single
+long net (``_164662_`` above), so a small change upstream decides which long nets end up on weak
+drivers. The records of runs P and Q hold only their worst paths, so the nets that moved were not
+traced one by one. Placement and repair must keep about 0.5 ns of margin for this at the slow
+corner, which the routed ECO's setup margin now does.
+
+Runs S and U: the crossbar pipeline
+-----------------------------------
+
+A register stage at each SRAM column was tried for the read return and the write heads, and
+global routing failed with it twice (``runs/crossbar_pipeline.rst``). It was taken out again.
+
+Run T: TopMetal1 without reserve and clocks above Metal3
+--------------------------------------------------------
+
+Run T added the designed core clock tree (``doc/plan.rst``, Clock tree), an input buffer at each
+PHY clock pin, the settings handshake that copies the held request into lclk registers, no global
+route reserve on TopMetal1, and clock nets kept to Metal4 and above. Global route ended 469
+tracks over the reserve, all within free tracks, but detailed routing stalled at about 1,200
+violations after 19 minutes, most of them shorts and spacing on Metal5 against the SRAMs' straps
+over the top SRAM row. The run was stopped. The TopMetal1 reserve and the clock layers went back
+to run R's settings.
