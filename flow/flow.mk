@@ -103,10 +103,14 @@ route: grt
 
 # The last setup misses are repaired on the routed and filled database, and the
 # result stands in as the stage's database for the finish.
+# Setup, slew and hold are repaired in gen2, and then hold in shift, whose
+# paths between the roots' scan feeds gen2 does not time.
 $(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT)
-	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_drc.rpt \
-	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco.log 2>&1
-	grep "^eco " $(FLOW_BUILD)/eco.log
+	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DRC_REPORT=$(FLOW_BUILD)/eco_gen2_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_gen2.log 2>&1
+	$(ECO_SHIFT_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_shift_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_shift.log 2>&1
+	grep "^eco " $(FLOW_BUILD)/eco_gen2.log $(FLOW_BUILD)/eco_shift.log
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
 gds: route
