@@ -29,8 +29,12 @@ puts "eco before: setup [format %.3f [worst_slack -max]] hold [format %.3f [wors
 # from -0.865 to -0.019 ns, where the sign-off read -0.669 ns on the result:
 # its slow corner takes the rules' maximum, about 11% over nominal, so the
 # repair aims 0.5 ns beyond zero.
+# Run V's worst path ended in a nand4_1 with 2.37 ns of slew on a long wire, just
+# inside its limit of 2.507 ns, so design repair keeps 40% of the slew limit in
+# hand here.
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -design_args [list -slew_margin 40 -cap_margin 20] \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1]
 

@@ -16,6 +16,7 @@ PNR_MAKE_VARS = OPENROAD_EXE=$(PLACE_AND_ROUTE) PNR_CLOSE_REACHABLE=1 PNR_AREA_P
 # gen2 constraints whose slow corner binds, with a small margin either way.
 ECO_SCRIPT := tools/eco.tcl
 ECO_VARS = ECO_SDC=constraints/gen2.sdc ECO_ROUNDS=3 ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.05
+ECO_SHIFT_VARS = ECO_SDC=constraints/shift.sdc ECO_ROUNDS=2 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0.1
 
 # equivalence
 EQUIVALENCE := eqcheck
