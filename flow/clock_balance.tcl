@@ -69,18 +69,16 @@ set registers [concat {*}[dict values $tap_pins]]
 set register_mean [mean_arrival $registers]
 
 # SRAM clock
-# The SRAM clock pins are clocked 0.35 ns ahead of the core registers' mean,
-# for hold into the macros. With 0.4 ns, run V's routed tree spread the
-# registers over 0.624 ns and the SRAM pins and registers together over
-# 0.822 ns, past the core's skew limit of 0.8 ns. Their branch leaves the trunk
-# at its centroid, which is earlier than that, and delay cells at the branch's
-# root bring it to the aim.
+# The SRAM clock pins are clocked 0.4 ns ahead of the core registers' mean,
+# for hold into the macros. Their branch leaves the trunk at its centroid,
+# which is earlier than that, and delay cells at the branch's root bring it
+# to the aim.
 foreach iterm [[$block findNet $::sram_branch_name] getITerms] {
   if {[$iterm isOutputSignal]} { set sram_root [$iterm getInst] }
 }
 set sram_input "[$sram_root getName]/A"
 set sram_pins [clock_pins_below [$block findNet $::sram_branch_name]]
-set aim [expr {$register_mean - 0.35}]
+set aim [expr {$register_mean - 0.4}]
 set sram_mean [mean_arrival $sram_pins]
 set added 0
 while {$aim - $sram_mean > 0.06 && $added < 12} {
