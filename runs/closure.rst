@@ -107,3 +107,88 @@ tracks over the reserve, all within free tracks, but detailed routing stalled at
 violations after 19 minutes, most of them shorts and spacing on Metal5 against the SRAMs' straps
 over the top SRAM row. The run was stopped. The TopMetal1 reserve and the clock layers went back
 to run R's settings.
+
+Run V: the designed clock tree and run R's routing settings
+-----------------------------------------------------------
+
+Run V is run T with run R's TopMetal1 reserve and with clocks routed on every layer. Global route
+ended 1,180 tracks over the reserve, all within free tracks (443 of them on TopMetal1 and 331 on
+Metal3), and detailed routing finished with no violation in 118 s. The routed ECO took the
+router's reading of gen2 setup from -0.922 to -0.186 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off extraction
+     - Run R after its ECO
+     - Run V
+   * - setup, gen2, slow
+     - -0.669 ns, 326 ends
+     - -0.575 ns, 556 ends, -66.4 ns
+   * - setup, gen1, slow
+     - -0.167 ns
+     - met (the settings handshake)
+   * - shift hold, fast
+     - met
+     - -0.060 ns, 14 ends
+   * - slew / capacitance over the limit
+     - 0 / 1 pin
+     - 2 / 0 pins
+   * - a buffer at every switching port
+     - pclk_g1 and pclk_g2 without
+     - met
+
+The designed tree, routed and extracted (``make check-clock-tree``, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Limit
+     - Run Q
+     - Run V
+   * - lclk core, insertion / skew
+     - 3.0 / 0.8 ns
+     - 3.075 / 1.035 ns
+     - 2.607 / 0.822 ns
+   * - lclk port branch
+     - 1.1 / 0.5 ns
+     - 1.057 / 0.180 ns
+     - 1.140 / 0.172 ns
+   * - scan_clk, shift
+     - 2.7 / 0.6 ns
+     - 3.596 / 0.730 ns
+     - 2.526 / 0.658 ns
+   * - emu_clk
+     - 2.7 / 0.6 ns
+     - 1.288 / 0.203 ns
+     - 1.240 / 0.210 ns
+   * - hclk
+     - 2.7 / 0.6 ns
+     - 1.319 / 0.227 ns
+     - 1.453 / 0.220 ns
+
+In the core the SRAM clock pins arrive from 1.785 to 2.120 ns and the registers from 1.983 to
+2.607 ns. The port branch now starts behind the input buffer that the PHY clock pins need (0.154
+ns of it at the slow corner), which takes its insertion 0.04 ns past the limit. scan_clk's skew
+is mostly the core registers' own spread of 0.624 ns.
+
+Run V's worst path is the read return with weak drivers on long wires:
+
+.. code-block:: text
+
+   setup/gen2/slow: -0.57457 ns, u_page_buffer.read_select_q[33] to u_page_buffer.rd_data[163];
+     556 of 48452 endpoints miss, by 66.41 ns in all
+   read_select_q[33]/Q (sdfrbpq_1) 136 fF, 0.872 ns; rebuffer29950 (buf_2) 266 fF, 0.891 ns;
+   _122160_ (nand4_1) 132 fF, 2.369 ns of slew, 2.419 ns, then 0.740 ns of setup at rd_data
+   hold/shift/fast: -0.060194 ns, g_port[3].u_d2h_bridge.u_fifo.write_gray_q[0] to its
+     synchronizer's first stage; 14 ends
+
+Run W: the ECO with a shift pass and a slew margin
+--------------------------------------------------
+
+The ECO now keeps 40% of the slew limit in hand in its design repair, and a second pass repairs
+hold under the shift constraints (-0.059 to +0.101 ns in the router's reading). Run W also aimed
+the SRAM clock 0.35 ns early instead of 0.4, to bring the core skew under 0.8 ns, but the delay
+cells at the SRAM branch stop within 0.06 ns of their aim, and the same cells met both aims: the
+tree, and every figure up to the ECO, came out as in run V. That setting was taken back.

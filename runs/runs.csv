@@ -33,3 +33,4 @@ R-ECO,TAG_COUNT 10,routed ECO of run R and sign-off slack,sign-off extraction,-0
 S,TAG_COUNT 10 with the crossbar pipeline,global route (failed on congestion),,,,,5171,,5752995,crossbar_pipeline.rst
 U,TAG_COUNT 10 with the crossbar pipeline seeded by column,global route (failed on congestion),,,,,1280,,5752995,crossbar_pipeline.rst
 T,TAG_COUNT 10,detailed route (stopped at about 1200 violations),,,,,469,1213,5752995,closure.rst
+V,TAG_COUNT 10,GDS and sign-off slack,sign-off extraction,-0.575,-66.41,-0.060,1180,0,5752995,closure.rst
