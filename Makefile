@@ -34,7 +34,9 @@ picture:
 	  --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --output runs/layout.png
 
 # every stage to GDS, the whole sign-off and the project's own checks
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
-	signoff run $(CONFIG) -D layout=$(BUILD)/$(DESIGN)/final.def
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/$(DESIGN)/final.def $(SIGNOFF_ARGS)
 	$(MAKE) checks
