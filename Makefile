@@ -38,5 +38,5 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) gds
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/$(DESIGN)/final.def $(SIGNOFF_ARGS)
-	$(MAKE) checks
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/$(DESIGN)/final.def $(SIGNOFF_ARGS) || status=$$?; \
+	  $(MAKE) -k checks || status=1; exit $$status
