@@ -192,3 +192,43 @@ hold under the shift constraints (-0.059 to +0.101 ns in the router's reading). 
 the SRAM clock 0.35 ns early instead of 0.4, to bring the core skew under 0.8 ns, but the delay
 cells at the SRAM branch stop within 0.06 ns of their aim, and the same cells met both aims: the
 tree, and every figure up to the ECO, came out as in run V. That setting was taken back.
+
+The sign-off read run W's layout at -0.573 ns in gen2 (561 ends, -66.7 ns), one PHY output at
+-0.003 ns, every hold met (+0.076 ns at worst), and no slew or capacitance over its limit. Run Y,
+the release run from a clean checkout, rebuilt the same layout and ran the whole sign-off
+(``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Run Q
+     - Run W and Y
+   * - setup, gen2
+     - -2.183 ns, 2,663 ends, -1286 ns
+     - -0.573 ns, 561 ends, -66.7 ns
+   * - setup, gen1
+     - -1.312 ns
+     - +1.283 ns
+   * - hold, worst of every mode and corner
+     - -0.037 ns
+     - +0.076 ns
+   * - slew / capacitance over the limit
+     - 43 / 31 pins
+     - 0 / 0
+   * - router violations, DRC markers
+     - 1, 2
+     - 0, 0
+   * - antenna
+     - passed
+     - 5 scan_in nets over
+   * - lclk core, insertion / skew
+     - 3.075 / 1.035 ns
+     - 2.607 / 0.820 ns
+   * - scan_clk, insertion / skew
+     - 3.596 / 0.730 ns
+     - 2.527 / 0.659 ns
+
+What is left after three attempts on each: the read return in gen2, which the fitted estimates,
+the column pipeline and the routed ECO did not close, and the clock trees' three small misses
+(``signoff/pending``).

@@ -34,3 +34,5 @@ S,TAG_COUNT 10 with the crossbar pipeline,global route (failed on congestion),,,
 U,TAG_COUNT 10 with the crossbar pipeline seeded by column,global route (failed on congestion),,,,,1280,,5752995,crossbar_pipeline.rst
 T,TAG_COUNT 10,detailed route (stopped at about 1200 violations),,,,,469,1213,5752995,closure.rst
 V,TAG_COUNT 10,GDS and sign-off slack,sign-off extraction,-0.575,-66.41,-0.060,1180,0,5752995,closure.rst
+W,TAG_COUNT 10,GDS (ECO with a shift pass; the tree of run V),sign-off extraction,-0.573,-66.69,0.076,1180,0,5752995,closure.rst
+Y,TAG_COUNT 10 (release 1.0 at aed539e),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.573,-66.69,0.076,1180,0,5752995,release.rst
