@@ -8,9 +8,9 @@ and south. The PHY lanes and the PHY clocks enter on the south edge, the emulato
 the north edge, AHB-Lite is on the west edge and the scan ports are on the east edge. The ports
 and registers are specified in *Harleston-SSA interface*.
 
-The block is not signed off. The views described here were built from run Q, the current routed
-layout, and the items that it still misses are listed under Open items. They will be built again
-from the final layout with the same command.
+The block is not signed off. The views described here were built from run Y, the release layout
+of release 1.0, and the items that it still misses are listed under Open items. A later layout
+gets its views from the same command.
 
 
 Outline and pins
@@ -97,35 +97,40 @@ mode ``gen2`` and pclk_g1 in mode ``gen1``, and the mux never gives it a phase s
 The mux drives two roots. The port root clocks only the 172 PHY port registers, so that the PHY
 sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
 SRAMs. Latency is counted from the PHY clock's pin of the block. The figures below were measured on
-run Q's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
+run Y's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
    * - Branch
-     - Limit (ns)
+     - Limits (ns)
      - Slow corner (ns)
      - Slow skew (ns)
      - Fast corner (ns)
      - Fast skew (ns)
    * - lclk port root, 172 registers
-     - 1.1
-     - 1.057
-     - 0.180
-     - 0.474
-     - 0.089
-   * - lclk core root, 20,461 sinks
-     - 3.0
-     - 3.075
-     - 1.035
-     - 1.471
-     - 0.538
+     - 1.1, skew 0.5
+     - 1.139
+     - 0.170
+     - 0.517
+     - 0.092
+   * - lclk core root, 20,467 registers and 12 SRAMs
+     - 3.0, skew 0.8
+     - 2.607
+     - 0.820
+     - 1.276
+     - 0.456
+
+At the slow corner the port root is 0.039 ns over its insertion limit and the core root 0.020 ns
+over its skew limit. The SRAM clock pins of the core root arrive at 1.787 to 2.120 ns and its
+registers at 1.984 to 2.607 ns. Both misses are listed under Open items.
 
 The PHY's clock-to-output and setup (4.3 ns each) are absolute and count from the PHY clock at the
 block's pin, at both rates. The chip must therefore route ``pclk_g2``, ``pclk_g1`` and the lane
-signals so that their relation at the block's pins is the PHY's own. In run Q the PHY outputs have
-0.044 ns of setup slack at the slow corner in ``gen2``, so the chip has no margin to add skew
+signals so that their relation at the block's pins is the PHY's own. In run Y one PHY output
+(``phy_tx_data_1[5]``) misses its setup at the slow corner in ``gen2`` by 0.003 ns, and every other
+output meets its budget. This miss is listed under Open items. The chip has no margin to add skew
 between the PHY clock and the lane wires.
 
 Rate switch
@@ -141,8 +146,8 @@ negotiation completes.
 4. Set ``link_enable`` on each port in use. ``STATUS_N[8]`` shows the link up once SYNCp arrives.
 
 A new value of ``RATE`` reaches the mux only once the previous switch has finished, so one switch
-is made at a time. The shortest lclk phase over four switches was 3.333 ns in the simulation of
-run Q's routed netlist.
+is made at a time. The shortest lclk phase over four switches was 3.333 ns at both roots in the
+simulation of run Y's routed netlist.
 
 
 Resets
@@ -237,7 +242,7 @@ Test
 
 The block has full scan in 16 chains. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
 Each chain holds the registers of one clock root, and chain 15 holds the synchronizers. The
-lengths below are those of run Q's stitched layout (23,355 registers in all).
+lengths below are those of run Y's stitched layout (23,406 registers in all).
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +253,7 @@ lengths below are those of run Q's stitched layout (23,355 registers in all).
      - Length
    * - 0 to 10
      - lclk core root
-     - 1,856 to 1,863
+     - 1,857 to 1,864
    * - 11 and 12
      - emu_clk root
      - 1,320
@@ -257,15 +262,15 @@ lengths below are those of run Q's stitched layout (23,355 registers in all).
      - 172
    * - 14
      - hclk root
-     - 80
+     - 113
    * - 15
      - synchronizers
      - 14
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and scan_clk runs at 50 MHz, so a full load
-takes 1,863 cycles (37.3 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
+takes 1,864 cycles (37.3 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
 minimum on the inputs and 8.0 ns maximum and 0 ns minimum on the outputs, against scan_clk. test_mode
-forces both PHY legs of lclk off at both roots. The shift simulation of run Q's routed netlist
+forces both PHY legs of lclk off at both roots. The shift simulation of run Y's routed netlist
 passed through every chain with both PHY clocks toggling and with both held high. A PHY clock held
 low during shift was not simulated. In the functional modes the chip must hold ``test_mode`` and
 ``scan_en`` at 0 and may leave ``scan_clk`` stopped.
@@ -282,10 +287,10 @@ run east to west across the block and drop a TopVia2 array wherever it crosses a
 net.
 
 The specification limits static IR drop to 3% per rail. The drops of the levels add, so the chip
-shares that limit between its grid and the block. The sign-off of run Q measured the block's own
-static drop with ideal sources on every TopMetal1 strap: 0.167% (2.0 mV) on VDD and 0.151%
-(1.8 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.83% of 1.20 V
-(34 mV) on each rail. The same sign-off gives the block's power as 206.6 mW on the workload test in
+shares that limit between its grid and the block. The sign-off of run Y measured the block's own
+static drop with ideal sources on every TopMetal1 strap: 0.158% (1.9 mV) on VDD and 0.151%
+(1.8 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.84% of 1.20 V
+(34 mV) on each rail. The same sign-off gives the block's power as 200.5 mW on the workload test in
 mode ``gen2`` at the typical corner.
 
 
@@ -373,16 +378,16 @@ the budgets given against the clock port instead. The clocks are propagated only
 variable ``::clock_tree_built`` is 1, which must be set before the files are read on the routed
 block, as it was for the timing views.
 
-The views built from run Q hold the figures below.
+The views built from run Y hold the figures below.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - View
-     - Run Q
+     - Run Y
    * - GDS
-     - 261.7 MB, top cell ``harleston_ssa``, twelve SRAM instances with their full layout
+     - 243.2 MB, top cell ``harleston_ssa``, twelve SRAM instances with their full layout
        (2.70 million shapes each), no shape on TopMetal2 or TopVia2
    * - LEF
      - 605 pins, size 2937.6 x 1958.4, obstructions on Metal1 to TopMetal1, none on TopMetal2
@@ -394,48 +399,58 @@ The views built from run Q hold the figures below.
        ``ahb_wdata[31:6]``) and for the 19 test inputs, which are held by case analysis in the
        functional modes.
    * - Liberty, PHY outputs
-     - clock-to-output 1.56 to 1.84 ns at the slow corner and 0.66 to 0.74 ns at the fast corner
+     - clock-to-output 1.71 to 1.94 ns at the slow corner and 0.73 to 0.79 ns at the fast corner
        in ``gen2`` (zero clock slew, 5.3 fF). Every one of the 290 outputs is faster at the fast
        corner in both modes.
    * - Liberty, PHY inputs
-     - setup -0.35 to -0.18 ns and hold 0.39 to 0.54 ns at the slow corner in ``gen2``
+     - setup -0.34 to -0.15 ns and hold 0.41 to 0.55 ns at the slow corner in ``gen2``
    * - netlists
-     - 143,338 instances without fill. The netlist with supplies also keeps the 482,952 fill
+     - 145,355 instances without fill. The netlist with supplies also keeps the 478,023 fill
        cells.
    * - SPEF
-     - 230 MB at each corner
+     - 214.8 MB at each corner
 
 
 Open items
 ==========
 
-Run Q's whole sign-off gave SIGNOFF FAIL. The items below are open, and each stands with its
-figure in the project's list of open items.
+Run Y's whole sign-off gave SIGNOFF FAIL. Setup in ``gen2`` and five antenna nets failed. Routing,
+DRC and the electrical checks found nothing, and they failed only because the project's list of
+open items still named them. Those entries have been removed. Every hold, recovery and removal
+check was met. The items below are open, and each stands with its figure in that list.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
 
    * - Item
-     - Run Q
+     - Run Y
      - Effect on the chip
    * - setup, slow corner
-     - -2.183 ns in ``gen2`` (2,663 endpoints, inside the page buffer) and -1.312 ns in ``gen1``
-       (14 endpoints, the hclk-to-lclk register read)
+     - -0.573 ns in ``gen2`` on 561 of 48,452 endpoints, on the read return from the banks to the
+       port read registers. ``gen1`` and ``shift`` are met.
      - none at the boundary. The block does not yet run at 150 MHz at the slow corner.
-   * - hold in shift mode
-     - -0.006 ns at the typical and -0.037 ns at the fast corner, 3 endpoints from ``scan_in``
-       to the first register of a chain
-     - a minimum tester input delay of 0.04 ns or more covers it until it is mended
-   * - slew and capacitance
-     - 43 pins over the slew limit and 31 over the capacitance limit at the slow corner
-     - none at the boundary
-   * - lclk core insertion and skew
-     - 3.075 ns against 3.0 and 1.035 ns against 0.8 at the slow corner
-     - the core latency in the timing views is that of run Q
-   * - scan_clk insertion and skew
-     - 3.596 ns against 2.7 and 0.730 ns against 0.6 at the slow corner
+   * - PHY output setup, slow corner
+     - -0.003 ns in ``gen2`` on ``phy_tx_data_1[5]``, one of the 290 outputs
+     - the PHY's 4.3 ns setup is missed by 0.003 ns on that lane bit, and the chip cannot add skew
+       between ``pclk_g2`` and the lane wires
+   * - antenna
+     - 5 ``scan_in`` nets over the ratio of 200 on the wire from the pin to the scan input's delay
+       cell, up to 4262.58 on Metal5 (``scan_in[1]``)
+     - a flat antenna check of the chip will report the same nets inside the block
+   * - lclk port root insertion
+     - 1.139 ns against 1.1 at the slow corner
+     - the latency is contained in the PHY arcs of the timing views
+   * - lclk core skew
+     - 0.820 ns against 0.8 at the slow corner, insertion 2.607 ns within 3.0
+     - the core latency in the timing views is that of run Y
+   * - scan_clk skew
+     - 0.659 ns against 0.6 at the slow corner, insertion 2.527 ns within 2.7
      - none
-   * - DRC
-     - 2 markers of TM1.b at one TopMetal1 notch at (445.10, 1192.59) um
-     - the chip's DRC will report it inside the block
+   * - global routing
+     - 1,180 tracks over the layers' reserve on 1,122 gcell edges, all within the free tracks.
+       Detailed routing finishes with no violation.
+     - none
+
+The sign-off's DRC treated the SRAMs as black boxes, did not check density and did not run the
+kit's extra rules. Those checks are left to the chip's own DRC.
