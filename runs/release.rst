@@ -83,3 +83,10 @@ The views (``make views``) hold the merged GDS, the LEF abstract, the Liberty vi
 gen1 at the slow and fast corners, the routed netlist with and without supplies, SPEF at three
 corners, the flattened SDC of each mode and the PHY pin order. Compared with the README's table,
 every figure there is this run's or run W's, which is the same layout.
+
+The mutants check passed with 86.7% of mutants killed, and it still prints eight survivors that
+want better tests: the load condition of ``lclk_rdata_q`` in the settings handshake
+(``rtl/ssa_ahb_slave.sv``), a bank arbiter's ``write_last_q`` stuck at 1, ``read_enable_q``
+stuck at 1 in banks 1 and 4, bit 1 of the page buffer's read wait counter stuck at 0, the
+reset synchronizer's test bypass, the R_IP primitive's decode, and the replay engine's
+``buffer_last_half`` update. None was given a new test in this release.
