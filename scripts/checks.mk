@@ -71,7 +71,7 @@ check-clock-tree-bad:
 	mkdir -p $(CHECKS_BUILD)
 	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree_bad --def $(CHECK_DEF) --bad $(CLOCK_TREE_PARASITICS) \
 	  | tee $(CHECKS_BUILD)/clock_tree_bad.txt; \
-	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^lclk_core gen2 slow *over limit (insertion' $(CHECKS_BUILD)/clock_tree_bad.txt
+	  test $${PIPESTATUS[0]} -ne 0 && grep -Eq '^lclk_core gen2 slow +over limit .*skew [1-9][0-9]*\.[0-9]+ ns' $(CHECKS_BUILD)/clock_tree_bad.txt
 
 # hold response on every port
 check-hold:
