@@ -70,8 +70,10 @@ $(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/wire_rc.tcl flow/pi
 $(eval $(call stage_inputs,2_2_floorplan_macro,flow/macros.tcl flow/preplace.tcl flow/return_region.tcl))
 $(eval $(call stage_inputs,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call stage_inputs,3_1_place_gp_skip_io,tools/tools.mk flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))
-$(eval $(call stage_inputs,4_1_cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/latency.tcl))
+$(eval $(call stage_inputs,4_1_cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/latency.tcl \
+  flow/scan_balance.tcl flow/scan_inputs.tcl))
 $(eval $(call stage_inputs,5_1_grt,flow/routing.tcl flow/global_route_pre.tcl))
+$(eval $(call stage_inputs,5_2_route,flow/route_post.tcl))
 
 floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(STAGE_TIME) $(ORFS) floorplan
@@ -103,14 +105,28 @@ route: grt
 
 # The last setup misses are repaired on the routed and filled database, and the
 # result stands in as the stage's database for the finish.
-# Setup, slew and hold are repaired in gen2, and then hold in shift, whose
-# paths between the roots' scan feeds gen2 does not time.
-$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT)
+# Setup, slew and hold are repaired in gen2, then hold in gen2 and in shift,
+# whose paths between the roots' scan feeds gen2 does not time. Each pass
+# extracts with the kit's rules scaled to its corner.
+ECO_RULES_DIR = $(FLOW_BUILD)/rules
+KIT_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+$(ECO_RULES_DIR)/slow.rules: flow/corner_rules.py
+	mkdir -p $(ECO_RULES_DIR)
+	flow/corner_rules.py --rules $(KIT_RULES) --scale 1.12 --output $@
+
+$(ECO_RULES_DIR)/fast.rules: flow/corner_rules.py
+	mkdir -p $(ECO_RULES_DIR)
+	flow/corner_rules.py --rules $(KIT_RULES) --scale 0.88 --output $@
+
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT) $(ECO_RULES_DIR)/slow.rules $(ECO_RULES_DIR)/fast.rules
 	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DRC_REPORT=$(FLOW_BUILD)/eco_gen2_drc.rpt \
 	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_gen2.log 2>&1
-	$(ECO_SHIFT_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_shift_drc.rpt \
+	$(ECO_HOLD_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_hold.odb \
+	  ECO_DRC_REPORT=$(FLOW_BUILD)/eco_hold_drc.rpt $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_hold.log 2>&1
+	$(ECO_SHIFT_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_hold.odb ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_shift_drc.rpt \
 	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_shift.log 2>&1
-	grep "^eco " $(FLOW_BUILD)/eco_gen2.log $(FLOW_BUILD)/eco_shift.log
+	grep "^eco " $(FLOW_BUILD)/eco_gen2.log $(FLOW_BUILD)/eco_hold.log $(FLOW_BUILD)/eco_shift.log
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
 gds: route

@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 # the first register of a chain can be clocked later than that. In run Q three
 # chains missed shift hold by up to 0.037 ns at the fast corner once routed,
 # where the repair on estimates had seen them pass. Each scan input gets one
-# delay cell ahead of its first register, and both nets are kept from later
-# repair, which does not time them in gen2.
+# delay cell ahead of its first register, kept from later repair, which does
+# not time it in gen2.
+# The cell stands at its pin. In run Y the cell was placed near the register,
+# and the kept net from the pin broke the antenna rule on five inputs.
 set inserted 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_in\[*\]} [$bterm getName]]} continue
@@ -26,8 +28,13 @@ foreach bterm [$block getBTerms] {
     exit 1
   }
   set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name scan_input -net_name scan_input]
-  $net setDoNotTouch 1
-  [[$delay findITerm X] getNet] setDoNotTouch 1
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
   incr inserted
 }
 puts "scan inputs: $inserted delay cells"
@@ -36,4 +43,9 @@ if {$inserted != 16} {
   exit 1
 }
 detailed_placement
+foreach inst [$block getInsts] {
+  if {![string match scan_input* [$inst getName]]} continue
+  set box [$inst getBBox]
+  puts "scan inputs: [$inst getName] at [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]"
+}
 write_db $::env(DB)

@@ -43,6 +43,7 @@ reports=$flow/reports/ihp-sg13g2/harleston_ssa/base
 logs=$flow/logs/ihp-sg13g2/harleston_ssa/base
 scripts/ci_route_drc.py $reports/5_route_drc.rpt $logs/5_2_route.log signoff/pending
 scripts/ci_route_drc.py $flow/eco_gen2_drc.rpt $flow/eco_gen2.log signoff/pending
+scripts/ci_route_drc.py $flow/eco_hold_drc.rpt $flow/eco_hold.log signoff/pending
 scripts/ci_route_drc.py $flow/eco_shift_drc.rpt $flow/eco_shift.log signoff/pending
 bad=tests/cases/route_drc_bad
 if scripts/ci_route_drc.py $bad/5_route_drc.rpt $bad/5_2_route.log $bad/pending; then
