@@ -15,8 +15,12 @@ source flow/global_route_pre.tcl
 
 # timing on the router's own extraction
 # The vias take the kit's resistance per cut, as the sign-off's extraction
-# does, in place of the platform's 2 ohm.
-set rules $platform/rcx_patterns.rules
+# does, in place of the platform's 2 ohm. The rules are the kit's with their
+# capacitance scaled to the corner that the pass repairs (1.12 at the slow
+# corner, 0.88 at the fast one), as the sign-off's parasitics are. On run Y's
+# layout the unscaled rules read gen2 setup at -0.181 ns and the scaled ones at
+# -0.620 ns, where the sign-off read -0.573 ns.
+set rules $::env(ECO_RULES)
 foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -25,16 +29,10 @@ puts "eco before: setup [format %.3f [worst_slack -max]] hold [format %.3f [wors
 
 # The routed layout is repaired in rounds on extracted wires: each round sizes
 # and buffers, routes what changed and extracts again, and a round is kept
-# only if it gains. In run R one round took the router's reading of gen2 setup
-# from -0.865 to -0.019 ns, where the sign-off read -0.669 ns on the result:
-# its slow corner takes the rules' maximum, about 11% over nominal, so the
-# repair aims 0.5 ns beyond zero.
-# Run V's worst path ended in a nand4_1 with 2.37 ns of slew on a long wire, just
-# inside its limit of 2.507 ns, so design repair keeps 40% of the slew limit in
-# hand here.
+# only if it gains.
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -design_args [list -slew_margin 40 -cap_margin 20] \
+  -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20] \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1]
 

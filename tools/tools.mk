@@ -12,11 +12,18 @@ PNR_RUN = taskset -c $(FLOW_CPUS) $(PLACE_AND_ROUTE) -exit
 PNR_MAKE_VARS = OPENROAD_EXE=$(PLACE_AND_ROUTE) PNR_CLOSE_REACHABLE=1 PNR_AREA_PER_PERIOD=10
 
 # routed-timing ECO
-# The routed database is repaired on the router's own extraction, under the
-# gen2 constraints whose slow corner binds, with a small margin either way.
+# The routed database is repaired on the router's own extraction, with the
+# rules scaled to the corner of each pass: setup and limits in gen2 at the slow
+# corner, then hold in gen2 and in shift at the fast corner. The gen2 hold pass
+# starts no setup repair above -0.5 ns, which its fast-corner wires read too
+# well.
 ECO_SCRIPT := tools/eco.tcl
-ECO_VARS = ECO_SDC=constraints/gen2.sdc ECO_ROUNDS=3 ECO_SETUP_MARGIN=0.5 ECO_HOLD_MARGIN=0.05
-ECO_SHIFT_VARS = ECO_SDC=constraints/shift.sdc ECO_ROUNDS=2 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0.1
+ECO_VARS = ECO_SDC=constraints/gen2.sdc ECO_RULES=$(ECO_RULES_DIR)/slow.rules ECO_ROUNDS=3 \
+  ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=20
+ECO_HOLD_VARS = ECO_SDC=constraints/gen2.sdc ECO_RULES=$(ECO_RULES_DIR)/fast.rules ECO_ROUNDS=2 \
+  ECO_SETUP_MARGIN=-0.5 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20
+ECO_SHIFT_VARS = ECO_SDC=constraints/shift.sdc ECO_RULES=$(ECO_RULES_DIR)/fast.rules ECO_ROUNDS=2 \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=20
 
 # equivalence
 EQUIVALENCE := eqcheck
