@@ -66,7 +66,7 @@ $(ORFS_RESULTS)/$(1).sum: FORCE
 	rm -f $$@.new
 STAGE_SUMS += $(ORFS_RESULTS)/$(1).sum
 endef
-$(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/wire_rc.tcl flow/pins.tcl flow/tracks.tcl flow/routing.tcl flow/scan_swap.tcl constraints/*.sdc))
+$(eval $(call stage_inputs,2_1_floorplan,flow/config.mk flow/wire_rc.tcl flow/pins.tcl flow/tracks.tcl flow/routing.tcl flow/scan_swap.tcl tools/pnr_settings.tcl constraints/*.sdc))
 $(eval $(call stage_inputs,2_2_floorplan_macro,flow/macros.tcl flow/preplace.tcl flow/return_region.tcl))
 $(eval $(call stage_inputs,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call stage_inputs,3_1_place_gp_skip_io,tools/tools.mk flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))

@@ -39,3 +39,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops"
+
+# optimization settings of the router, kept in the database for later stages
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
