@@ -6,10 +6,9 @@ SYNTH_RUN = taskset -c $(FLOW_CPUS) $(SYNTHESIS) $(SYNTH_SCRIPT)
 # place and route
 PLACE_AND_ROUTE := $(shell command -v laypnr)
 PNR_RUN = taskset -c $(FLOW_CPUS) $(PLACE_AND_ROUTE) -exit
-# Setup repair stopped early in run Q, judging the target out of reach
-# (RSZ-9960, RSZ-9933), with 694 ends missing and room for 63% more cell area.
-# It is told that area is cheap here and to close every end within reach.
-PNR_MAKE_VARS = OPENROAD_EXE=$(PLACE_AND_ROUTE) PNR_CLOSE_REACHABLE=1 PNR_AREA_PER_PERIOD=10
+# The router's own optimization settings are set by pnr_settings.tcl at the
+# floorplan.
+PNR_MAKE_VARS = OPENROAD_EXE=$(PLACE_AND_ROUTE) PNR_SETTINGS=$(CURDIR)/tools/pnr_settings.tcl
 
 # routed-timing ECO
 # The routed database is repaired on the router's own extraction, with the
