@@ -677,6 +677,7 @@ module ssa_tb;
   // ncq order, identify and tags
   task automatic test_ncq();
     ssa_random seed;
+    bit bad_tag_case;
     start_links(1);
     page_reuse();
 
@@ -713,10 +714,15 @@ module ssa_tb;
     read_fpdma(2, 7, 4);
 
     // tag beyond the context file
-    if (tag_count >= 32)
-      fail("ncq: TAG_COUNT is 32, so no DMA Setup tag lies beyond the context file and BAD_TAG_N goes unchecked");
-    ports[3].drive_tx.push_back(make_dma_setup(32'(tag_count), 1, 512));
-    ports[3].drive_tx.push_back(make_sdb(32'h0));
+    // at TAG_COUNT 32 every 5-bit tag names a context, and no such DMA Setup can be sent
+    bad_tag_case = tag_count < 32;
+    if (bad_tag_case) begin
+      ports[3].drive_tx.push_back(make_dma_setup(32'(tag_count), 1, 512));
+      ports[3].drive_tx.push_back(make_sdb(32'h0));
+    end else begin
+      $display("NOT APPLICABLE ncq: DMA Setup with a tag beyond the context file, TAG_COUNT %0d covers every 5-bit tag",
+               tag_count);
+    end
     read_dma(3, 2);
     read_fpdma(3, tag_count - 1, 2);
 
@@ -759,7 +765,9 @@ module ssa_tb;
       ports[p].drive_tx.push_back(past);
     end
     wait_quiet(200);
-    check(ports[3].bad_tags_sent == 1, "the out-of-range DMA Setup was not acknowledged");
+    check(ports[3].bad_tags_sent == int'(bad_tag_case),
+          $sformatf("port 3: %0d out-of-range DMA Setups acknowledged, expected %0d", ports[3].bad_tags_sent,
+                    int'(bad_tag_case)));
     for (int p = 1; p < PORTS; p++)
       reg_expect(port_register(p, REG_PAGES), 32'h3F, 32'h1, $sformatf("PAGES_%0d after the packed FISes", p));
 

@@ -416,7 +416,7 @@ module ssa_tb_drive #(
             port.frames_good++;
             if (frame.fis_type() != FIS_DATA && frame.dwords.size() > 7)
               port.dropped_sent++;
-            if (frame.fis_type() == FIS_DMA_SETUP && frame.dwords[1] >= 32'(tag_count))
+            if (frame.fis_type() == FIS_DMA_SETUP && int'(frame.dwords[1][4:0]) >= tag_count)
               port.bad_tags_sent++;
             check(!frame.bad_crc && frame.decode_error_at < 0,
                   $sformatf("lane %0d: R_OK for %s sent with a bad crc or a decode error", LANE, frame.name));
