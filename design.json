@@ -106,7 +106,8 @@
       "+test=resets",
       "+test=cut",
       "+test=rate",
-      "+test=registers"
+      "+test=registers",
+      "+test=flush"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1406,7 +1406,8 @@ PHY pins with no delay.
      - HOLDp from the drives in both directions of transfer. Prints ``FIGURE hold_response_lclk``.
    * - ncq
      - interleaved queued reads with replay lagging, reuse of tags, IDENTIFY with word 75 and its
-       checksum, DMA Setup with a tag of ``TAG_COUNT``.
+       checksum, DMA Setup with a tag of ``TAG_COUNT``. At ``TAG_COUNT`` 32 every 5-bit tag names
+       a context, and the run prints that this case is not applicable.
    * - writes
      - queued and non-queued host writes with DMA Activate, R_ERRp and SYNC escape on host frames.
    * - full
@@ -1418,6 +1419,10 @@ PHY pins with no delay.
      - four rate switches with the links idle, then traffic with clean CRC.
    * - registers
      - every register field, its reset value and access, and the ERROR cases.
+   * - flush
+     - emulator resets of 1 ns, released just before an emu_clk edge, with every port in mid-frame
+       at Gen2 and at Gen1, so that the flush ends before reads granted ahead of it return. The
+       stream resumes at a FIS boundary, and ``LOST_N`` and ``ABANDONED_N`` count the FISes skipped.
 
 ``FIGURE rx_line_rate_pct`` is the smallest over the four ports of 100 times the unstalled dword
 slots over all slots, rounded down. Each drive model counts the slots from its first X_RDYp to its

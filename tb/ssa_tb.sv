@@ -1523,6 +1523,78 @@ module ssa_tb;
     finish_checks();
   endtask
 
+  // A pulse released just before an emu_clk edge holds the emulator side in reset for 40 ns less
+  // the delay, so the flush can end before reads granted ahead of it have returned. The ports
+  // drain at different rates, which puts their reads at different points of the pulse.
+  int flush_rounds = 0;
+
+  task automatic short_emulator_reset(realtime delay);
+    logic [31:0] lost;
+    logic [31:0] abandoned;
+    int base [PORTS];
+    realtime limit;
+    bit mid_frame;
+
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = ports[p].d2h_dwords;
+      ports[p].ready_percent = 55 + 15 * p;
+      read_fpdma(p, 1 + flush_rounds % 4, 1);
+    end
+
+    // every port part way through its data fis
+    limit = $realtime + 20000.0;
+    mid_frame = 0;
+    while (!mid_frame && $realtime < limit) begin
+      @(posedge emu_clk);
+      mid_frame = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (!(ports[p].d2h_open && ports[p].d2h_dwords > base[p] + 31 + 6 * flush_rounds))
+          mid_frame = 0;
+    end
+    check(mid_frame, $sformatf("flush %0d: replay not in mid-frame on every port", flush_rounds));
+
+    #(delay);
+    emu_reset_n = 0;
+    #1.0;
+    emu_reset_n = 1;
+    flush_rounds++;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].epoch++;
+      ports[p].d2h_resync = ports[p].expect_d2h.size() > 0;
+      ports[p].d2h_open = 0;
+      ports[p].host_tx.delete();
+      ports[p].expect_status.delete();
+    end
+
+    // traffic after the reset
+    repeat (3) @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++)
+      read_fpdma(p, 6, 1);
+    wait_quiet(100);
+
+    // the fis under replay abandoned, the fises queued behind it lost
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_register(p, REG_LOST), lost);
+      reg_read(port_register(p, REG_ABANDONED), abandoned);
+      check(abandoned[15:0] == 16'(flush_rounds), $sformatf("flush %0d: ABANDONED_%0d reads %0d, expected %0d",
+                                                            flush_rounds, p, abandoned[15:0], flush_rounds));
+      check(32'(ports[p].d2h_skipped) == lost[15:0] + abandoned[15:0],
+            $sformatf("flush %0d: port %0d skipped %0d FISes in all, LOST %0d, ABANDONED %0d", flush_rounds, p,
+                      ports[p].d2h_skipped, lost[15:0], abandoned[15:0]));
+    end
+  endtask
+
+  // short emulator resets against reads in flight, at both rates
+  task automatic test_flush();
+    start_links(1);
+    for (int round = 0; round < 3; round++)
+      short_emulator_reset(17.0 + 0.9 * round);
+    start_links(0);
+    for (int round = 0; round < 3; round++)
+      short_emulator_reset(14.5 + 2.0 * round);
+    finish_checks();
+  endtask
+
   // run
   string test_name = "workload";
   int watchdog_us = 800;
@@ -1554,6 +1626,7 @@ module ssa_tb;
       "cut":       test_cut();
       "rate":      test_rate();
       "registers": test_registers();
+      "flush":     test_flush();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -24,6 +24,7 @@ module ssa_tb_emulator #(
   logic [31:0] receive_dwords[$];
   logic [31:0] random_seed = '0;
   bit beat_taken = 0;
+  bit reset_pulse = 0;
 
   initial begin
     h2d_data = 32'h0;
@@ -67,10 +68,15 @@ module ssa_tb_emulator #(
     end
   end
 
+  // a reset pulse that falls between two clock edges is still taken
+  always @(negedge reset_n)
+    reset_pulse = 1;
+
   // drive between edges
   always @(negedge clock) begin
     if (port == null) begin
-    end else if (!reset_n) begin
+    end else if (!reset_n || reset_pulse) begin
+      reset_pulse = 0;
       h2d_valid <= 0;
       h2d_last <= 0;
       d2h_ready <= 0;
