@@ -162,7 +162,7 @@ repository's root on three cores, outside CI, on the RTL of commit ``251ae53``.
 At both values every port answered each uncontended HOLDp within 8 lclk cycles (30, 28, 36 and
 25 events on ports 0 to 3). The ten other runs at 32 passed.
 
-The ncq run at 32 is a miss. It failed on three checks:
+The ncq run at 32 failed on three checks:
 
 .. code-block:: text
 
@@ -170,15 +170,47 @@ The ncq run at 32 is a miss. It failed on three checks:
    BENCH FAIL 115011.7 ns: port 3: data 256 error flag 1, expected 0
    BENCH FAIL 397790.9 ns: BAD_TAG_3 (1e4) reads 00000000, expected 00000001 under mask 0000ffff
 
-The run sends a DMA Setup whose tag is TAG_COUNT to exercise ``BAD_TAG_N``. The router takes
+The run sent a DMA Setup whose tag was TAG_COUNT to exercise ``BAD_TAG_N``. The router takes
 the tag from bits [4:0] of dword 1, so at 32 that DMA Setup names tag 0, which lies inside the
 context file, and the adapter loads it as the specification says. ``BAD_TAG_3`` therefore stays
 0, and the 256-dword Data FIS of the non-queued read that follows overruns tag 0's count of 512
-bytes and ends with the error flag. The testbench still expects a bad tag there. The first line
-is the testbench's own report that the case has no meaning at 32. No other check failed, and
-``BAD_TAG_N`` goes unchecked at 32.
+bytes and ends with the error flag. The testbench still expected a bad tag there. The first line
+was the testbench's own report that the case has no meaning at 32. No other check failed.
 
 The same two runs on the RTL with the crossbar pipeline (commit ``778f157``) gave the same
 result, 18 of 18 at 8, and at 32 a failing ncq run with the same three checks.
+
+A tag is five bits wide, so at 32 every tag names a context and the bad-tag case cannot be built.
+The ncq run now prints that the case is not applicable at that ``TAG_COUNT``, leaves out that DMA
+Setup and keeps every other check, ``BAD_TAG_N`` at 0 included. The drive model counts a bad tag
+from bits [4:0] of dword 1, as the router reads it. At 32 the run prints:
+
+.. code-block:: text
+
+   NOT APPLICABLE ncq: DMA Setup with a tag beyond the context file, TAG_COUNT 32 covers every 5-bit tag
+
+Run ``bench-tag-count`` repeated the bench on the final RTL with the flush run added, each run
+alone in the simulator at 8, 10 and 32, and the sign-off's bench check at 8 and 32 as above, on
+two cores. Every run passed, ncq included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - TAG_COUNT 8
+     - TAG_COUNT 10
+     - TAG_COUNT 32
+   * - simulator, run by run
+     - 12 of 12 passed
+     - 12 of 12 passed
+     - 12 of 12 passed
+   * - sign-off bench check
+     - 19 of 19 passed, 488 s
+     - see runs/bench.rst
+     - 19 of 19 passed, 449 s
+   * - ``rx_line_rate_pct``, ``hold_response_lclk``
+     - 100, 8
+     - 100, 8
+     - 100, 8
 
 Not run at 8 or 32: coverage, mutants, gate-level simulation, equivalence and the layout.
