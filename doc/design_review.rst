@@ -290,8 +290,10 @@ no column stage, so the rows below record the review and why none of its fixes w
      - Raised against the pipeline's r + 5. In the design as built a Data FIS ends only when
        no read is outstanding, and returned words are not pushed while flushing. The case of a
        flush shorter than the read latency was not worked through cycle by cycle.
-     - ``+test=resets``
-     - open: reasoning only
+     - ``+test=flush``
+     - passed in the simulator and in the sign-off's bench run (runs/bench.rst). Its flushes
+       lasted 2 and 3 lclk cycles, a read granted before the flush returned after it in 12 of the
+       24 port resets, and every stream resumed at a FIS boundary with the right data and counts.
    * - C6
      - The grant loop (request, bank arbiter, head pop) still crosses the band in one cycle,
        with no derived budget.
