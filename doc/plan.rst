@@ -1406,7 +1406,8 @@ PHY pins with no delay.
      - HOLDp from the drives in both directions of transfer. Prints ``FIGURE hold_response_lclk``.
    * - ncq
      - interleaved queued reads with replay lagging, reuse of tags, IDENTIFY with word 75 and its
-       checksum, DMA Setup with a tag of ``TAG_COUNT``.
+       checksum, DMA Setup with a tag of ``TAG_COUNT``, and short Data FISes after one of odd
+       length, in a new chain and packed at an odd offset.
    * - writes
      - queued and non-queued host writes with DMA Activate, R_ERRp and SYNC escape on host frames.
    * - full

@@ -767,6 +767,12 @@ module ssa_tb;
     push_data_pair(1, 4, 50, 20);
     wait_quiet(100);
 
+    // short FISes after one of odd length, first in a new chain, then packed at an odd offset
+    for (int p = 0; p < PORTS; p++)
+      push_data_pair(p, 5, 41, 2);
+    wait_quiet(100);
+    short_packed_pairs();
+
     // append meeting the tail free, one lclk step at a time over four ports
     fork
       tail_free_sweep(0, 0, 119, 4);
@@ -832,6 +838,31 @@ module ssa_tb;
     ports[p].drive_tx.push_back(make_data(first, ports[p].data_source));
     ports[p].drive_tx.push_back(make_data(second, ports[p].data_source));
   endfunction
+
+  // Replay waits until both FISes are in, so that the second one is packed at offset 41 and its
+  // last two dwords are read as one word right after the single dword at 41.
+  task automatic short_packed_pairs();
+    int acknowledged [PORTS];
+    realtime limit;
+    bit received;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].ready_percent = 0;
+      acknowledged[p] = ports[p].frames_good;
+      push_data_pair(p, 6, 41, 3);
+    end
+    limit = $realtime + 50000.0;
+    do begin
+      @(posedge emu_clk);
+      received = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].frames_good < acknowledged[p] + 3)
+          received = 0;
+    end while (!received && $realtime < limit);
+    check(received, "short packed FISes not acknowledged with replay stopped");
+    for (int p = 0; p < PORTS; p++)
+      ports[p].ready_percent = 100;
+    wait_quiet(100);
+  endtask
 
   // The first FIS waits with replay stopped until an emu edge, and the drive starts the second FIS
   // offset lclk cycles after that edge. The emu and lclk grids are 3 and 2 cycles, so pick the edge.
