@@ -1414,7 +1414,8 @@ PHY pins with no delay.
      - Gen2 past the burst bound, all ports writing one bank near full, replay progress and HOLD
        with no data lost.
    * - resets
-     - each reset alone in mid-traffic, with an access in the first cycle after it ends.
+     - each reset alone in mid-traffic, with an access in the first cycle after it ends, then
+       test mode on scan_clk, where a rate switch completes in ``RATE_STATUS``.
    * - rate
      - four rate switches with the links idle, then traffic with clean CRC.
    * - registers

@@ -228,10 +228,17 @@ module ssa_tb;
     forever #10 emu_clk = emu_stop ? 1'b0 : ~emu_clk;
   end
 
+  // in test_mode the AHB side runs on scan_clk, so the bus model follows scan_clk there
+  bit hclk_from_scan = 0;
+
   initial begin
     #0.9;
-    forever #5 hclk = ~hclk;
+    forever #5 if (!hclk_from_scan) hclk = ~hclk;
   end
+
+  always @(scan_clk)
+    if (hclk_from_scan)
+      hclk = scan_clk;
 
   initial begin
     #3.1;
@@ -1283,7 +1290,7 @@ module ssa_tb;
     test_mode_phase();
   endtask
 
-  // test mode with emu_clk stopped, so scan_clk alone clocks the lclk and emulator sides
+  // test mode with emu_clk stopped, so scan_clk alone clocks the lclk, emulator and AHB sides
   task automatic test_mode_phase();
     change_watch = 0;
     lclk_reset_n = 0;
@@ -1291,6 +1298,7 @@ module ssa_tb;
     emu_stop = 1;
     repeat (4) @(posedge scan_clk);
     test_mode = 1;
+    hclk_from_scan = 1;
     repeat (4) @(posedge scan_clk);
     @(negedge scan_clk);
     lclk_reset_n = 1;
@@ -1300,6 +1308,13 @@ module ssa_tb;
       check(fis_h2d_ready[p] === 1'b1 && fis_d2h_valid[p] === 1'b0 && fis_h2d_status_valid[p] === 1'b0,
             $sformatf("port %0d: ready %b, d2h valid %b, status valid %b after 20 scan_clk cycles in test mode", p,
                       fis_h2d_ready[p], fis_d2h_valid[p], fis_h2d_status_valid[p]));
+
+    // the mux's synchronizers run on scan_clk and keep their reset port, so a switch completes
+    reg_write(REG_RATE, 32'h1);
+    poll(REG_RATE_STATUS, 32'h3, 32'h1, 50, "switch to Gen2 in test mode");
+    reg_write(REG_RATE, 32'h0);
+    poll(REG_RATE_STATUS, 32'h3, 32'h2, 50, "switch to Gen1 in test mode");
+
     emu_reset_n = 0;
     @(posedge scan_clk);
     #1;
@@ -1307,6 +1322,7 @@ module ssa_tb;
       check(fis_h2d_ready[p] === 1'b0, $sformatf("port %0d: fis_h2d_ready high with emu_reset_n low in test mode", p));
     lclk_reset_n = 0;
     test_mode = 0;
+    hclk_from_scan = 0;
     emu_stop = 0;
   endtask
 
