@@ -1406,15 +1406,17 @@ PHY pins with no delay.
      - HOLDp from the drives in both directions of transfer. Prints ``FIGURE hold_response_lclk``.
    * - ncq
      - interleaved queued reads with replay lagging, reuse of tags, IDENTIFY with word 75 and its
-       checksum, DMA Setup with a tag of ``TAG_COUNT``. At ``TAG_COUNT`` 32 every 5-bit tag names
-       a context, and the run prints that this case is not applicable.
+       checksum, DMA Setup with a tag of ``TAG_COUNT``, and short Data FISes after one of odd
+       length, in a new chain and packed at an odd offset. At ``TAG_COUNT`` 32 every 5-bit tag
+       names a context, and the run prints that the bad-tag case is not applicable.
    * - writes
      - queued and non-queued host writes with DMA Activate, R_ERRp and SYNC escape on host frames.
    * - full
      - Gen2 past the burst bound, all ports writing one bank near full, replay progress and HOLD
        with no data lost.
    * - resets
-     - each reset alone in mid-traffic, with an access in the first cycle after it ends.
+     - each reset alone in mid-traffic, with an access in the first cycle after it ends, then
+       test mode on scan_clk, where a rate switch completes in ``RATE_STATUS``.
    * - rate
      - four rate switches with the links idle, then traffic with clean CRC.
    * - registers

@@ -228,10 +228,17 @@ module ssa_tb;
     forever #10 emu_clk = emu_stop ? 1'b0 : ~emu_clk;
   end
 
+  // in test_mode the AHB side runs on scan_clk, so the bus model follows scan_clk there
+  bit hclk_from_scan = 0;
+
   initial begin
     #0.9;
-    forever #5 hclk = ~hclk;
+    forever #5 if (!hclk_from_scan) hclk = ~hclk;
   end
+
+  always @(scan_clk)
+    if (hclk_from_scan)
+      hclk = scan_clk;
 
   initial begin
     #3.1;
@@ -775,6 +782,12 @@ module ssa_tb;
     push_data_pair(1, 4, 50, 20);
     wait_quiet(100);
 
+    // short FISes after one of odd length, first in a new chain, then packed at an odd offset
+    for (int p = 0; p < PORTS; p++)
+      push_data_pair(p, 5, 41, 2);
+    wait_quiet(100);
+    short_packed_pairs();
+
     // append meeting the tail free, one lclk step at a time over four ports
     fork
       tail_free_sweep(0, 0, 119, 4);
@@ -840,6 +853,31 @@ module ssa_tb;
     ports[p].drive_tx.push_back(make_data(first, ports[p].data_source));
     ports[p].drive_tx.push_back(make_data(second, ports[p].data_source));
   endfunction
+
+  // Replay waits until both FISes are in, so that the second one is packed at offset 41 and its
+  // last two dwords are read as one word right after the single dword at 41.
+  task automatic short_packed_pairs();
+    int acknowledged [PORTS];
+    realtime limit;
+    bit received;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].ready_percent = 0;
+      acknowledged[p] = ports[p].frames_good;
+      push_data_pair(p, 6, 41, 3);
+    end
+    limit = $realtime + 50000.0;
+    do begin
+      @(posedge emu_clk);
+      received = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].frames_good < acknowledged[p] + 3)
+          received = 0;
+    end while (!received && $realtime < limit);
+    check(received, "short packed FISes not acknowledged with replay stopped");
+    for (int p = 0; p < PORTS; p++)
+      ports[p].ready_percent = 100;
+    wait_quiet(100);
+  endtask
 
   // The first FIS waits with replay stopped until an emu edge, and the drive starts the second FIS
   // offset lclk cycles after that edge. The emu and lclk grids are 3 and 2 cycles, so pick the edge.
@@ -1260,7 +1298,7 @@ module ssa_tb;
     test_mode_phase();
   endtask
 
-  // test mode with emu_clk stopped, so scan_clk alone clocks the lclk and emulator sides
+  // test mode with emu_clk stopped, so scan_clk alone clocks the lclk, emulator and AHB sides
   task automatic test_mode_phase();
     change_watch = 0;
     lclk_reset_n = 0;
@@ -1268,6 +1306,7 @@ module ssa_tb;
     emu_stop = 1;
     repeat (4) @(posedge scan_clk);
     test_mode = 1;
+    hclk_from_scan = 1;
     repeat (4) @(posedge scan_clk);
     @(negedge scan_clk);
     lclk_reset_n = 1;
@@ -1277,6 +1316,13 @@ module ssa_tb;
       check(fis_h2d_ready[p] === 1'b1 && fis_d2h_valid[p] === 1'b0 && fis_h2d_status_valid[p] === 1'b0,
             $sformatf("port %0d: ready %b, d2h valid %b, status valid %b after 20 scan_clk cycles in test mode", p,
                       fis_h2d_ready[p], fis_d2h_valid[p], fis_h2d_status_valid[p]));
+
+    // the mux's synchronizers run on scan_clk and keep their reset port, so a switch completes
+    reg_write(REG_RATE, 32'h1);
+    poll(REG_RATE_STATUS, 32'h3, 32'h1, 50, "switch to Gen2 in test mode");
+    reg_write(REG_RATE, 32'h0);
+    poll(REG_RATE_STATUS, 32'h3, 32'h2, 50, "switch to Gen1 in test mode");
+
     emu_reset_n = 0;
     @(posedge scan_clk);
     #1;
@@ -1284,6 +1330,7 @@ module ssa_tb;
       check(fis_h2d_ready[p] === 1'b0, $sformatf("port %0d: fis_h2d_ready high with emu_reset_n low in test mode", p));
     lclk_reset_n = 0;
     test_mode = 0;
+    hclk_from_scan = 0;
     emu_stop = 0;
   endtask
 
