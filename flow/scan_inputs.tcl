@@ -34,6 +34,13 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
+
+  # The kept cell is not buffered by repair, and in run AA one of them drove
+  # 301.9 fF of wire against 300 fF. A buffer beside it drives the wire.
+  set drive [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[$delay findITerm X] getNet] getName]] \
+    -buffer_name scan_input_drive -net_name scan_input_drive]
+  $drive setLocation $x $y
+  $drive setPlacementStatus PLACED
   $delay setDoNotTouch 1
   incr inserted
 }
