@@ -56,10 +56,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# The global-route estimate read run AA's gen2 setup at -0.030 ns where the
-# router's extraction at the slow corner read -0.732 ns on the same layout, so
-# the repairs after the tree and after global routing aim 0.5 ns beyond zero.
-export SETUP_SLACK_MARGIN = 0.5
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

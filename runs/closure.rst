@@ -232,3 +232,102 @@ the release run from a clean checkout, rebuilt the same layout and ran the whole
 What is left after three attempts on each: the read return in gen2, which the fitted estimates,
 the column pipeline and the routed ECO did not close, and the clock trees' three small misses
 (``signoff/pending``).
+
+Run Z: antennas at the scan inputs, router calls, and the ECO's corner
+----------------------------------------------------------------------
+
+Run Y's five antenna misses lay on the kept nets from the scan_in pins to their delay cells,
+which placement had put next to the chains' first registers. The cells now stand at their pins
+(``flow/scan_inputs.tcl``), and only the cells are kept from repair. The router's check then
+found no antenna, so the extra router calls that antenna repair had made in run Y no longer came,
+and the first call stopped at 93 violations. ``flow/route_post.tcl`` calls the router again while
+violations remain: 93, 115, 118 and 18 before each call, and 0 after the fourth.
+
+The routed ECO read run Y's layout better than the sign-off did, because the sign-off scales
+capacitance by 1.12 at the slow corner and by 0.88 at the fast one, and the ECO extracted at the
+rules' nominal values. On run Y's routed database, gen2 setup at the slow corner read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup, gen2, slow
+   * - router's extraction, nominal rules
+     - -0.181 ns
+   * - router's extraction, rules with capacitance x 1.12
+     - -0.620 ns
+   * - the sign-off's slow SPEF, read into the router
+     - -0.573 ns
+
+``flow/corner_rules.py`` now writes the kit's rules scaled for each corner into the build folder,
+and each ECO pass extracts at its own corner: setup and limits in gen2 on the slow copy, hold in
+gen2 and in shift on the fast copy (``tools/tools.mk``). On run Z the gen2 pass went from -1.150
+to -0.194 ns in its own reading, the gen2 hold pass found nothing under 0.05 ns, and the shift
+pass took hold from -0.033 to +0.101 ns. Run Z was not signed off, because of the finding below.
+
+The make variables that were to tell setup repair to close every end within reach and that area
+is cheap here (since run R, ``tools/tools.mk``) never reached the router: ``report_opt_config`` on
+run Z's placement showed ``-close_reachable 0`` and ``-area_per_period`` unset. Every run from R
+to Z repaired without them. They are now set at the floorplan by ``tools/pnr_settings.tcl``, and
+the database keeps them for the later stages.
+
+Run AA: the repair settings in force
+------------------------------------
+
+With the settings in force, repair after global routing ended at -0.030 ns (1.5 ns in all) in
+its own estimate, against -0.975 ns (287 ns in all) in run Y. Global routing ended 504 tracks
+over the reserve (918 in run Z, 1,180 in run Y), and the first router call finished clean. The
+sign-off read the routed layout before the ECO (``--only slack,electrical,antenna``):
+
+- setup in gen2 -0.597 ns, 170 of 48,452 ends, 27.0 ns in all, on the write heads into the bank
+  address registers and on the grant loop;
+- PHY outputs -0.481 ns on 61 of 290, behind hold delay cells (a dlygate4sd3_1 and a
+  dlygate4sd1_1, 1.0 ns at the slow corner) that the repair after the tree put in for the
+  outputs' -0.4 ns hold budget;
+- recovery in gen2 -0.292 ns on 14 ends, from the lclk reset synchronizer through 30 slew buffers;
+- shift hold -0.023 ns on 41 ends before the ECO's shift pass;
+- one slew pin (3.3 ns on a port read register) and one scan input delay cell at 301.9 fF, over
+  300 fF, on the wire that the kept cell drove;
+- antennas: none.
+
+The ECO's gen2 pass took its reading from -0.732 to -0.153 ns in two rounds and then gained too
+little per round, about ten minutes each; it was stopped there. A buffer now follows each scan
+input's delay cell.
+
+Runs AC and AD: a setup margin for the repairs
+----------------------------------------------
+
+Repair after global routing had stopped with the whole difference between its estimate and the
+extraction (0.7 ns in run AA) still to make up. Runs AC and AD asked the repairs after the tree
+and after global routing for 0.5 and 0.25 ns of setup margin (``SETUP_SLACK_MARGIN``), with the
+PHY clock input buffers raised from buf_4 to buf_8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margin
+     - Repair after global route
+     - Global route over the reserve
+     - Detailed route
+   * - AA
+     - 0
+     - -0.030 ns
+     - 504 tracks, none short of free tracks
+     - clean after one call
+   * - AC
+     - 0.5 ns
+     - +0.494 ns
+     - 1,428 tracks, 13 edges short of free tracks
+     - clean after four calls and 36 minutes
+   * - AD
+     - 0.25 ns
+     - +0.004 ns
+     - 1,409 tracks, 6 edges short of free tracks
+     - stopped
+
+The margin bought its slack with buffers that the wires could not carry: run AC's routed layout
+read -2.012 ns in the ECO's extraction at the slow corner, against -0.732 ns for run AA, so the
+detours cost more than the margin gained. Run AD was stopped after global routing for the same
+overflow. The margin was taken out again, and the release run builds run AA's settings with the
+buf_8 PHY clock buffers and the buffered scan input delay cells.
