@@ -328,6 +328,6 @@ PHY clock input buffers raised from buf_4 to buf_8.
 
 The margin bought its slack with buffers that the wires could not carry: run AC's routed layout
 read -2.012 ns in the ECO's extraction at the slow corner, against -0.732 ns for run AA, so the
-detours cost more than the margin gained. Run AD was stopped after global routing for the same
+detours cost more than the margin gained. Run AD was stopped in detailed routing, with the same
 overflow. The margin was taken out again, and the release run builds run AA's settings with the
 buf_8 PHY clock buffers and the buffered scan input delay cells.

@@ -36,3 +36,7 @@ T,TAG_COUNT 10,detailed route (stopped at about 1200 violations),,,,,469,1213,57
 V,TAG_COUNT 10,GDS and sign-off slack,sign-off extraction,-0.575,-66.41,-0.060,1180,0,5752995,closure.rst
 W,TAG_COUNT 10,GDS (ECO with a shift pass; the tree of run V),sign-off extraction,-0.573,-66.69,0.076,1180,0,5752995,closure.rst
 Y,TAG_COUNT 10 (release 1.0 at aed539e),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.573,-66.69,0.076,1180,0,5752995,release.rst
+Z,TAG_COUNT 10,routed ECO (scan input cells at their pins; repair settings not in force),router's extraction with capacitance x 1.12,-0.194,-29.25,0.101,918,0,5752995,closure.rst
+AA,TAG_COUNT 10,detailed route (repair settings in force; ECO stopped),sign-off extraction before the ECO,-0.597,-26.98,-0.023,504,0,5752995,closure.rst
+AC,TAG_COUNT 10,detailed route (repair setup margin 0.5 ns),router's extraction with capacitance x 1.12,-2.012,-585.96,0.091,1428,0,5752995,closure.rst
+AD,TAG_COUNT 10,detailed route stopped (repair setup margin 0.25 ns),global-route estimate,0.004,0.00,,1409,,5752995,closure.rst
