@@ -89,13 +89,11 @@ puts "clock mux: [llength $mux_cells] cells placed at the south centre"
 # clock input buffers
 # Every switching port must meet a buffer before any logic, and the PHY clocks
 # went straight into the legs and synchronizer muxes. Each gets one buffer at
-# its pin, in the first row. A buf_8 takes about 0.11 ns into their 24 fF
-# at the slow corner by the library's tables, against 0.15 ns for a buf_4, and
-# the port branch missed its 1.1 ns insertion limit by 0.039 ns in run Y.
+# its pin, in the first row.
 foreach port {pclk_g2 pclk_g1} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set buffer [insert_buffer -net [get_nets $port] -buffer_cell sg13g2_buf_8 -buffer_name ${port}_input -net_name ${port}_input]
+  set buffer [insert_buffer -net [get_nets $port] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_input -net_name ${port}_input]
   set inst [$block findInst [get_full_name $buffer]]
   set x [expr {$core_x + round(($pin_x - [width_of $inst] / 2.0 - $core_x) / $site_width) * $site_width}]
   place_cell $block $inst $x $core_y
