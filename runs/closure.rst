@@ -299,8 +299,9 @@ Runs AC and AD: a setup margin for the repairs
 
 Repair after global routing had stopped with the whole difference between its estimate and the
 extraction (0.7 ns in run AA) still to make up. Runs AC and AD asked the repairs after the tree
-and after global routing for 0.5 and 0.25 ns of setup margin (``SETUP_SLACK_MARGIN``), with the
-PHY clock input buffers raised from buf_4 to buf_8.
+and after global routing for 0.5 and 0.25 ns of setup margin (``SETUP_SLACK_MARGIN``). Both also
+had the PHY clock input buffers raised from buf_4 to buf_8 (about 0.11 ns into their 24 fF at the
+slow corner by the library's tables, against 0.15 ns), for the port branch's insertion miss.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +327,11 @@ PHY clock input buffers raised from buf_4 to buf_8.
      - 1,409 tracks, 6 edges short of free tracks
      - stopped
 
-The margin bought its slack with buffers that the wires could not carry: run AC's routed layout
-read -2.012 ns in the ECO's extraction at the slow corner, against -0.732 ns for run AA, so the
-detours cost more than the margin gained. Run AD was stopped in detailed routing, with the same
-overflow. The margin was taken out again, and the release run builds run AA's settings with the
-buf_8 PHY clock buffers and the buffered scan input delay cells.
+Run AC's routed layout read -2.012 ns in the ECO's extraction at the slow corner, against
+-0.732 ns for run AA, so its detours cost more than the margin gained. Run AD was stopped in
+detailed routing, with the same overflow. The margin was taken out again and the release run was
+started with the buf_8 buffers alone (run AE). Its global route ended 1,686 tracks over the reserve with
+14 edges short of free tracks, so the buffers' changed floorplan, which moves the whole placement,
+overflows global routing as well, with or without the margin. That attempt was stopped, the
+buffers went back to buf_4, and the release run builds run AA's flow with the buffered scan input
+delay cells. The margin was not tried again without the buf_8 buffers.
