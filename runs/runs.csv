@@ -40,4 +40,4 @@ Z,TAG_COUNT 10,routed ECO (scan input cells at their pins; repair settings not i
 AA,TAG_COUNT 10,detailed route (repair settings in force; ECO stopped),sign-off extraction before the ECO,-0.597,-26.98,-0.023,504,0,5752995,closure.rst
 AC,TAG_COUNT 10,detailed route (repair setup margin 0.5 ns),router's extraction with capacitance x 1.12,-2.012,-585.96,0.091,1428,0,5752995,closure.rst
 AD,TAG_COUNT 10,detailed route stopped (repair setup margin 0.25 ns),global-route estimate,0.004,0.00,,1409,,5752995,closure.rst
-AE,TAG_COUNT 10,global route (buf_8 PHY clock buffers without the margin; stopped),global-route estimate,0.102,0.00,,1686,,5752995,closure.rst
+AE,TAG_COUNT 10,global route (buf_8 PHY clock buffers without the margin; stopped),,,,,1686,,5752995,closure.rst
