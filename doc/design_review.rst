@@ -315,3 +315,23 @@ no column stage, so the rows below record the review and why none of its fixes w
      - Withdrawn with the stage.
      - ``+test=resets``
      - not applicable
+
+Results on the release layout
+=============================
+
+Release 2.0 (run AF, ``runs/release.rst``) gives the following for the cases above that are
+judged by the layout. The bench cases are unchanged and pass, with ``+test=flush`` now covering
+case C5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result on run AF
+   * - R10, scan_clk skew
+     - 0.604 ns against 0.6 over all scan flops at the slow corner, listed as a miss
+   * - R11, lclk insertion at the PHY port registers
+     - 1.077 ns against 1.1, skew 0.150 ns
+   * - C6, the grant loop across the band
+     - the worst gen2 setup path is the read return, and the reported worst paths do not
+       include the grant loop; the full list of the 185 failing ends was not read

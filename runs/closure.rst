@@ -335,3 +335,58 @@ started with the buf_8 buffers alone (run AE). Its global route ended 1,686 trac
 overflows global routing as well, with or without the margin. That attempt was stopped, the
 buffers went back to buf_4, and the release run builds run AA's flow with the buffered scan input
 delay cells. The margin was not tried again without the buf_8 buffers.
+
+Run AF: the release run
+-----------------------
+
+Run AF is run AA's flow with the buffered scan input delay cells, built from a clean clone of
+commit 17b1b6c by the CI script and then by ``make signoff`` (``runs/release.rst``). Global
+routing ended 591 tracks over the reserve with no edge short of free tracks, the router's first
+call finished clean, and the ECO's gen2 pass took its reading from -0.884 to -0.398 ns in
+29 minutes. The sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Run Y (release 1.0)
+     - Run AF (release 2.0)
+   * - setup, gen2
+     - -0.573 ns, 561 ends, -66.7 ns
+     - -0.350 ns, 185 ends, -23.5 ns
+   * - PHY outputs, gen2
+     - -0.003 ns, 1 of 290
+     - -0.440 ns, 38 of 290
+   * - recovery, gen2
+     - met
+     - -0.230 ns, 20 ends
+   * - hold, worst of every mode and corner
+     - +0.076 ns
+     - +0.071 ns
+   * - global route over the reserve
+     - 1,180 tracks
+     - 591 tracks
+   * - antenna
+     - 5 scan_in nets over
+     - none
+   * - lclk core, insertion / skew
+     - 2.607 / 0.820 ns
+     - 2.704 / 0.662 ns
+   * - lclk port, insertion / skew
+     - 1.139 / 0.170 ns
+     - 1.077 / 0.150 ns
+   * - scan_clk, insertion / skew
+     - 2.527 / 0.659 ns
+     - 2.646 / 0.604 ns
+
+The worst internal path is still the read return (``read_select_q[47]`` to ``rd_data[201]``).
+Two misses are new, and both come from repairs made before the ECO that the ECO cannot undo:
+
+- Each failing PHY output passes a dlygate4sd3_1 and a dlygate4sd1_1 (1.03 ns at the slow
+  corner) that hold repair put in for the outputs' -0.4 ns hold budget at the fast corner, with
+  no setup margin to keep.
+- The recovery misses run from the lclk reset synchronizer through 20 slew buffers on the reset
+  tree, which the flow keeps from repair once the scan feeds are balanced, so neither the repair
+  after global routing nor the ECO may size them.
+
+Neither was worked on further in this run, and both are listed with the read return.

@@ -1,5 +1,78 @@
+Releases
+========
+
+Release 2.0 (run AF)
+--------------------
+
+Run AF is the release run of commit 17b1b6c. A clean clone on this machine ran ``.ci/run`` with
+an empty environment (the CI rehearsal, 68 minutes 46 seconds, exit 0), and then
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on the same build, which added the GDS, the
+whole sign-off (about 52 minutes on 8 jobs) and the project's checks. The flow ran on 8 threads
+(cores 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis
+     - 12 s
+   * - floorplan, placement
+     - 15 s, 76 s
+   * - clock trees and scan balance
+     - 110 s
+   * - global route
+     - 83 s (591 tracks over the reserve, none over free tracks)
+   * - detailed route
+     - 38 s (0 violations at the first call)
+   * - routed ECO, gen2, gen2 hold and shift passes
+     - 1,746 s, 90 s and 96 s (0 violations)
+
+The sign-off's verdict was SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  clocks       18 of 21 items passed
+         slew/gen2/typ_1p20V_25C: 168.68 ps (at most 150),
+         u_page_buffer.u_bank_7.rdata[31]$_DFF_P_/CLK; 1 of 23406 pins over (also gen1, shift)
+   OPEN  slack        60 of 63 items passed
+         recovery/gen2/slow_1p08V_125C: -0.22972 ns, u_reset_sync_lclk.stage2_q to
+         g_port[1].u_port_engine.u_replay.replay_write/RESET_B; 20 of 5990 endpoints miss
+         setup/gen2/slow_1p08V_125C: -0.34969 ns, u_page_buffer.read_select_q[47] to
+         u_page_buffer.rd_data[201]; 185 of 48452 endpoints miss, by 23.53 ns in all
+         output_setup/gen2/slow_1p08V_125C: -0.43956 ns, g_port[2].u_phy_port.tx_data_pin[3]
+         to phy_tx_data_2[3]; 38 of 290 endpoints miss, by 14.84 ns in all
+   SIGNOFF FAIL harleston_ssa (not signed off): 26 passed; failed: clocks; open: slack
+
+Every other check passed, among them antenna, electrical, bench (19 items), coverage (98.03% of
+lines, 97.73% of branches), mutants (90.0% killed, 85.0% of the control draw), gatesim, equiv,
+rtl, crossings, ir (0.162%, 1.94 mV), drc, lvs, routing, power (200.4 mW on the sustained
+workload), sdc, constrained and exceptions. The clock slew miss is new with this layout: the
+leaf inverter of ``u_bank_7.rdata[31]`` stands among two read-return registers about 190 um north
+of it, since placement locks the bank registers beside their SRAM pins, and one leaf net spans
+them. It stands in ``signoff/pending``; nothing was tried on it.
+
+The CI rehearsal ran the project's own checks on the same routed netlist: X after reset, scan
+shift through all 16 chains with the PHY clocks toggling and held high, the rate switch (shortest
+lclk phase 3.333 ns) and the HOLD bound (8 lclk on every port) pass, and every bad input fails as
+it should. The clock-tree check fails on scan_clk skew alone (0.604 ns against 0.6), which is
+listed; lclk core (2.704 ns, 0.662 ns skew) and the port branch (1.077 ns) now meet their limits.
+``make signoff`` ran the same checks again after the verdict. The views (``make views``) were
+built from the same database.
+
+The mutants check still prints three survivors of the earlier eight with no test that can tell
+them from the design (a bank arbiter's ``write_last_q`` stuck at 1, bit 1 of the page buffer's
+read wait counter stuck at 0, and the load condition of ``lclk_rdata_q`` in the settings
+handshake): the first two change only the cycle in which a bank grants an access, and the third
+loads a value that has settled two hclk edges earlier, so no port shows them in a zero-delay
+simulation. Three more are equivalent in every port's behaviour: the R_IP primitive's decode,
+which the link state machine treats like any unknown primitive, and ``read_enable_q`` stuck at 1
+in banks 1 and 4, which only lets the macro show written words at its output in cycles that the
+read return ignores. The new ncq cases kill the replay engine's ``buffer_last_half`` mutant, and
+the test-mode rate switch in ``+test=resets`` kills the reset synchronizer's test bypass.
+
 Release 1.0 (run Y)
-===================
+-------------------
 
 Run Y is the release run: a clean clone of commit aed539e, ``make signoff SIGNOFF_ARGS=--record``
 on this machine, with the flow on 8 threads (cores 0 to 7) and the sign-off on 12. It rebuilt

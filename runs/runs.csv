@@ -41,3 +41,4 @@ AA,TAG_COUNT 10,detailed route (repair settings in force; ECO stopped),sign-off 
 AC,TAG_COUNT 10,detailed route (repair setup margin 0.5 ns),router's extraction with capacitance x 1.12,-2.012,-585.96,0.091,1428,0,5752995,closure.rst
 AD,TAG_COUNT 10,detailed route stopped (repair setup margin 0.25 ns),global-route estimate,0.004,0.00,,1409,,5752995,closure.rst
 AE,TAG_COUNT 10,global route (buf_8 PHY clock buffers without the margin; stopped),,,,,1686,,5752995,closure.rst
+AF,TAG_COUNT 10 (release 2.0 at 17b1b6c),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.440,-38.37,0.071,591,0,5752995,release.rst
