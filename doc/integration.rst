@@ -8,9 +8,10 @@ and south. The PHY lanes and the PHY clocks enter on the south edge, the emulato
 the north edge, AHB-Lite is on the west edge and the scan ports are on the east edge. The ports
 and registers are specified in *Harleston-SSA interface*.
 
-The block is not signed off. The views described here were built from run Y, the release layout
-of release 1.0, and the items that it still misses are listed under Open items. A later layout
-gets its views from the same command.
+The block is not signed off. The views described here, and the figures quoted from them, were
+built from run Y, the layout of release 1.0, and the items that it misses are listed under Open
+items. Release 2.0 (run AF) gets its views from the same command. Its own open items stand in the
+README and in ``signoff/pending``, and the figures below have not been read again from its views.
 
 
 Outline and pins
