@@ -266,9 +266,9 @@ to -0.194 ns in its own reading, the gen2 hold pass found nothing under 0.05 ns,
 pass took hold from -0.033 to +0.101 ns. Run Z was not signed off, because of the finding below.
 
 The make variables that were to tell setup repair to close every end within reach and that area
-is cheap here (since run R, ``tools/tools.mk``) never reached the router: ``report_opt_config`` on
-run Z's placement showed ``-close_reachable 0`` and ``-area_per_period`` unset. Every run from R
-to Z repaired without them. They are now set at the floorplan by ``tools/pnr_settings.tcl``, and
+is cheap here (since run R, ``tools/tools.mk``) never reached the router: its report of the
+optimization settings on run Z's placement showed both off (``tools/README.rst``, Setup repair).
+Every run from R to Z repaired without them. They are now set at the floorplan by ``tools/pnr_settings.tcl``, and
 the database keeps them for the later stages.
 
 Run AA: the repair settings in force
