@@ -118,6 +118,12 @@ foreach pin $shared_inputs {
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] -buffer_name shift_hold -net_name shift_hold
 }
 puts "shift hold: [llength $shared_inputs] register inputs split from shared nets"
+# Output hold is left to the routed shift pass, on extracted wires. Here the
+# placement estimate read the core tree 0.36 ns late at the fast corner, and
+# the tester's reference pin with it, so in run AF this repair put 1.03 ns of
+# delay cells (slow corner) on PHY outputs that needed none, and gen2 setup at
+# those outputs missed by 0.44 ns.
+set_false_path -hold -to [all_outputs]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
