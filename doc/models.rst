@@ -155,7 +155,7 @@ it. The page run keeps two words per page, so that replay reads a page right beh
 Results
 -------
 
-.. list-table:: Model runs (two threads, machine shared with other jobs)
+.. list-table:: Model runs, ``make model`` on commit 8f0bbe7 (two threads, machine shared with other jobs)
    :header-rows: 1
 
    * - Run
@@ -165,31 +165,35 @@ Results
    * - link
      - no error
      - 27,378
-     - 34 s
+     - 21 s
    * - link, T one higher
      - receive FIFO overflow
-     - 26,077
-     - 6 s
+     - 27,291
+     - 4 s
    * - buffer, page run
      - no error
      - 1,888,880
-     - 260 s
+     - 162 s
    * - buffer, chain run
      - no error
      - 1,307,488
-     - 171 s
+     - 107 s
    * - buffer, R1 sequence reached
      - reached
-     - 638,884
-     - 67 s
+     - 642,631
+     - 45 s
    * - buffer, append and free not serialized
      - chain lost
-     - 38,357
-     - 4 s
+     - 13,499
+     - 1 s
    * - buffer, replay compares with words received
      - stale word replayed
-     - 209,612
-     - 24 s
+     - 212,985
+     - 15 s
+
+A run without an error explores every state, and its count repeats exactly. A run that ends on
+an error stops when the first thread reaches one, so its count varies from run to run (in an
+earlier run the unserialized variant stopped at 38,357 states).
 
 The R1 run reports the state in which port 0 has emptied tag A's chain by freeing its last page
 P while a FIS for tag B was arriving, P has been given to tag B, and tag A starts a new chain
