@@ -791,7 +791,11 @@ legalization would otherwise throw the buffer far away.
 Below each tap the tree builder clusters the registers of its half at a fanout of 8 or less, with
 a skew bound of 0. Each half is balanced on its own, and the two halves can end about 0.17 ns
 apart. After the build the earlier tap therefore gets buffers ahead of it until its mean arrival
-lies within 0.08 ns of the later tap.
+lies within 0.08 ns of the later tap. A leaf whose sinks lie more than 150 um from its driver
+gets the 16 size of its inverter or buffer, because a long leaf that the router takes round a
+crowded region can otherwise break the 150 ps clock-pin slew at the typical corner. The reset
+nets with more than 200 reset pins get balanced trees from the same builder, and those trees are
+kept from every repair after the build, which does not time the reset in ``gen2``.
 
 The twelve SRAM clock pins hang on a branch of their own, which leaves the centroid buffer one
 level above the taps. Delay cells at the root of the branch set the pins' mean arrival 0.4 ns

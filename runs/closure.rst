@@ -390,3 +390,96 @@ Two misses are new, and both come from repairs made before the ECO that the ECO 
   after global routing nor the ECO may size them.
 
 Neither was worked on further in this run, and both are listed with the read return.
+
+Run AG: kept reset trees, far clock leaves and output hold on extracted wires
+-----------------------------------------------------------------------------
+
+Run AF's three new misses were traced on its own databases and sign-off extraction before this
+run:
+
+- Recovery. The 20 buffers on the lclk reset path (``load_slew*``, ``rebuffer*``) are already in
+  ``4_1_cts.odb``, and the tree builder's cells among them were sized down to buf_1 and inv_1.
+  They come from the setup repair after the tree, which inserted 5,688 buffers and resized
+  33,649 cells in run AF. That repair does not time the reset in gen2, and the trees were kept
+  from repair only after the scan feeds were balanced.
+- Clock slew. The leaf net of ``u_bank_7.rdata[31]`` (inv_8, 180 fF) was routed from
+  (1410, 1496) west to x = 1071, south and back east to (1436, 1351), about 850 um for a
+  190 um span. The inv_8 alone gave 121 ps at its output at the typical corner, and the far pin
+  168.7 ps.
+- PHY outputs. The two delay cells in front of each failing output were inserted by the shift
+  hold repair in ``flow/scan_balance.tcl`` (their numbers follow the scan balance cells). In a
+  session like that repair's, on placement estimates, the tester's reference pin arrived at
+  1.310 ns at the fast corner, where the sign-off's reference pin arrived at 0.947 ns, so the
+  outputs read as missing hold. On the sign-off's fast extraction the same outputs meet hold in
+  gen2 by 0.495 ns with the cells (0.36 ns of them), so about 0.13 ns without.
+
+Commit 8f0bbe7 keeps the reset and feed trees (nets and their buffers) dont_touch through the
+repair after the tree, sizes every clock leaf whose sinks lie over 150 um from its driver up to
+the 16 size (15 drivers), and leaves output hold out of the placement-stage shift repair
+(``set_false_path -hold -to [all_outputs]`` in that session only), so that the routed shift pass
+judges it on extracted wires. Run AG is the CI rehearsal of that commit from a clean clone
+(64 minutes 47 seconds, exit 0), followed by the whole sign-off on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AF
+     - Run AG
+   * - setup after the tree's repair (estimate)
+     - +0.020 ns
+     - -0.854 ns, 722 ends (the repair was taken back, see below)
+   * - setup after global-route repair (estimate)
+     - -1.584 ns, 968 ends
+     - -0.246 ns, 109 ends
+   * - global route over the reserve
+     - 591 tracks
+     - 774 tracks, none over free tracks
+   * - ECO gen2 pass, router's extraction
+     - -0.884 to -0.398 ns
+     - -1.341 to -0.393 ns
+   * - setup, gen2, sign-off slow corner
+     - -0.350 ns, 185 ends, -23.5 ns
+     - -0.305 ns, 159 ends, -12.7 ns
+   * - PHY outputs, gen2
+     - -0.440 ns, 38 of 290
+     - -0.024 ns, 7 of 290
+   * - recovery, gen2
+     - -0.230 ns, 20 ends
+     - +2.50 ns
+   * - clock slew at the typical corner
+     - 168.7 ps (limit 150)
+     - 93.5 ps
+   * - hold, worst of every mode and corner
+     - +0.071 ns
+     - +0.089 ns
+   * - lclk core, insertion / skew
+     - 2.704 / 0.662 ns
+     - 2.854 / 0.797 ns
+   * - lclk port, insertion / skew
+     - 1.077 / 0.150 ns
+     - 1.107 / 0.182 ns
+   * - scan_clk, insertion / skew
+     - 2.646 / 0.604 ns
+     - 2.701 / 0.657 ns
+
+Recovery, clock slew and most of the PHY outputs are fixed at their cause. The router took back
+its own setup repair after the tree (RSZ-9930: "timed in full, it ended worse than it began",
+with -0.234 ns reached against -1.047 ns at the start); the cause was not found, and the repair
+at global route made up for it. The 7 PHY outputs that still miss do so behind one delay cell
+each: repair at global route, in gen2 with the flow's 0.1 ns hold margin, made 77 output buffers
+``sg13g2_dlygate4sd3_1`` (0.74 ns at the slow corner) and added 4 more, which the routed ECO
+does not undo.
+
+The worst internal path is now the write address, from a write buffer's ``head_page`` register
+through eight repeaters and the bank select to ``u_bank_3.addr_q[5]``. Its last stages are weak
+for their loads (an a221oi_1 with 0.68 ns of output slew, an inv_2 driving 167 fF), and the ECO,
+which reads its wires as crowded, resized only 33 and then 11 cells in its rounds. A trial gen2
+pass on run AG's routed database with ``set_opt_config -area_per_period 40`` in place of 10 was
+stopped after four rounds at -0.569 ns in the ECO's reading, against -0.393 ns without it; the
+setting was not kept.
+
+The own clock-tree check moved the wrong way: the lclk port root is 0.007 ns over its insertion
+limit, scan_clk 0.001 ns over its insertion limit and 0.057 ns over its skew limit, and the lclk
+core skew is within its limit by 0.003 ns. The latest core register is ``u_bank_6.addr_q[7]``,
+on the write path. Which change moved these figures was not established.

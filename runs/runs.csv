@@ -42,3 +42,5 @@ AC,TAG_COUNT 10,detailed route (repair setup margin 0.5 ns),router's extraction 
 AD,TAG_COUNT 10,detailed route stopped (repair setup margin 0.25 ns),global-route estimate,0.004,0.00,,1409,,5752995,closure.rst
 AE,TAG_COUNT 10,global route (buf_8 PHY clock buffers without the margin; stopped),,,,,1686,,5752995,closure.rst
 AF,TAG_COUNT 10 (release 2.0 at 17b1b6c),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.440,-38.37,0.071,591,0,5752995,release.rst
+AG,TAG_COUNT 10 (release 2.1 layout at 8f0bbe7),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.305,-12.76,0.089,774,0,5752995,closure.rst
+AG1,TAG_COUNT 10 (run AG's routed database),routed ECO gen2 pass trial with area_per_period 40 (stopped after four rounds),ECO extraction,-0.569,-56.13,0.109,774,,5752995,closure.rst
