@@ -319,19 +319,23 @@ no column stage, so the rows below record the review and why none of its fixes w
 Results on the release layout
 =============================
 
-Release 2.0 (run AF, ``runs/release.rst``) gives the following for the cases above that are
-judged by the layout. The bench cases are unchanged and pass, with ``+test=flush`` now covering
+Release 2.1 (run AG, ``runs/release.rst``) gives the following for the cases above that are
+judged by the layout. The bench cases are unchanged and pass, with ``+test=flush`` covering
 case C5.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Result on run AF
+     - Result on run AG
    * - R10, scan_clk skew
-     - 0.604 ns against 0.6 over all scan flops at the slow corner, listed as a miss
+     - 0.657 ns against 0.6 over all scan flops at the slow corner (insertion 2.701 ns against
+       2.7), listed as a miss
    * - R11, lclk insertion at the PHY port registers
-     - 1.077 ns against 1.1, skew 0.150 ns
+     - 1.107 ns against 1.1 (skew 0.182 ns), listed as a miss
    * - C6, the grant loop across the band
-     - the worst gen2 setup path is the read return, and the reported worst paths do not
-       include the grant loop; the full list of the 185 failing ends was not read
+     - of the 166 ends that miss setup in gen2 at the slow corner (the CI's slack run on the same
+       layout, every failing end read), 15 end in the write buffers or a bank arbiter after the
+       grant (11 of them ``head_page`` to ``head_data``), and 59 end at the banks' ``addr_q`` and
+       ``wdata_q``; the worst path (-0.305 ns) runs from ``head_page`` to ``u_bank_3.addr_q[5]``.
+       The loop is not closed.

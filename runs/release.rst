@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 2.1 (run AG)
+--------------------
+
+Run AG is the layout of commit 8f0bbe7. A clean clone on this machine ran ``.ci/run`` with an
+empty environment (the CI rehearsal, 64 minutes 47 seconds, exit 0), and ``make signoff
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on the same build then added the GDS, the whole sign-off
+(about 56 minutes with the project's checks) and the checks. That sign-off failed clocks only on
+the stale ``harleston_ssa:clocks`` row, since the clock slew now passes. Commit bb07bae removed
+the row and gave the other rows run AG's figures, and the whole sign-off was run again with
+``--record`` on the same build, whose flow inputs are unchanged from 8f0bbe7; its verdict is the
+release's. The flow ran on 8 threads (cores 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis
+     - 9 s
+   * - floorplan, placement
+     - 11 s, 54 s
+   * - clock trees and scan balance
+     - 191 s
+   * - global route
+     - 94 s (774 tracks over the reserve, none over free tracks)
+   * - detailed route
+     - 45 s (0 violations at the first call)
+   * - routed ECO, gen2, gen2 hold and shift passes
+     - 1,878 s, 71 s and 95 s (0 violations)
+   * - finish and GDS
+     - 32 s
+
+The release sign-off's verdict was SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  slack        61 of 63 items passed
+         setup/gen2/slow_1p08V_125C: -0.30452 ns, u_page_buffer.write_port[0].u_write_buffer
+         .head_page[2] to u_page_buffer.u_bank_3.addr_q[5]; 159 of 48452 endpoints miss, by
+         12.68 ns in all
+         output_setup/gen2/slow_1p08V_125C: -0.024088 ns, g_port[3].u_phy_port.tx_data_pin[4]
+         to phy_tx_data_3[4]; 7 of 290 endpoints miss, by 0.07732 ns in all
+   SIGNOFF OPEN harleston_ssa (not signed off): 27 passed; open: slack
+
+The rerun took 53 minutes 34 seconds on 8 jobs.
+
+Every hold, recovery and removal check is met (hold +0.089 ns or more), and the clock-pin slew
+at the typical corner is 93.5 ps. Every other check passed, among them antenna, electrical,
+bench (19 items), coverage (98.03% of lines, 97.73% of branches), mutants (90.0% killed, 85.0%
+of the control draw), gatesim, equiv, rtl, crossings, ir (0.164%, 1.97 mV), drc, lvs, routing,
+power (201.4 mW on the sustained workload), sdc, constrained and exceptions.
+
+.. list-table:: The project's checks on run AG's routed netlist (CI rehearsal, and again by ``make signoff``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - X after reset, synthesized and routed netlists
+     - pass
+   * - scan shift, 16 chains, PHY clocks toggling and held high
+     - pass
+   * - rate switch, zero delay, four switches with the link idle
+     - pass, shortest lclk phase 3.333 ns, no phase under 3.3 ns
+   * - HOLD bound, four ports
+     - pass, longest 8 lclk against 10
+   * - clock-tree insertion and skew
+     - fails: lclk port insertion 1.107 ns (1.1), scan_clk insertion 2.701 ns (2.7) and skew
+       0.657 ns (0.6); lclk core 2.854 / 0.797 ns, emu_clk 1.241 / 0.222 ns and hclk
+       1.317 / 0.169 ns within their limits
+
+``make views`` and ``make picture`` were run on the same build after the first sign-off. The
+mutants check prints the same six survivors as release 2.0, described below.
+
 Release 2.0 (run AF)
 --------------------
 
