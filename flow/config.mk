@@ -59,6 +59,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -1,8 +1,7 @@
-# routing reserve
-# The placer sees the floorplan's reserve and spreads the crowded north of the
-# band by it. North of the band the read data, the FIFO halves and the replay
-# buffers fan out horizontally from the corridors' upper ends on Metal3, so the
-# router gets a smaller reserve there. Metal5 carries no cell pins, only the
-# vias up to the straps.
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+source [file join [file dirname [info script]] global_route_layers.tcl]
+
+# Output hold is left to the routed hold passes. With it, repair at global
+# route made 77 output buffers delay cells in run AG, and 7 PHY outputs then
+# missed setup by 0.024 ns on extracted wires, where they met hold without the
+# cells. flow/global_route_post.tcl takes the exception off again.
+set_false_path -hold -to [all_outputs]
