@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source flow/wire_rc.tcl
 source flow/routing.tcl
-source flow/global_route_pre.tcl
+source flow/global_route_layers.tcl
 
 # timing on the router's own extraction
 # The vias take the kit's resistance per cut, as the sign-off's extraction
