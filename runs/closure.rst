@@ -483,3 +483,125 @@ The own clock-tree check moved the wrong way: the lclk port root is 0.007 ns ove
 limit, scan_clk 0.001 ns over its insertion limit and 0.057 ns over its skew limit, and the lclk
 core skew is within its limit by 0.003 ns. The latest core register is ``u_bank_6.addr_q[7]``,
 on the write path. Which change moved these figures was not established.
+
+Run AH: setup repair on settled global routes
+---------------------------------------------
+
+Run AG's global-route stage reported -0.246 ns when its repair ended, but its saved database,
+timed again on the same estimates, read -1.418 ns, and the routed layout -1.341 ns in the ECO's
+extraction. Probes in a rerun of that stage on run AG's placement and tree showed where the
+slack went. The repair ended at -0.545 ns (TNS -86 ns) on its own routes, which it lays over the
+capacity (the incremental router then found an overflow of 23,276). The incremental reroute that
+follows moved nets round the crowded gcells, and the stage's database then read -1.381 ns
+(TNS -319 ns) in the same session. Which property of the moved routes costs the time (layer or
+length) was not established. The estimate itself was not at fault: it agreed with the routed extraction
+once it was read after the reroute.
+
+Commit 1ca9cca repairs setup once more on the settled routes in a hook after the stage
+(``flow/global_route_post.tcl``), then legalizes and reroutes incrementally. A second and a third
+round gained nothing, and their rerouting alone lost 0.06 ns, so one round is kept. The same
+commit keeps output hold out of the stage's hold repair, so that the 77 PHY output delay cells of
+run AG are not made, and leaves it to the routed hold passes.
+
+Run AH is that flow on a copy of run AG's build, from the floorplan on, with 8 threads, followed by
+``signoff run --only slack,electrical`` and ``make check-clock-tree``. Its routed ECO read the
+stage hook for the layer adjustments and so took the output exception with it, and its hold
+passes did not time the outputs. Commit 9d3bbb7 gives the ECO the adjustments alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AG
+     - Run AH
+   * - setup at the end of global route, the stage's report
+     - -0.246 ns
+     - -0.879 ns
+   * - setup, routed, before the ECO (ECO's extraction)
+     - -1.341 ns, TNS -83.6 ns
+     - -1.024 ns, TNS -79.8 ns
+   * - setup after the ECO's gen2 pass (ECO's extraction)
+     - -0.393 ns
+     - -0.482 ns
+   * - setup, gen2, sign-off slow corner
+     - -0.305 ns, 159 ends, -12.7 ns
+     - -0.347 ns, 204 ends, -18.2 ns
+   * - PHY outputs, setup, gen2 slow
+     - -0.024 ns on 7 of 290
+     - +0.317 ns
+   * - output hold, fast corner, gen2 / shift
+     - met
+     - +0.129 / +0.154 ns
+   * - hold, worst of every mode and corner
+     - +0.089 ns
+     - +0.080 ns
+   * - global route over the layers' reserve
+     - 774 tracks
+     - 851 tracks, none over free tracks
+   * - lclk port insertion / skew
+     - 1.107 / 0.182 ns
+     - 1.099 / 0.176 ns
+   * - lclk core insertion / skew
+     - 2.854 / 0.797 ns
+     - 2.823 / 0.771 ns
+   * - scan_clk insertion / skew
+     - 2.701 / 0.657 ns
+     - 2.702 / 0.684 ns
+
+The stage's report now lands within 0.15 ns of the routed extraction, where run AG's was 1.1 ns
+off, and the PHY outputs meet setup and hold without delay cells. The routed layout starts the
+ECO 0.32 ns better, but the ECO, which reads the wires as crowded and changes a few cells a round,
+ended 0.09 ns short of its run AG result, and sign-off setup moved from -0.305 to -0.347 ns. The
+worst ends are still the write address and data from the write buffers' head registers to the
+banks and the grant loop back to the write buffers (50 of the 204 failing ends end at
+``head_data``).
+
+The late tail of the core tree was read on run AH's routed layout: the 200 or so registers
+clocked after 2.8 ns (slow corner, gen2) all hang below one branch of the east tap,
+``clkbuf_5_26_0``, whose level-8 inverters (inv_8) drive 128 fF at 0.185 ns of slew and take
+0.37 ns, 0.15 ns more than their neighbours. Among them are the address registers of banks 6 and
+7 and the write buffers of port 3, whose clock is then 0.3 to 0.5 ns later than that of ports 0 and
+1, which costs the grant loop that much. This was not changed.
+
+Run AI: the bank arbiters fenced in their pin channels
+------------------------------------------------------
+
+The worst path of run AG runs from a write buffer south of the band (head_page at y = 688 um) up
+through the band to the bank's arbiter, which the placer had put north of the band beside the
+read return (y = 1,540 to 1,730 um), and back down to the bank's address register (y = 945 um),
+about 3 mm of wire in one cycle. Run AI fenced each pair of facing banks' arbiters, with the logic
+that serves only those two banks (the fan-in of the arbiter registers and of the banks' enable,
+address and mask registers that has no other loads, about 200 cells a pair), in the middle of the
+pair's pin channel at their address registers, about 96 x 53 um, with the channel's soft keep-out
+opened there. It is run AH's flow with that fence, built with 7 threads on a copy of run AG's
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AH
+     - Run AI
+   * - setup on settled routes, before / after the second repair (stage report)
+     - -1.398 / -0.879 ns
+     - -1.013 / -0.758 ns
+   * - setup, routed, before the ECO (ECO's extraction)
+     - -1.024 ns, TNS -79.8 ns
+     - -0.812 ns, TNS -44.7 ns
+   * - setup after the ECO's gen2 pass (ECO's extraction)
+     - -0.482 ns
+     - -0.653 ns
+   * - setup, gen2, sign-off slow corner
+     - -0.347 ns, 204 ends, -18.2 ns
+     - -0.599 ns, 116 ends, -16.2 ns
+   * - global route over the layers' reserve
+     - 851 tracks
+     - 4,764 tracks, none over free tracks
+
+The fence took the write address out of the worst paths and halved the routed TNS, but the ECO
+resized only 8 cells in its first round and gained 0.16 ns, and the worst sign-off path became
+port 1's host FIFO read pointer to its link transmitter (``read_binary_q`` to ``fetch_dword_q``,
+1.6 mm across the band, 3.55 ns in repeaters), followed by write data from the far write buffers
+and the read grant from the fenced arbiters to the replay engines, now 0.6 mm away. Global routing also ended 4,764 tracks over the reserve, against 851 without
+the fence, because the arbiters' wires to both sides of the band now leave the pin channels. The
+fence was not kept, because sign-off setup got worse.
