@@ -319,7 +319,7 @@ no column stage, so the rows below record the review and why none of its fixes w
 Results on the release layout
 =============================
 
-Release 2.1 (run AG, ``runs/release.rst``) gives the following for the cases above that are
+Release 2.2 (run AJ, ``runs/release.rst``) gives the following for the cases above that are
 judged by the layout. The bench cases are unchanged and pass, with ``+test=flush`` covering
 case C5.
 
@@ -327,15 +327,16 @@ case C5.
    :header-rows: 1
 
    * - Case
-     - Result on run AG
+     - Result on run AJ
    * - R10, scan_clk skew
-     - 0.657 ns against 0.6 over all scan flops at the slow corner (insertion 2.701 ns against
+     - 0.685 ns against 0.6 over all scan flops at the slow corner (insertion 2.702 ns against
        2.7), listed as a miss
    * - R11, lclk insertion at the PHY port registers
-     - 1.107 ns against 1.1 (skew 0.182 ns), listed as a miss
+     - 1.103 ns against 1.1 (skew 0.177 ns), listed as a miss
    * - C6, the grant loop across the band
-     - of the 166 ends that miss setup in gen2 at the slow corner (the CI's slack run on the same
-       layout, every failing end read), 15 end in the write buffers or a bank arbiter after the
-       grant (11 of them ``head_page`` to ``head_data``), and 59 end at the banks' ``addr_q`` and
-       ``wdata_q``; the worst path (-0.305 ns) runs from ``head_page`` to ``u_bank_3.addr_q[5]``.
-       The loop is not closed.
+     - of the 204 ends that miss setup in gen2 at the slow corner (the CI's slack run on the same
+       layout, every failing end read), 84 end in the write buffers or a bank arbiter after the
+       grant (50 of them ``head_page`` to ``head_data``), and 56 end at the banks' ``addr_q`` and
+       ``wdata_q``; the worst path (-0.347 ns) runs from ``head_page`` to ``u_bank_7.addr_q[6]``.
+       The loop is not closed. Fencing the arbiters beside their banks (run AI) took the write
+       address out of the worst paths but made the worst slack -0.599 ns, and was not kept.

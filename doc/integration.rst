@@ -8,9 +8,9 @@ and south. The PHY lanes and the PHY clocks enter on the south edge, the emulato
 the north edge, AHB-Lite is on the west edge and the scan ports are on the east edge. The ports
 and registers are specified in *Harleston-SSA interface*.
 
-The block is not signed off. The timing, clock and power figures below are those of run AG, the
-layout of release 2.1, and the items that it misses are listed under Open items. The views of
-run AG were built by the same command, but the figures in the table of views under Layers were
+The block is not signed off. The timing, clock and power figures below are those of run AJ, the
+layout of release 2.2, and the items that it misses are listed under Open items. The views of
+run AJ were built by the same command, but the figures in the table of views under Layers were
 read from the views of run Y (release 1.0) and have not been read again.
 
 
@@ -98,7 +98,7 @@ mode ``gen2`` and pclk_g1 in mode ``gen1``, and the mux never gives it a phase s
 The mux drives two roots. The port root clocks only the 172 PHY port registers, so that the PHY
 sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
 SRAMs. Latency is counted from the PHY clock's pin of the block. The figures below were measured on
-run AG's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
+run AJ's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
 
 .. list-table::
    :header-rows: 1
@@ -112,27 +112,27 @@ run AG's routed and extracted layout, and they are the same in ``gen2`` and ``ge
      - Fast skew (ns)
    * - lclk port root, 172 registers
      - 1.1, skew 0.5
-     - 1.107
-     - 0.182
-     - 0.483
-     - 0.083
+     - 1.103
+     - 0.177
+     - 0.481
+     - 0.081
    * - lclk core root, 20,467 registers and 12 SRAMs
      - 3.0, skew 0.8
-     - 2.854
-     - 0.797
-     - 1.412
-     - 0.442
+     - 2.825
+     - 0.771
+     - 1.391
+     - 0.430
 
-At the slow corner the port root is 0.007 ns over its insertion limit, and the core root is
-within its skew limit by 0.003 ns. The SRAM clock pins of the core root arrive at 2.057 to
-2.435 ns and its registers at 2.150 to 2.854 ns. The port root's miss is listed under Open items.
+At the slow corner the port root is 0.003 ns over its insertion limit, and the core root is
+within its skew limit by 0.029 ns. The SRAM clock pins of the core root arrive at 2.054 to
+2.423 ns and its registers at 2.143 to 2.825 ns. The port root's miss is listed under Open items.
 
 The PHY's clock-to-output and setup (4.3 ns each) are absolute and count from the PHY clock at the
 block's pin, at both rates. The chip must therefore route ``pclk_g2``, ``pclk_g1`` and the lane
-signals so that their relation at the block's pins is the PHY's own. In run AG seven PHY outputs
-miss their setup at the slow corner in ``gen2``, by up to 0.024 ns (``phy_tx_data_3[4]``), and
-every other output meets its budget. These misses are listed under Open items. The chip has no margin to add skew
-between the PHY clock and the lane wires.
+signals so that their relation at the block's pins is the PHY's own. In run AJ every PHY output
+meets its budget, with 0.193 ns of setup at the slow corner in ``gen2`` and 0.185 ns of hold at
+the fast corner. The chip has little margin to add skew between the PHY clock and the lane
+wires.
 
 Rate switch
 -----------
@@ -148,7 +148,7 @@ negotiation completes.
 
 A new value of ``RATE`` reaches the mux only once the previous switch has finished, so one switch
 is made at a time. The shortest lclk phase over four switches was 3.333 ns at both roots in the
-simulation of run AG's routed netlist.
+simulation of run AJ's routed netlist.
 
 
 Resets
@@ -271,7 +271,7 @@ lengths below are those of run Y's stitched layout (23,406 registers in all).
 In shift mode ``test_mode`` and ``scan_en`` are 1 and scan_clk runs at 50 MHz, so a full load
 takes 1,864 cycles (37.3 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
 minimum on the inputs and 8.0 ns maximum and 0 ns minimum on the outputs, against scan_clk. test_mode
-forces both PHY legs of lclk off at both roots. The shift simulation of run AG's routed netlist
+forces both PHY legs of lclk off at both roots. The shift simulation of run AJ's routed netlist
 passed through every chain with both PHY clocks toggling and with both held high. A PHY clock held
 low during shift was not simulated. In the functional modes the chip must hold ``test_mode`` and
 ``scan_en`` at 0 and may leave ``scan_clk`` stopped.
@@ -288,10 +288,10 @@ run east to west across the block and drop a TopVia2 array wherever it crosses a
 net.
 
 The specification limits static IR drop to 3% per rail. The drops of the levels add, so the chip
-shares that limit between its grid and the block. The sign-off of run AG measured the block's own
-static drop with ideal sources on every TopMetal1 strap: 0.164% (1.97 mV) on VDD and 0.142%
-(1.7 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.83% of 1.20 V
-(34 mV) on each rail. The same sign-off gives the block's power as 201.4 mW on the workload test in
+shares that limit between its grid and the block. The sign-off of run AJ measured the block's own
+static drop with ideal sources on every TopMetal1 strap: 0.152% (1.82 mV) on VDD and 0.140%
+(1.68 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.84% of 1.20 V
+(34 mV) on each rail. The same sign-off gives the block's power as 201.5 mW on the workload test in
 mode ``gen2`` at the typical corner.
 
 
@@ -415,34 +415,29 @@ The views built from run Y hold the figures below.
 Open items
 ==========
 
-Run AG's whole sign-off leaves slack open: setup in ``gen2`` and seven PHY outputs. Every other
-check of the sign-off passed, among them clocks, antenna, electrical, routing and DRC, and every
-hold, recovery and removal check was met. The items below are open, and each stands with its
-figure in ``signoff/pending``.
+Run AJ's whole sign-off leaves slack open: setup in ``gen2``. Every other check of the sign-off
+passed, and every hold, recovery and removal check was met. The items below are open, and each
+stands with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
 
    * - Item
-     - Run AG
+     - Run AJ
      - Effect on the chip
    * - setup, slow corner
-     - -0.305 ns in ``gen2`` on 159 of 48,452 endpoints, most of them on the write path from the
-       write buffers' head registers to the banks. ``gen1`` and ``shift`` are met.
+     - -0.347 ns in ``gen2`` on 204 of 48,452 endpoints, most of them on the write path from the
+       write buffers' head registers to the banks and back. ``gen1`` and ``shift`` are met.
      - none at the boundary. The block does not yet run at 150 MHz at the slow corner.
-   * - PHY output setup, slow corner
-     - -0.024 ns in ``gen2`` on 7 of the 290 outputs, the worst ``phy_tx_data_3[4]``
-     - the PHY's 4.3 ns setup is missed by up to 0.024 ns on those lane bits, and the chip cannot
-       add skew between ``pclk_g2`` and the lane wires
    * - lclk port root insertion
-     - 1.107 ns against 1.1 at the slow corner
+     - 1.103 ns against 1.1 at the slow corner
      - the latency is contained in the PHY arcs of the timing views
    * - scan_clk insertion and skew
-     - 2.701 ns against 2.7 and 0.657 ns against 0.6 at the slow corner
+     - 2.702 ns against 2.7 and 0.685 ns against 0.6 at the slow corner
      - none
    * - global routing
-     - 774 tracks over the layers' reserve, all within the free tracks. Detailed routing
+     - 851 tracks over the layers' reserve, all within the free tracks. Detailed routing
        finishes with no violation.
      - none
 

@@ -605,3 +605,16 @@ port 1's host FIFO read pointer to its link transmitter (``read_binary_q`` to ``
 and the read grant from the fenced arbiters to the replay engines, now 0.6 mm away. Global routing also ended 4,764 tracks over the reserve, against 851 without
 the fence, because the arbiters' wires to both sides of the band now leave the pin channels. The
 fence was not kept, because sign-off setup got worse.
+
+Run AJ: the release run of commit 9d3bbb7
+-----------------------------------------
+
+Run AJ is run AH's flow with the routed ECO reading the layer adjustments alone, so that its hold
+passes time the outputs again. A clean clone ran the CI script (88 minutes 39 seconds, exit 0),
+and ``make signoff`` followed on the same build (``runs/release.rst``, release 2.2). The flow up
+to the routed ECO's gen2 pass gave the same figures as run AH (-0.879 ns at the end of global
+route, -1.024 to -0.482 ns in the ECO), and the sign-off slack on the routed layout was again
+-0.347 ns on 204 ends. The gen2 pass took 2,786 s, against 1,878 s in run AG. The PHY outputs
+meet setup by 0.193 ns at the slow corner and hold by 0.185 ns at the fast corner in ``gen2``;
+their setup margin was 0.317 ns in run AH, whose ECO did not time their hold. The lclk port root came out at 1.103 ns against
+1.1 (run AH 1.099 ns), scan_clk at 2.702 ns and 0.685 ns.

@@ -1,6 +1,69 @@
 Releases
 ========
 
+Release 2.2 (run AJ)
+--------------------
+
+Run AJ is the layout of commit 9d3bbb7. A clean clone on this machine ran ``.ci/run`` with an
+empty environment (the CI rehearsal, 88 minutes 39 seconds, exit 0), and ``make signoff
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on the same build then added the GDS, the whole sign-off
+and the checks. The rows of ``signoff/pending`` at that commit still gave run AG's figures, which
+the verdict quotes as the reasons of the open items. The commit that records this release gives
+them run AJ's figures and changes no flow input, and the sign-off was not run again on it. The
+flow ran on 8 threads (cores 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - clock trees and scan balance
+     - 224 s
+   * - global route, with the setup repair on settled routes
+     - 187 s (851 tracks over the reserve, none over free tracks)
+   * - detailed route
+     - 96 s (0 violations)
+   * - routed ECO, gen2, gen2 hold and shift passes
+     - 2,786 s, 84 s and 113 s (0 violations)
+
+The sign-off's verdict was SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  slack        62 of 63 items passed
+         setup/gen2/slow_1p08V_125C: -0.3467 ns, u_page_buffer.write_port[3].u_write_buffer
+         .head_page[5] to u_page_buffer.u_bank_7.addr_q[6]; 204 of 48452 endpoints miss, by
+         18.16 ns in all
+   SIGNOFF OPEN harleston_ssa (not signed off): 27 passed; open: slack
+
+Every hold, recovery and removal check is met (hold +0.080 ns or more), every PHY output meets
+its budget (setup +0.193 ns, hold +0.185 ns), and the clock-pin slew at the typical corner is
+96.3 ps. Every other check passed, among them antenna, electrical, clocks, bench (19 items),
+coverage (98.03% of lines, 97.73% of branches), mutants (90.0% killed, 85.0% of the control draw,
+the same six survivors), gatesim, equiv, rtl, crossings, ir (0.152%, 1.82 mV), drc, lvs, routing,
+power (201.5 mW on the sustained workload), sdc, constrained and exceptions. The sign-off's
+checks took about 52 minutes on 8 jobs.
+
+.. list-table:: The project's checks on run AJ's routed netlist (CI rehearsal, and again by ``make signoff``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - X after reset, synthesized and routed netlists
+     - pass
+   * - scan shift, 16 chains, PHY clocks toggling and held high
+     - pass
+   * - rate switch, zero delay, four switches with the link idle
+     - pass, shortest lclk phase 3.333 ns, no phase under 3.3 ns
+   * - HOLD bound, four ports
+     - pass, longest 8 lclk against 10
+   * - clock-tree insertion and skew
+     - fails: lclk port insertion 1.103 ns (1.1), scan_clk insertion 2.702 ns (2.7) and skew
+       0.685 ns (0.6); lclk core 2.825 / 0.771 ns, emu_clk 1.237 / 0.218 ns and hclk
+       1.325 / 0.174 ns within their limits
+
+``make picture`` was run on the same build. ``make views`` was not run for this release.
+
 Release 2.1 (run AG)
 --------------------
 

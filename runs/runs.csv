@@ -46,3 +46,4 @@ AG,TAG_COUNT 10 (release 2.1 layout at 8f0bbe7),GDS and whole sign-off from a cl
 AG1,TAG_COUNT 10 (run AG's routed database),routed ECO gen2 pass trial with area_per_period 40 (stopped after four rounds),ECO extraction,-0.569,-56.13,0.109,774,,5752995,closure.rst
 AH,TAG_COUNT 10 (flow of 1ca9cca on run AG's netlist; ECO still read the output exception),GDS and sign-off slack,sign-off extraction,-0.347,-18.16,0.080,851,0,5752995,closure.rst
 AI,TAG_COUNT 10 (run AH with the bank arbiters fenced in their pin channels; 7 threads),GDS and sign-off slack,sign-off extraction,-0.599,-16.19,0.062,4764,0,5752995,closure.rst
+AJ,TAG_COUNT 10 (release 2.2 layout at 9d3bbb7),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.347,-18.16,0.080,851,0,5752995,release.rst
