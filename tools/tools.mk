@@ -7,8 +7,10 @@ SYNTH_RUN = taskset -c $(FLOW_CPUS) $(SYNTHESIS) $(SYNTH_SCRIPT)
 PLACE_AND_ROUTE := $(shell command -v laypnr)
 PNR_RUN = taskset -c $(FLOW_CPUS) $(PLACE_AND_ROUTE) -exit
 # The router's own optimization settings are set by pnr_settings.tcl at the
-# floorplan.
-PNR_MAKE_VARS = OPENROAD_EXE=$(PLACE_AND_ROUTE) PNR_SETTINGS=$(CURDIR)/tools/pnr_settings.tcl
+# floorplan, and late_nets.tcl gives late long nets their layers before global
+# routing.
+PNR_MAKE_VARS = OPENROAD_EXE=$(PLACE_AND_ROUTE) PNR_SETTINGS=$(CURDIR)/tools/pnr_settings.tcl \
+  PNR_LATE_NETS=$(CURDIR)/tools/late_nets.tcl
 
 # routed-timing ECO
 # The routed database is repaired on the router's own extraction, with the
