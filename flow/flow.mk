@@ -72,7 +72,7 @@ $(eval $(call stage_inputs,2_4_floorplan_pdn,flow/pdn.tcl))
 $(eval $(call stage_inputs,3_1_place_gp_skip_io,tools/tools.mk flow/scan_stitch.tcl flow/clock_root.tcl flow/global_place_post.tcl flow/resize_post.tcl flow/place_post.tcl))
 $(eval $(call stage_inputs,4_1_cts,flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/latency.tcl \
   flow/scan_balance.tcl flow/scan_inputs.tcl))
-$(eval $(call stage_inputs,5_1_grt,flow/routing.tcl flow/global_route_layers.tcl flow/global_route_pre.tcl flow/global_route_post.tcl))
+$(eval $(call stage_inputs,5_1_grt,flow/routing.tcl flow/global_route_layers.tcl flow/global_route_pre.tcl tools/late_nets.tcl flow/global_route_post.tcl))
 $(eval $(call stage_inputs,5_2_route,flow/route_post.tcl))
 
 floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
