@@ -618,3 +618,115 @@ route, -1.024 to -0.482 ns in the ECO), and the sign-off slack on the routed lay
 meet setup by 0.193 ns at the slow corner and hold by 0.185 ns at the fast corner in ``gen2``;
 their setup margin was 0.317 ns in run AH, whose ECO did not time their hold. The lclk port root came out at 1.103 ns against
 1.1 (run AH 1.099 ns), scan_clk at 2.702 ns and 0.685 ns.
+
+Runs AK to AN: late long nets on the upper layers
+-------------------------------------------------
+
+On run AJ's routed layout before the ECO (rebuilt from commit 879b01e; the stage figures equal
+run AJ's), the routed-timing report of the failing ends (``report_failing_paths``, extracted at
+the slow corner) put the time in the wires: the worst end, port 0's ``head_page`` to bank 5's
+``addr_q``, had 2.08 ns of wire where the best layers would give 0.28 ns, its path ran 3.2 mm for
+1.4 mm of distance, and over the 444 failing ends the median path ran 2.9 times its distance at
+940 ps of wire a millimetre. These nets leave the write buffers south of the band for the banks'
+registers in the pin channels, and the SRAMs block Metal1 to Metal4, so the lower layers go round
+them. ``tools/late_nets.tcl`` gives the long nets of late paths Metal5 and TopMetal1, which cross
+the SRAMs, before global routing. Runs AK to AN are run AJ's flow with that step from global
+routing on, 8 threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets given the layers
+     - Stage estimate after the second repair
+     - Over the reserve
+     - Routed, before the ECO (slow extraction)
+   * - AJ (none)
+     - 0
+     - -0.879 ns
+     - 851 tracks
+     - -1.024 ns, 444 ends, -56.9 ns
+   * - AK: Metal4 to TopMetal1, paths under 0.2 ns, over 200 um
+     - 1,999
+     - -1.023 ns
+     - 691 tracks
+     - not routed
+   * - AL: Metal5 to TopMetal1, paths under 0.2 ns, over 200 um
+     - 1,999
+     - -0.749 ns
+     - 730 tracks
+     - 28 to 34 router violations left (Metal5 and TopMetal1 spacing and shorts at the band's top
+       edge, x 1,640 to 1,920 um); -2.407 ns, 1,264 ends
+   * - AM: Metal5 to TopMetal1, paths under 0.5 ns, over 150 um
+     - 3,777
+     - -0.894 ns
+     - 2,052 tracks
+     - not routed
+   * - AN: Metal5 to TopMetal1, paths under 0 ns, over 300 um
+     - 685
+     - -0.647 ns
+     - 956 tracks
+     - clean route; -0.886 ns, 701 ends, -106.0 ns
+
+Metal4 is blocked over the SRAMs, so it gave no way across them. The wider Metal5 choices crowded
+the band's top edge, where run AL's router left violations and long detours on the nets it could
+not place (one path 5.2 ns of wire). Run AN's median failing path ran 2.5 times its distance at
+775 ps a millimetre, against 2.9 and 940 in run AJ, and its worst routed paths were write-data
+nets driven by small repeaters that the global-route repair had left on 0.27 to 0.44 pF (the
+estimate read the same load as extraction, 0.269 against 0.273 pF), which the ECO resizes.
+Run AN's flow is committed (``tools/late_nets.tcl``, ``flow/global_route_pre.tcl``).
+
+Not kept, and not given a run letter: ``set_opt_config -wide_late_nets 2`` in the global-route
+hook changed nothing in the stage's figures; ``set_opt_config -effort high`` there gave -0.883 ns
+against -0.879; and the router's ``repair_clock_tree -rounds 2`` on run AJ's global-route database
+changed 147 clock cells and left the core registers' spread (2.504 to 3.227 ns on that estimate)
+and setup as they were.
+
+Runs AO and AP: late core clock branches and the scan feed aim
+--------------------------------------------------------------
+
+The global-route estimate does not serve the clock trees: on run AJ's netlist it read the SRAM
+clock pins at 2.80 ns where extraction of the route read 2.40 ns, and the east half's registers
+0.15 ns late. Extraction of the routed layout put the west half's registers 0.136 ns ahead of the
+east half's (means 2.568 and 2.704 ns), bank 6 and 7 registers last (2.958 ns), and, in shift,
+the emu_clk, host and port roots' registers 0.19 to 0.29 ns later against the core than the scan
+feed balance (``flow/scan_balance.tcl``, on the platform's placement estimate) had put them, so
+that the emu_clk registers were the latest scan sinks (the clock-tree check on that layout:
+scan_clk 2.697 ns, skew 0.681 ns against 0.6, earliest a west core register at 2.016 ns).
+
+Run AO is run AN with one more step at global route: each inverter above the core leaves whose
+registers come more than 0.15 ns after their half's median on the global-route estimate, and its
+leaves, are given the _16 size (three branches, 16 cells). Run AP is run AO with the scan feed
+aim set 0.22 ns below the estimated core mean. Both stopped before the ECO; the clock-tree check
+ran on the routed layout before the ECO, with extraction at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (routed, before the ECO)
+     - Run AJ's flow
+     - Run AO
+     - Run AP
+   * - setup, slow extraction
+     - -1.024 ns, 444 ends
+     - -0.717 ns, 585 ends
+     - -1.605 ns, 1,136 ends
+   * - lclk port insertion
+     - 1.097 ns
+     - 1.094 ns
+     - 1.091 ns
+   * - lclk core insertion / skew
+     - 2.817 / 0.774 ns
+     - 2.742 / 0.746 ns
+     - 2.789 / 0.802 ns
+   * - scan_clk insertion / skew
+     - 2.697 / 0.681 ns
+     - 2.743 / 0.697 ns
+     - 2.621 / 0.601 ns
+
+Run AO's faster core made the emu_clk registers still later against it in shift. Run AP's aim put
+the latest scan sink back on the core (bank 7) and brought scan_clk within 1 ps of its skew
+limit, but the same layout's global route ended at -1.473 ns where run AO's had -0.767: the flow
+is sensitive enough that a change to the shift feeds alone moved gen2 setup by 0.7 ns, and the
+lclk core skew went over its limit. Neither was kept, since neither had been through the ECO when
+the release layout had to start.
