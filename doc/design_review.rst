@@ -319,7 +319,7 @@ no column stage, so the rows below record the review and why none of its fixes w
 Results on the release layout
 =============================
 
-Release 2.2 (run AJ, ``runs/release.rst``) gives the following for the cases above that are
+Release 2.3 (run AN, ``runs/release.rst``) gives the following for the cases above that are
 judged by the layout. The bench cases are unchanged and pass, with ``+test=flush`` covering
 case C5.
 
@@ -327,16 +327,18 @@ case C5.
    :header-rows: 1
 
    * - Case
-     - Result on run AJ
+     - Result on run AN
    * - R10, scan_clk skew
-     - 0.685 ns against 0.6 over all scan flops at the slow corner (insertion 2.702 ns against
+     - 0.668 ns against 0.6 over all scan flops at the slow corner (insertion 2.729 ns against
        2.7), listed as a miss
    * - R11, lclk insertion at the PHY port registers
-     - 1.103 ns against 1.1 (skew 0.177 ns), listed as a miss
+     - 1.095 ns against 1.1 (skew 0.169 ns), met
    * - C6, the grant loop across the band
-     - of the 204 ends that miss setup in gen2 at the slow corner (the CI's slack run on the same
-       layout, every failing end read), 84 end in the write buffers or a bank arbiter after the
-       grant (50 of them ``head_page`` to ``head_data``), and 56 end at the banks' ``addr_q`` and
-       ``wdata_q``; the worst path (-0.347 ns) runs from ``head_page`` to ``u_bank_7.addr_q[6]``.
-       The loop is not closed. Fencing the arbiters beside their banks (run AI) took the write
-       address out of the worst paths but made the worst slack -0.599 ns, and was not kept.
+     - 112 ends miss setup in ``gen2`` at the slow corner (the whole sign-off). The worst path
+       (-0.262 ns) runs on the read return, from ``read_select_q[28]`` to ``rd_data[132]``, and
+       the next worst from port 0's and port 3's write-buffer heads (``head_valid``,
+       ``head_page``) to the input registers of banks 1, 3 and 5. The failing ends were not
+       sorted by class for this release. The loop is not closed. Giving the long nets of late
+       paths Metal5 and TopMetal1 took run AJ's -0.347 ns on 204 ends to -0.262 ns on 112 ends;
+       fencing the arbiters beside their banks (run AI) had made the worst slack -0.599 ns and
+       was not kept.

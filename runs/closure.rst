@@ -730,3 +730,63 @@ limit, but the same layout's global route ended at -1.473 ns where run AO's had 
 is sensitive enough that a change to the shift feeds alone moved gen2 setup by 0.7 ns, and the
 lclk core skew went over its limit. Neither was kept, since neither had been through the ECO when
 the release layout had to start.
+
+Run AN through the routed ECO: release 2.3
+------------------------------------------
+
+The CI rehearsal of commit 7559ee3 on a clean clone (152 minutes 36 seconds, exit 0, 8 threads on
+cores 0 to 7) rebuilt run AN's layout from synthesis, with the same global-route figures (-0.647
+ns after the second repair, 956 tracks over the reserve, none over free tracks) and a clean
+detailed route, and carried it through the routed ECO. ``runs/release.rst`` gives the stage
+times and the sign-off of this build (release 2.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AJ
+     - Run AN
+   * - routed, before the ECO (slow extraction)
+     - -1.024 ns, 444 ends, -56.9 ns
+     - -0.886 ns, 701 ends, -106.0 ns
+   * - ECO gen2 pass, first two rounds (worst, total)
+     - not recorded
+     - -0.407 / -78.9 ns, then -0.339 / -50.2 ns
+   * - ECO gen2 pass, end (ends missing, worst)
+     - -0.482 ns
+     - 242 ends (476 before), -0.354 ns
+   * - ECO gen2 pass, wall time
+     - 2,786 s
+     - 6,100 s
+   * - sign-off slack on the routed layout, gen2 setup, slow corner
+     - -0.347 ns, 204 ends, 18.16 ns in all
+     - -0.262 ns, 112 ends, 12.05 ns in all
+   * - sign-off hold, worst over modes and corners
+     - +0.080 ns
+     - +0.085 ns
+   * - lclk core insertion / skew (``make check-clock-tree``, slow)
+     - 2.825 / 0.771 ns
+     - 2.858 / 0.847 ns
+   * - lclk port insertion
+     - 1.103 ns
+     - 1.095 ns
+   * - scan_clk insertion / skew
+     - 2.702 / 0.685 ns
+     - 2.729 / 0.668 ns
+
+The ECO's two later rounds count the worst ends as met where they stand
+(``set_opt_config -close_reachable``) and read -0.106 and -0.075 ns on the others; the figures
+above are its true worst. Its repeated extraction of the crowded wires made the gen2 pass more
+than twice as long as run AJ's, and that pass is most of the CI time.
+
+The sign-off's worst path is now on the read return (``u_page_buffer.read_select_q[28]`` to
+``u_page_buffer.rd_data[132]``, -0.262 ns), followed by write paths from port 0's and port 3's
+write-buffer heads (``head_valid``, ``head_page``) to the input registers of banks 1, 3 and 5.
+The late-net layers took 0.085 ns and 92 ends off run AJ's miss, and did not close it.
+
+The lclk core skew is measured from the earliest sink, an SRAM clock pin, to the latest register.
+In run AN the SRAM clock pins came 0.043 ns earlier than in run AJ (2.011 against 2.054 ns) and
+the latest register, bank 7's read register ``rdata[31]``, 0.033 ns later (2.858 against 2.825
+ns), so the skew went over its 0.8 ns limit by 0.047 ns. Which change of the layers moved them
+was not traced. The lclk port root came within its 1.1 ns limit. Both stand in
+``signoff/pending`` with run AN's figures.

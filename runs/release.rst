@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 2.3 (run AN)
+--------------------
+
+Run AN is the layout of commit 7559ee3, whose flow gives the long nets of late paths Metal5 and
+TopMetal1 before global routing (``runs/closure.rst``, runs AK to AN). A clean clone on this
+machine ran ``.ci/run`` with an empty environment (the CI rehearsal, 152 minutes 36 seconds,
+exit 0). Commit c7058ce then gave the rows of ``signoff/pending`` run AN's figures and changed no
+flow input; the clone was brought to it, and ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``
+on the same build added the GDS, the whole sign-off and the checks. The flow ran on 8 threads
+(cores 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis
+     - 9 s
+   * - floorplan, placement
+     - 12 s, 51 s
+   * - clock trees and scan balance
+     - 183 s
+   * - global route, with the late-net layers and the setup repair on settled routes
+     - 152 s (956 tracks over the reserve, none over free tracks)
+   * - detailed route
+     - 125 s (0 violations)
+   * - routed ECO, gen2, gen2 hold and shift passes
+     - 6,100 s, 273 s and 178 s (0 violations)
+   * - finish and GDS
+     - 43 s
+
+The gen2 pass of the routed ECO took more than twice as long as in run AJ and is most of the CI
+time, which is now 152 minutes against the 30-minute aim.
+
+The sign-off's verdict was SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  slack        62 of 63 items passed
+         setup/gen2/slow_1p08V_125C: -0.26201 ns, u_page_buffer.read_select_q[28] to
+         u_page_buffer.rd_data[132]; 112 of 48452 endpoints miss, by 12.05 ns in all
+   SIGNOFF OPEN harleston_ssa (not signed off): 27 passed; open: slack
+
+Every hold, recovery and removal check is met (hold +0.085 ns or more), every output meets its
+budget (PHY output setup +0.192 ns at the slow corner, output hold +0.153 ns or more at the fast
+corner), and the clock-pin slew at the typical corner is 96.9 ps. Every other check passed,
+among them antenna, electrical, clocks, bench (19 items), coverage (98.03% of lines, 97.73% of
+branches), mutants (90.0% killed, 85.0% of the control draw, the same six survivors), gatesim,
+equiv, rtl, crossings, ir (0.173%, 2.08 mV), drc, lvs, routing, power (201.3 mW on the sustained
+workload), sdc, constrained and exceptions. The sign-off's checks took about 68 minutes on 8
+jobs.
+
+.. list-table:: The project's checks on run AN's routed netlist (CI rehearsal, and again by ``make signoff``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - X after reset, synthesized and routed netlists
+     - pass
+   * - scan shift, 16 chains, PHY clocks toggling and held high
+     - pass
+   * - rate switch, zero delay, four switches with the link idle
+     - pass, shortest lclk phase 3.333 ns, no phase under 3.3 ns
+   * - HOLD bound, four ports
+     - pass, longest 8 lclk against 10
+   * - clock-tree insertion and skew
+     - fails: lclk core skew 0.847 ns (0.8; insertion 2.858 ns), scan_clk insertion 2.729 ns
+       (2.7) and skew 0.668 ns (0.6); lclk port 1.095 / 0.169 ns, emu_clk 1.246 / 0.220 ns and
+       hclk 1.307 / 0.171 ns within their limits
+
+``make picture`` was run on the same build. ``make views`` was not run for this release.
+
 Release 2.2 (run AJ)
 --------------------
 

@@ -50,5 +50,6 @@ AJ,TAG_COUNT 10 (release 2.2 layout at 9d3bbb7),GDS and whole sign-off from a cl
 AK,TAG_COUNT 10 (run AJ's flow with late long nets on Metal4 to TopMetal1: 1999 nets),global route,global-route estimate (stage report),-1.023,,,691,,5752995,closure.rst
 AL,TAG_COUNT 10 (late long nets on Metal5 to TopMetal1: 1999 nets under 0.2 ns over 200 um),detailed route (no ECO),router's extraction with capacitance x 1.12,-2.407,-822.92,,730,34,5752995,closure.rst
 AM,TAG_COUNT 10 (late long nets on Metal5 to TopMetal1: 3777 nets under 0.5 ns over 150 um),global route,global-route estimate (stage report),-0.894,,,2052,,5752995,closure.rst
+AN,TAG_COUNT 10 (release 2.3 layout at 7559ee3; late long nets on Metal5 to TopMetal1: 685 nets under 0 ns over 300 um),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.262,-12.05,0.085,956,0,5752995,release.rst
 AO,TAG_COUNT 10 (run AN with the late core clock branches sized up at global route),detailed route (no ECO),router's extraction with capacitance x 1.12,-0.717,-84.85,,702,0,5752995,closure.rst
 AP,TAG_COUNT 10 (run AO with the scan feed aim 0.22 ns below the core mean),detailed route (no ECO),router's extraction with capacitance x 1.12,-1.605,-320.63,,675,0,5752995,closure.rst
