@@ -337,8 +337,12 @@ case C5.
      - 112 ends miss setup in ``gen2`` at the slow corner (the whole sign-off). The worst path
        (-0.262 ns) runs on the read return, from ``read_select_q[28]`` to ``rd_data[132]``, and
        the next worst from port 0's and port 3's write-buffer heads (``head_valid``,
-       ``head_page``) to the input registers of banks 1, 3 and 5. The failing ends were not
-       sorted by class for this release. The loop is not closed. Giving the long nets of late
+       ``head_page``) to the input registers of banks 1, 3 and 5. By start and end, the 112
+       failing ends are 48 from the write-buffer heads to the banks' ``addr_q``, ``wdata_q``
+       and ``wmask_q``, 5 from the heads back to the write buffers or the replay engines, 4 on
+       the read return, 33 from the host FIFOs (``u_h2d_bridge.u_data_fifo``) to their link
+       transmitters and FIS routers, and 22 inside the link pipes and port engines, port 1
+       most (the whole sign-off's endpoint table). The loop is not closed. Giving the long nets of late
        paths Metal5 and TopMetal1 took run AJ's -0.347 ns on 204 ends to -0.262 ns on 112 ends;
        fencing the arbiters beside their banks (run AI) had made the worst slack -0.599 ns and
        was not kept.

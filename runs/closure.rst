@@ -782,7 +782,12 @@ than twice as long as run AJ's, and that pass is most of the CI time.
 The sign-off's worst path is now on the read return (``u_page_buffer.read_select_q[28]`` to
 ``u_page_buffer.rd_data[132]``, -0.262 ns), followed by write paths from port 0's and port 3's
 write-buffer heads (``head_valid``, ``head_page``) to the input registers of banks 1, 3 and 5.
-The late-net layers took 0.085 ns and 92 ends off run AJ's miss, and did not close it.
+By start and end, the sign-off's endpoint table gives 48 of the 112 failing ends from the
+write-buffer heads to the banks' input registers, 5 from the heads back to the write buffers or
+the replay engines, 4 on the read return, 33 from the host FIFOs to their link transmitters and
+FIS routers (worst -0.207 ns), and 22 inside the link pipes and port engines; 25 of the last 55
+are port 1's. The late-net layers took 0.085 ns and 92 ends off run AJ's miss, and did not
+close it.
 
 The lclk core skew is measured from the earliest sink, an SRAM clock pin, to the latest register.
 In run AN the SRAM clock pins came 0.043 ns earlier than in run AJ (2.011 against 2.054 ns) and
