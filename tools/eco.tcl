@@ -30,6 +30,14 @@ puts "eco before: setup [format %.3f [worst_slack -max]] hold [format %.3f [wors
 # The routed layout is repaired in rounds on extracted wires: each round sizes
 # and buffers, routes what changed and extracts again, and a round is kept
 # only if it gains.
+# The database carries -close_reachable 1 from the floorplan. In the routed
+# ECO it added a second phase that counts the worst ends as met and repairs the
+# rest: in run AN its four repair calls took 5,557 s of the 6,100 s gen2 pass
+# (14 s each in the first phase), and the true worst went from -0.339 ns to
+# -0.354 ns. Without it, a trial on run AN's routed database (four cores) took
+# 10.5 minutes and ended at -0.286 ns. The placement and global-route repairs
+# keep the setting.
+set_opt_config -close_reachable 0
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20] \
