@@ -795,3 +795,169 @@ the latest register, bank 7's read register ``rdata[31]``, 0.033 ns later (2.858
 ns), so the skew went over its 0.8 ns limit by 0.047 ns. Which change of the layers moved them
 was not traced. The lclk port root came within its 1.1 ns limit. Both stand in
 ``signoff/pending`` with run AN's figures.
+
+Where run AN's late paths spend their time
+-------------------------------------------
+
+``report_failing_paths`` of the router, on run AN's final database with the ECO's slow-corner
+extraction (the ECO's own reading, -0.354 ns, 242 failing ends), splits each late register's
+worst path into logic, buffers and wire. The failing write paths start at a few control
+registers whose loads lie across the band, and their buffer trees cost more than their logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End (register), start
+     - Slack
+     - Logic / buffers / wire
+     - Gates, buffers
+     - Start to end, routed length
+   * - ``u_bank_5.wdata_q``, port 0 write buffer ``head_valid``
+     - -0.354 ns
+     - 1.92 / 3.12 / 0.98 ns
+     - 15, 24
+     - 882 um, 3,185 um
+   * - ``u_bank_6.addr_q``, port 0 write buffer ``head_page``
+     - -0.305 ns
+     - 2.41 / 1.36 / 2.24 ns
+     - 16, 16
+     - 1,667 um, 3,062 um
+   * - ``u_bank_0.wdata_q``, port 3 write buffer ``head_data``
+     - -0.183 ns
+     - 0.79 / 3.95 / 0.95 ns
+     - 3, 4
+     - 2,229 um, 2,629 um
+   * - port 1 link transmitter ``fetch_dword_q``, host FIFO write-pointer synchronizer
+     - -0.279 ns
+     - 2.29 / 3.09 / 0.44 ns
+     - 18, 21
+     - 1,780 um, 4,735 um
+   * - port 2 replay ``lookup_pending``, tag file ``replay_replayed``
+     - -0.315 ns
+     - 3.70 / 0.41 / 1.69 ns
+     - 23, 1
+     - 1,022 um, 1,898 um
+
+Of the 62 late registers, 22 start at a write-buffer head (``head_valid``, ``head_page``,
+``head_data``), 21 at a host FIFO's synchronized write pointer or its read pointer, 8 at port 0's
+link transmitter ``result_valid_q`` and 5 at a tag file. The head
+registers drive the bank requests of all twelve banks (``head_page[5:2]`` compared with each
+bank's number) and the data and address of all twelve banks' input registers; the
+synchronized pointer drives the FIFO's empty flag, which enables the link transmitter's data
+registers. The third kind, the tag file to the replay engine, is deep logic (23 to 31 gates)
+with short wires.
+
+Run AQ: the routed ECO without the close-reachable phase (release 2.4)
+----------------------------------------------------------------------
+
+Run AN's gen2 ECO pass took 6,100 s, most of the CI time. Its ``LPN-0001`` lines give the wall
+time of each command: the four ``repair_timing`` calls of its second phase took 1,538, 1,259,
+1,270 and 1,490 s, against 14 s each in the first phase, and that phase exists because the
+database carries ``set_opt_config -close_reachable 1`` from the floorplan. Over it the true
+worst went from -0.339 to -0.354 ns, while the ends outside the worst (the phase's own figure)
+improved. ``tools/eco.tcl`` now sets ``-close_reachable 0`` for its passes; the placement and
+global-route repairs keep 1.
+
+A trial of the changed gen2 pass on run AN's routed database (four cores, 10.5 minutes) ended
+at -0.286 ns. Run AQ is the CI rehearsal of commit 53d184c on a clean clone (69 minutes 42
+seconds, exit 0, 8 threads on cores 0 to 7). Its layout up to the routed database is run AN's:
+the global-route and detailed-route logs give the same figures (the repair on settled routes
+ends at -0.127 ns with 364 ends, and the router at 0 violations). The gen2 pass then gave the
+trial's rounds exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AN
+     - Run AQ
+   * - ECO gen2 rounds kept (worst, total)
+     - -0.407 / -78.9, -0.339 / -50.2 ns, then two rounds on the reachable ends
+     - -0.407 / -78.9, -0.353 / -38.0, -0.344 / -34.1, -0.287 / -32.5 ns
+   * - ECO gen2 pass, end (true worst)
+     - -0.354 ns
+     - -0.286 ns
+   * - ECO gen2 pass, wall time
+     - 6,100 s
+     - 752 s
+   * - ECO gen2 hold and shift passes
+     - 273 s, 178 s
+     - 202 s, 182 s
+   * - CI rehearsal
+     - 152 min 36 s
+     - 69 min 42 s
+   * - sign-off, gen2 setup, slow corner
+     - -0.262 ns, 112 ends, 12.05 ns in all
+     - -0.198 ns, 162 ends, 10.8 ns in all
+   * - sign-off, gen1 and shift setup, slow corner
+     - +1.049 ns, +4.072 ns
+     - +0.909 ns, +3.925 ns
+   * - sign-off hold, worst over modes and corners
+     - +0.085 ns
+     - +0.082 ns
+   * - lclk core insertion / skew (``make check-clock-tree``, slow)
+     - 2.858 / 0.847 ns
+     - 2.854 / 0.841 ns
+   * - lclk port insertion
+     - 1.095 ns
+     - 1.101 ns
+   * - scan_clk insertion / skew
+     - 2.729 / 0.668 ns
+     - 2.728 / 0.668 ns
+
+The worst sign-off path is still on the read return (``read_select_q[18]`` to ``rd_data[120]``).
+By start and end, the 162 failing ends are 54 from the host FIFOs to their link transmitters and
+FIS routers (worst -0.180 ns; 42 of all failing ends are port 1's), 53 from the write-buffer
+heads to the banks' input registers (-0.177 ns), 19 from the heads back to the write buffers or
+the replay engines (-0.156 ns), 31 inside the link pipes and port engines (-0.134 ns) and 5 on
+the read return (-0.198 ns). The ECO change cut the CI by 83 minutes and the worst miss by
+0.064 ns, and left more ends just short. The lclk port root went 0.001 ns over its limit.
+
+Run AR: bank requests decoded into the write-buffer heads (global route, not kept)
+-----------------------------------------------------------------------------------
+
+The head registers' request compare (``head_valid`` and ``head_page[5:2]`` against each bank's
+number, for twelve banks) lies on the worst write paths. Run AR stored the decoded bank, one-hot
+and cleared when the head is empty, in a register of each write buffer, written with the page
+(``bank_of(in_page)``), with an assertion that it equals the decode of ``head_valid`` and
+``head_page``; each bank's request then comes straight from one register bit. Ports and cycle
+timing are unchanged. It was run from synthesis to global route on 3 threads beside run AN's
+flow on 3 threads (which gave run AN's figures exactly); the testbench was not run on it.
+
+Synthesis gave 115,972 cells and 23,470 registers (run AN 115,667 and 23,406). After the clock
+tree, run AN's first setup repair changed nothing (-1.047 ns) and its second ended at -0.109 ns
+on 514 ends after 780 resizes; run AR's repair made 17,483 resizes, 6,537 new buffers and took
+out 2,678, and ended at -0.343 ns on 42 ends. The last setup repair on global routes ended at
+-0.011 ns on 3 ends (run AN -0.127 ns on 364). But the global route ended with 7,998
+tracks of congestion (run AN 839), with 2,422 on TopMetal1 and about 2,000 each on Metal2 and
+Metal3, and the stage stopped (GRT-0116). The late-net step found only 84 nets on failing
+paths and moved 5 (run AN 685), so the layers were not the cause; where the congestion lies was
+not traced. The change is not on main. It stands as the next structural change for the write
+class, with the cause of its congestion to be found first.
+
+Run AS: sink clusters bounded to 60 um (routed, not kept)
+---------------------------------------------------------
+
+Run AN's latest lclk core register, bank 7's read register ``rdata[31]``, is fixed beside its
+SRAM and shares a leaf (``clkbuf_leaf_1137_core_tap071499``) with two port read registers
+190 um away; its clock arrives 0.65 ns after its SRAM's before the ECO. On run AQ's tree, 357
+of 29,295 leaf sinks lie over 100 um (Manhattan) from their leaf driver, up to 432 um, and 80 of
+them are fixed bank registers. Run AS gave the tree builder ``-sink_clustering_max_diameter 60``
+in ``flow/cts_pre.tcl``, on 4 threads from the clock-tree stage of run AR's 3-thread companion
+(whose figures are run AN's):
+
+* sinks over 100 um from their leaf: 5 (run AQ 357), none of them fixed;
+* the clock-tree check on the placement estimate (which reads high on every tree): lclk core
+  3.290 / 1.004 ns against the companion's 3.274 / 0.967 ns, scan_clk 3.003 / 0.683 against 3.010 /
+  0.678 ns;
+* the last setup repair on global routes ended at -0.014 ns (run AQ -0.127), with 904 tracks
+  of congestion (839);
+* routed, before the ECO: -1.415 ns (run AN and run AQ -0.886), with the worst path on the read
+  return (to ``u_page_buffer.rd_data[197]``); the ECO's gen2 pass reached -1.346 ns and the run
+  was stopped there.
+
+The worst path moved to the read return. A likely cause, not traced, is that the port read
+registers no longer share leaves with the far bank registers and lost late clocks that the read
+return had been using. The bound is not kept; the clock-tree
+skew of run AQ stays listed. A bound that spares the read return would need the port read
+registers' clock aim set on purpose, which is not tried here.

@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 2.4 (run AQ)
+--------------------
+
+Run AQ is the layout of commit 53d184c, whose routed ECO leaves out the close-reachable phase
+(``runs/closure.rst``, run AQ). A clean clone on this machine ran ``.ci/run`` with an empty
+environment (the CI rehearsal, 69 minutes 42 seconds, exit 0), and ``make signoff
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on the same build added the GDS, the whole sign-off and
+the checks (72 minutes 49 seconds; it exits 2 because the verdict is OPEN and the clock-tree
+check fails). The flow ran on 8 threads (cores 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis
+     - 13 s
+   * - floorplan, placement
+     - 16 s, 81 s
+   * - clock trees and scan balance
+     - 283 s
+   * - global route, with the late-net layers and the setup repair on settled routes
+     - 246 s (956 tracks over the reserve, none over free tracks)
+   * - detailed route
+     - 232 s (0 violations)
+   * - routed ECO, gen2, gen2 hold and shift passes
+     - 752 s, 202 s and 182 s (0 violations)
+   * - finish and GDS
+     - 48 s
+
+The stages before the ECO ran slower than in run AN's rehearsal, with other runs on cores 8 to
+13 beside them; their results are run AN's.
+
+The sign-off's verdict was SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  slack        62 of 63 items passed
+         fail setup/gen2/slow_1p08V_125C: -0.19774 ns (at least 0), u_page_buffer.read_select_q[18]$_DFF_PP0_/Q
+         to u_page_buffer.rd_data[120]$_DFF_P_/D; 162 of 48452 endpoints miss, by 10.8 ns in all
+   SIGNOFF OPEN harleston_ssa (not signed off): 27 passed; open: slack; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
+
+Every hold, recovery and removal check is met (hold +0.082 ns or more), every output meets its
+budget (PHY output setup +0.208 ns at the slow corner, output hold +0.153 ns or more at the fast
+corner), gen1 setup is +0.909 ns and shift +3.925 ns, the least pulse-width margin on lclk is
+2.934 ns (gen2) and 3.091 ns (gen1), the least clock-gating setup slack 10.550 ns (gen2) and
+3.108 ns (gen1), and the clock-pin slew at the typical corner is 96.7 ps. Every other check
+passed, among them antenna, electrical, clocks, bench (19 items), coverage (98.03% of lines,
+97.73% of branches), mutants (90.0% killed, 85.0% of the control draw), gatesim, equiv, rtl,
+crossings, ir (0.173%, 2.08 mV), drc, lvs, routing, power (201.4 mW on the sustained workload),
+sdc, constrained and exceptions.
+
+.. list-table:: The project's checks on run AQ's routed netlist (CI rehearsal, and again by ``make signoff``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - X after reset, synthesized and routed netlists
+     - pass
+   * - scan shift, 16 chains, PHY clocks toggling and held high
+     - pass
+   * - rate switch, zero delay, four switches with the link idle
+     - pass, shortest lclk phase 3.333 ns, no phase under 3.3 ns
+   * - HOLD bound, four ports
+     - pass, longest 8 lclk against 10
+   * - clock-tree insertion and skew
+     - fails: lclk core skew 0.841 ns (0.8; insertion 2.854 ns), lclk port insertion 1.101 ns
+       (1.1), scan_clk insertion 2.728 ns (2.7) and skew 0.668 ns (0.6); emu_clk 1.246 / 0.220 ns
+       and hclk 1.308 / 0.172 ns within their limits
+
+``make picture`` was run on the same build. ``make views`` was not run for this release.
+
 Release 2.3 (run AN)
 --------------------
 

@@ -53,3 +53,6 @@ AM,TAG_COUNT 10 (late long nets on Metal5 to TopMetal1: 3777 nets under 0.5 ns o
 AN,TAG_COUNT 10 (release 2.3 layout at 7559ee3; late long nets on Metal5 to TopMetal1: 685 nets under 0 ns over 300 um),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.262,-12.05,0.085,956,0,5752995,release.rst
 AO,TAG_COUNT 10 (run AN with the late core clock branches sized up at global route),detailed route (no ECO),router's extraction with capacitance x 1.12,-0.717,-84.85,,702,0,5752995,closure.rst
 AP,TAG_COUNT 10 (run AO with the scan feed aim 0.22 ns below the core mean),detailed route (no ECO),router's extraction with capacitance x 1.12,-1.605,-320.63,,675,0,5752995,closure.rst
+AQ,TAG_COUNT 10 (release 2.4 layout at 53d184c; run AN's flow with the routed ECO's close-reachable phase left out),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.198,-10.8,0.082,956,0,5752995,release.rst
+AR,TAG_COUNT 10 (bank requests decoded into the write-buffer heads; not on main),global route (stopped: GRT-0116),global-route estimate (stage report),-0.011,,,7998,,5752995,closure.rst
+AS,TAG_COUNT 10 (run AQ with sink clusters bounded to 60 um),routed ECO gen2 pass (stopped),router's extraction with capacitance x 1.12,-1.346,-370.41,,904,,5752995,closure.rst
