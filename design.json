@@ -92,7 +92,9 @@
       "tb/ssa_tb_ahb.sv",
       "tb/ssa_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -1642,6 +1642,12 @@ module ssa_tb;
     finish_checks();
   endtask
 
+  // directed tests of the port defects, one file per area; each task sets known
+  // when it runs the named test
+  `include "ssa_tb_tests_link.svh"
+  `include "ssa_tb_tests_replay.svh"
+  `include "ssa_tb_tests_reset.svh"
+
   // run
   string test_name = "workload";
   int watchdog_us = 800;
@@ -1674,7 +1680,13 @@ module ssa_tb;
       "rate":      test_rate();
       "registers": test_registers();
       "flush":     test_flush();
-      default:     fail($sformatf("unknown test %s", test_name));
+      default: begin
+        bit known = 0;
+        link_tests(test_name, known);
+        if (!known) replay_tests(test_name, known);
+        if (!known) reset_tests(test_name, known);
+        if (!known) fail($sformatf("unknown test %s", test_name));
+      end
     endcase
     finish_run();
   end
