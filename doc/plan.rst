@@ -88,19 +88,25 @@ both rates.
      - 1 + payload
      - header kept with the order-queue entry, payload paged (up to 2048 dwords, 8 KB)
 
+A DMA Setup of another length than 7 dwords, or a PIO Setup of another length than 5, loads no
+transfer count, and the tag that it sets as current is made idle. A DMA Setup of one dword has no
+tag and leaves the current tag unchanged.
+
 An inline FIS is queued only once its CRC has been checked good. A non-Data FIS with a bad CRC
 is answered with R_ERRp, counted in ``RX_CRC_ERROR_N`` and not forwarded, and the drive may
 then repeat it. A Data FIS leaves by cut-through before its CRC is known, so its end status travels
 with its last dword (see `End status and the CRC dword`_).
 
 The current tag is a per-port register. A DMA Setup with a good CRC loads it from bits [4:0] of
-dword 1 (DMA Buffer Identifier Low) when that tag is below ``TAG_COUNT``. A DMA Setup with a
-larger tag is counted in ``BAD_TAG_N`` and never indexes the tag file. It leaves the current tag
-unchanged, so the next Data FIS goes to the tag that was current before it. A PIO Setup sets the
-current tag to 0, and so does a non-queued command seen on the host side. A host Register FIS
-(27h with the C bit, dword 0 bit 15) is taken as queued when its command (dword 0 bits [23:16])
-is 60h or 61h. Every other command, 63h to 65h included, is non-queued. When a drive FIS that
-sets the current tag and a host command take effect in the same cycle, the drive FIS wins.
+dword 1 (DMA Buffer Identifier Low) when that tag is below ``TAG_COUNT``. A DMA Setup with a larger
+tag and a good CRC is counted in ``BAD_TAG_N`` and never indexes the tag file. It leaves the
+current tag unchanged, so the next Data FIS goes to the tag that was current before it. A PIO Setup
+sets the current tag to 0, and so does a non-queued command seen on the host side. A host Register
+FIS (27h with the C bit, dword 0 bit 15) is taken as queued when its command (dword 0 bits [23:16])
+is 60h or 61h. Every other command, 63h to 65h included, is non-queued. A host command takes effect
+when the link transmitter fetches its first dword, as it announces the frame with X_RDYp. When a
+drive FIS that sets the current tag and a host command take effect in the same cycle, the drive FIS
+wins.
 
 A Data FIS longer than 2048 payload dwords (8 KB) is cut after its 2048th dword. The rest of the
 frame is discarded, and the FIS ends with the error flag.
@@ -400,28 +406,31 @@ dword never leaves the link, so every dword that reaches the page buffer is payl
      - EOFp, CRC bad, or a dword lost to a full receive FIFO
      - R_ERRp
    * - 10
-     - SYNC escape by the drive, loss of ``rx_locked``, or a decode error in the frame
+     - SYNC escape by the drive, loss of ``rx_locked``, ``link_enable`` at 0, or a decode error in
+       the frame
      - R_ERRp after a decode error, none otherwise
 
-A frame ended by a SYNC escape or a link loss is passed on with a withheld payload dword marked
-last. A frame that ends before its first payload dword has left the link is not seen by the
-router. Every frame that the router has opened therefore ends at the emulator with exactly one
-last beat. ``fis_d2h_error_N`` is 1 on it when the end status is not 00, when the transfer count
-overran, or when the FIS was cut at 2048 dwords.
+A frame ended by a SYNC escape, a loss of ``rx_locked`` or ``link_enable`` at 0 is passed on up to
+its older withheld dword, which carries last, and the newer one is dropped. With one dword
+withheld, that dword is passed on. With none, the router never sees the frame. On a loss of
+``rx_locked`` the last dword received before it may be lost as well. Every frame that the router
+has opened therefore ends at the emulator with exactly one last beat. ``fis_d2h_error_N`` is 1 on
+it when the end status is not 00, when the transfer count overran, or when the FIS was cut at 2048
+dwords.
 
 Queue depth
 -----------
 
-When the host side sends IDENTIFY DEVICE (a Register FIS 27h with the C bit and command ECh),
-the port marks the next Data FIS that the drive sends after it (the PIO Data-In FIS) for
-rewriting. A FIS already queued is never marked. Replay then changes word 75 (bits
-[31:16] of payload dword 37) so that bits [4:0] become min(drive's value, ``TAG_COUNT`` - 1),
-with the other bits kept. When word 255 (payload dword 127, bits [31:16]) holds the signature A5h
-in its low byte, replay corrects its high byte, the checksum, so that the 512 bytes again sum to
-0 modulo 256. The checksum comes later in the same FIS, so the rewrite needs no buffering. A
-rewritten FIS with a bad CRC still ends with the error flag. The mark is cleared once the FIS has
-been replayed, and by a reset of the lclk side. The capability register reports ``TAG_COUNT``
-as well.
+When IDENTIFY DEVICE (a Register FIS 27h with the C bit and command ECh) from the host side takes
+effect, the port marks the next Data FIS that the drive sends after it (the PIO Data-In FIS) for
+rewriting. A FIS already queued is never marked. Replay then changes word 75 (bits [31:16] of
+payload dword 37) so that bits [4:0] become min(drive's value, ``TAG_COUNT`` - 1), with the other
+bits kept. When word 255 (payload dword 127, bits [31:16]) holds the signature A5h in its low byte,
+replay adds what it took from word 75 to its high byte, the checksum, so a correct checksum stays
+correct and a wrong one stays wrong. The checksum comes later in the same FIS, so the rewrite needs
+no buffering. A rewritten FIS with a bad CRC still ends with the error flag. The mark is cleared
+once the FIS has been replayed, and by a reset of the lclk side. The capability register reports
+``TAG_COUNT`` as well.
 
 Host frames
 -----------
@@ -432,13 +441,16 @@ X_RDYp collision the adapter, being the host, backs off and receives the drive's
 When the transmitter leaves a CONT run to send data, it sends the repeated primitive once more
 first, because the drive ignores data that follows CONT junk directly.
 
-The end status of every host frame goes back to the emulator, one strobe per frame in frame
-order: R_OKp, R_ERRp, a SYNC escape by the drive, or aborted by the adapter on a reset. The
-adapter never resends a frame, because retry is the host transport layer's decision. After R_ERRp
-or a SYNC escape the rest of the frame is pulled from the FIFO and discarded up to its last
-dword. A frame's status is given only once its last dword has been pulled. While ``tx_abort`` is
-high (the emulator side in reset) the frame being sent ends with a SYNC escape, its rest is
-discarded up to its last dword or until ``tx_abort`` falls, and no new frame starts.
+The end status of every host frame goes back to the emulator, one strobe per frame in frame order:
+R_OKp, R_ERRp, a SYNC escape by the drive, or aborted by the adapter (reset, ``link_enable`` at 0
+or loss of ``rx_locked``). The adapter never resends a frame, because retry is the host transport
+layer's decision. After R_ERRp or a SYNC escape the rest of the frame is pulled from the FIFO and
+discarded up to its last dword. A frame's status is given only once its last dword has been pulled.
+A host frame that has been announced with X_RDYp and has no status yet when the link goes down ends
+with status 11, and its rest is discarded. A frame not yet announced waits until the link is up.
+While ``tx_abort`` is high (the emulator side in reset) the frame being sent ends with a SYNC
+escape, its rest is discarded up to its last dword or until ``tx_abort`` falls, and no new frame
+starts.
 
 The transmitter inserts an ALIGN pair after 240 dwords when no new primitive is waiting, and
 after 254 dwords in any case, so ALIGN pairs are at most 256 dwords apart. DMAT and the power
