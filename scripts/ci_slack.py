@@ -8,49 +8,64 @@ if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--hold
 results_path, pending_path = sys.argv[1:3]
 judge_hold = len(sys.argv) == 4
 
-# rows of the pending list that cover setup slack
-pending = []
+# The flow's corners carry the sign-off's names here, so that a row's item
+# matches the same misses in CI as in the sign-off.
+DESIGN = "harleston_ssa"
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def matches(pattern, name):
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
+# slack rows of the pending list, by item
+failures = 0
+rows = []
 for line in open(pending_path):
     words = line.split()
-    if words and not line.startswith("#"):
-        pending.append(words[0])
+    if not words or words[0].startswith("#"):
+        continue
+    name, check, item = (words[0].split(":", 2) + ["", ""])[:3]
+    if check != "slack" or not matches(name, DESIGN):
+        continue
+    if not item:
+        print("FAIL the row %s names no item: give the item that fails (setup/gen2/slow*), or * for every item" % words[0])
+        failures += 1
+        continue
+    rows.append((words[0], item))
 
 
-def listed(kind, mode, corner):
-    for key in pending:
-        parts = key.split(":")
-        if len(parts) >= 2 and parts[1] == "slack":
-            item = parts[2] if len(parts) > 2 else "*"
-            pattern = "^" + re.escape(item).replace(r"\*", ".*") + "$"
-            if re.match(pattern, "%s/%s/%s" % (kind, mode, corner)):
-                return True
-    return False
+def listed(item):
+    return next((key for key, pattern in rows if matches(pattern, item)), None)
 
 
-rows = 0
-failures = 0
+results = 0
 for line in open(results_path):
     if not line.startswith("result "):
         continue
     match = re.match(r"result (\S+) (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+)$", line.strip())
-    if not match:
+    if not match or match.group(2) not in CORNERS:
         print("FAIL unparsed line: " + line.strip())
         failures += 1
         continue
-    rows += 1
-    mode, corner = match.group(1), match.group(2)
+    results += 1
+    mode, corner = match.group(1), CORNERS[match.group(2)]
     slacks = [("setup", float(match.group(3)))]
     if judge_hold:
         slacks.append(("hold", float(match.group(5))))
     for kind, slack in slacks:
-        if slack < 0 and not listed(kind, mode, corner):
-            print("FAIL %s %s %s %.3f ns, not in the pending list" % (kind, mode, corner, slack))
-            failures += 1
+        item = "%s/%s/%s" % (kind, mode, corner)
+        key = listed(item)
+        if slack >= 0:
+            print("pass %s %.3f ns" % (item, slack))
+        elif key:
+            print("open %s %.3f ns, listed as %s" % (item, slack, key))
         else:
-            print("pass %s %s %s %.3f ns" % (kind, mode, corner, slack))
+            print("FAIL %s %.3f ns, not in the pending list" % (item, slack))
+            failures += 1
 
-if rows != 6:
-    print("FAIL expected 6 mode and corner results, read %d" % rows)
+if results != 6:
+    print("FAIL expected 6 mode and corner results, read %d" % results)
     failures += 1
 
 print("SLACK " + ("FAIL" if failures else "PASS"))
