@@ -16,7 +16,8 @@ CLOCK_TREE_PARASITICS = $(if $(CLOCK_TREE_SPEF_DIR),--spef-dir $(CLOCK_TREE_SPEF
 HOLD_LOG ?=
 
 .PHONY: checks checks-bad check-x check-x-layout check-x-rtl check-x-bad check-scan check-scan-bad \
-  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-hold check-hold-bad
+  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-hold check-hold-bad \
+  check-slack-bad
 
 checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold
 
@@ -82,3 +83,13 @@ check-hold-bad:
 	scripts/hold_bound_check.py --build $(CHECKS_BUILD)/hold_bad --log tests/cases/hold_bound_bad/hold.log \
 	  | tee $(CHECKS_BUILD)/hold_bad.txt; \
 	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^port 2 *over the bound' $(CHECKS_BUILD)/hold_bad.txt
+
+# slack misses in CI that the pending list does not name, and a slack row without its item
+check-slack-bad:
+	mkdir -p $(CHECKS_BUILD)
+	scripts/ci_slack.py tests/cases/slack_bad/timing.txt signoff/pending --hold | tee $(CHECKS_BUILD)/slack_bad.txt; \
+	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^FAIL hold/gen1/fast_' $(CHECKS_BUILD)/slack_bad.txt \
+	  && grep -q '^FAIL setup/gen1/slow_' $(CHECKS_BUILD)/slack_bad.txt
+	scripts/ci_slack.py tests/cases/slack_bad/timing.txt tests/cases/slack_bad/pending --hold \
+	  | tee $(CHECKS_BUILD)/slack_bad_row.txt; \
+	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^FAIL the row harleston_ssa:slack names no item' $(CHECKS_BUILD)/slack_bad_row.txt

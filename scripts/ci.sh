@@ -21,6 +21,7 @@ make synth
 make place
 make timing STAGE=place | tee $flow/timing_place.txt
 scripts/ci_slack.py $flow/timing_place.txt signoff/pending
+make check-slack-bad
 
 # floorplan and scan targets, and their bad input
 make check-floorplan
