@@ -12,12 +12,15 @@ CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 CLOCK_TREE_SPEF_DIR ?=
 CLOCK_TREE_PARASITICS = $(if $(CLOCK_TREE_SPEF_DIR),--spef-dir $(CLOCK_TREE_SPEF_DIR),$(if $(findstring routed,$(notdir $(CHECK_DEF))),--extract))
 
+# pending list for the clock-tree check; empty fails on every miss
+CLOCK_TREE_PENDING ?=
+
 # the hold run's log; empty runs it
 HOLD_LOG ?=
 
 .PHONY: checks checks-bad check-x check-x-layout check-x-rtl check-x-bad check-scan check-scan-bad \
-  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-hold check-hold-bad \
-  check-slack-bad
+  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad \
+  check-hold check-hold-bad check-slack-bad
 
 checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold
 
@@ -66,7 +69,8 @@ check-rate-bad:
 
 # insertion and skew after the tree
 check-clock-tree:
-	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree --def $(CHECK_DEF) $(CLOCK_TREE_PARASITICS)
+	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree --def $(CHECK_DEF) $(CLOCK_TREE_PARASITICS) \
+	  $(if $(CLOCK_TREE_PENDING),--pending $(CLOCK_TREE_PENDING))
 
 check-clock-tree-bad:
 	mkdir -p $(CHECKS_BUILD)

@@ -92,7 +92,10 @@ own_check check-x x_check
 own_check check-x-layout x_check
 own_check check-scan scan_shift
 own_check check-rate rate_switch
-own_check check-clock-tree clock_tree
 own_check check-hold hold_bound
+
+# the clock-tree check reads its rows by group and figure itself
+make check-clock-tree CLOCK_TREE_PENDING=signoff/pending
+
 make checks-bad
 section end

@@ -26,10 +26,30 @@ def openroad(script, log, seconds=900, **variables):
     return status
 
 
+def matches(pattern, name):
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
+def pending_rows(path):
+    """Rows of the pending list under clock_tree/GROUP/FIGURE, and keys that name too little."""
+    rows, refused = [], []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#") or ":" in words[0] or not words[0].startswith("clock_tree"):
+            continue
+        if re.fullmatch(r"clock_tree/[\w*]+/(insertion|skew|\*)", words[0]):
+            rows.append(words[0])
+        else:
+            refused.append(words[0])
+    return rows, refused
+
+
 def main():
     parser = argparse.ArgumentParser(description="clock insertion and skew by group, mode and corner")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--def", dest="def_path", required=True, help="layout after the clock tree")
+    parser.add_argument("--def", dest="def_path", help="layout after the clock tree")
+    parser.add_argument("--recorded", help="folder of MODE_CORNER.log from an earlier run, judged again without the layout")
+    parser.add_argument("--pending", help="pending list: a miss of a group and figure that a row names is open, not failed")
     parser.add_argument("--spef-dir", help="folder with CORNER.spef for each corner, in place of the placement estimate")
     parser.add_argument("--extract", action="store_true", help="extract the routed layout's parasitics first")
     parser.add_argument("--limits", default=str(simulation.SCRIPTS / "clock_tree_limits.tsv"))
@@ -46,8 +66,14 @@ def main():
     failures = []
 
     try:
-        if not Path(arguments.def_path).is_file():
-            raise RuntimeError(f"missing {arguments.def_path}")
+        if arguments.recorded:
+            if arguments.def_path or arguments.bad or arguments.extract or arguments.spef_dir:
+                raise RuntimeError("--recorded takes no layout, parasitics or --bad")
+            if not Path(arguments.recorded).is_dir():
+                raise RuntimeError(f"missing {arguments.recorded}")
+        elif not arguments.def_path or not Path(arguments.def_path).is_file():
+            raise RuntimeError(f"missing {arguments.def_path or '--def'}")
+        rows, refused = pending_rows(arguments.pending) if arguments.pending else ([], [])
         with open(arguments.limits) as handle:
             limits = list(csv.DictReader(handle, delimiter="\t"))
         if not limits:
@@ -83,6 +109,9 @@ def main():
 
     def run(job):
         mode, corner = job
+        if arguments.recorded:
+            log = Path(arguments.recorded) / f"{mode}_{corner}.log"
+            return job, 0, log
         log = build / f"{mode}_{corner}.log"
         status = openroad(simulation.SCRIPTS / "clock_tree.tcl", log, DEF=layout, SPEF=spef[corner],
                           MODE=mode, CORNER=corner, **roots)
@@ -94,6 +123,9 @@ def main():
     annotation = {}
     with ThreadPoolExecutor(max_workers=2) as pool:
         for (mode, corner), status, log in pool.map(run, jobs):
+            if not log.is_file():
+                failures.append(f"{mode} {corner}: missing {log}")
+                continue
             lines = simulation.tagged_lines(log, "CLOCKTREE")
             if status != 0 or "done" not in lines:
                 failures.append(f"{mode} {corner}: openroad status {status}, see {log}")
@@ -125,14 +157,17 @@ def main():
                     failures.append(f"unparsed line: {line}")
 
     # every clock net must carry the parasitics that were read
+    extracted = any(spef.values()) or any(name != "placement" for name in parasitics)
     missing = sum(unannotated for _, unannotated in annotation.values())
     nets = max((count for count, _ in annotation.values()), default=0)
     spread = f", {missing} clock net drivers unannotated over {len(annotation)} sessions of {nets} tree nets" \
-        if any(spef.values()) else ""
+        if extracted else ""
     print(f"{'parasitics':24} {', '.join(sorted(parasitics)) or 'none read'}{spread}")
-    if len(annotation) != len(jobs) or (any(spef.values()) and missing):
+    if len(annotation) != len(jobs) or (extracted and missing):
         failures.append("parasitics")
 
+    # limits by group, with insertion and skew misses kept by figure for the pending list
+    figures = {}
     for row in limits:
         insertion_limit = float(row["insertion_ns"])
         skew_limit = float(row["skew_ns"])
@@ -153,13 +188,34 @@ def main():
                 detail = f"; {', '.join(split)}" if len(split) > 1 else ""
                 print(f"{item:24} {'within limits' if good else 'over limit (' + ', '.join(misses) + ')'}, {sinks} sinks, {unclocked} unclocked, insertion {latest:.3f} ns "
                       f"(limit {insertion_limit}), skew {skew:.3f} ns (limit {skew_limit}), latest {latest_pin}{detail}")
-                if not good:
+                for figure, value, limit in (("insertion", latest, insertion_limit), ("skew", skew, skew_limit)):
+                    if figure in misses:
+                        figures.setdefault(f"clock_tree/{row['group']}/{figure}", []).append(
+                            f"{mode} {corner} {value:.3f} ns against {limit}")
+                if set(misses) - {"insertion", "skew"} or (misses and not arguments.pending):
                     failures.append(item)
+
+    # a miss stays open only under a row that names its group and figure
+    for key in refused:
+        print(f"FAIL the row {key} names no group and figure: write clock_tree/GROUP/insertion or skew")
+        failures.append(key)
+    if arguments.pending:
+        for key, misses in figures.items():
+            row = next((row for row in rows if matches(row, key)), None)
+            if row:
+                print(f"open {key}: {', '.join(misses)}, listed as {row}")
+            else:
+                print(f"FAIL {key}: {', '.join(misses)}, not in the pending list")
+                failures.append(key)
+        for row in rows:
+            if not any(matches(row, key) for key in figures):
+                print(f"note: nothing fails under the pending row {row}")
 
     for failure in failures:
         if ":" in failure:
             print(failure)
-    print("CLOCK TREE FAIL" if failures else "CLOCK TREE PASS")
+    verdict = "FAIL" if failures else "OPEN" if arguments.pending and figures else "PASS"
+    print(f"CLOCK TREE {verdict}")
     return 1 if failures else 0
 
 
