@@ -19,12 +19,12 @@ CLOCK_TREE_PENDING ?=
 HOLD_LOG ?=
 
 .PHONY: checks checks-bad check-x check-x-layout check-x-rtl check-x-bad check-scan check-scan-bad \
-  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad \
+  check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-clock-tree-pending-bad \
   check-hold check-hold-bad check-slack-bad
 
 checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold
 
-checks-bad: check-x-bad check-scan-bad check-rate-bad check-clock-tree-bad check-hold-bad
+checks-bad: check-x-bad check-scan-bad check-rate-bad check-clock-tree-bad check-clock-tree-pending-bad check-hold-bad
 
 $(CHECK_NETLIST): $(CHECK_DEF)
 	mkdir -p $(CHECKS_BUILD)
@@ -77,6 +77,17 @@ check-clock-tree-bad:
 	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree_bad --def $(CHECK_DEF) --bad $(CLOCK_TREE_PARASITICS) \
 	  | tee $(CHECKS_BUILD)/clock_tree_bad.txt; \
 	  test $${PIPESTATUS[0]} -ne 0 && grep -Eq '^lclk_core gen2 slow +over limit .*skew [1-9][0-9]*\.[0-9]+ ns' $(CHECKS_BUILD)/clock_tree_bad.txt
+
+# recorded misses of a group and figure that no row names, and one row for the whole check
+check-clock-tree-pending-bad:
+	mkdir -p $(CHECKS_BUILD)
+	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree_pending_bad --recorded tests/cases/clock_tree_bad \
+	  --pending signoff/pending | tee $(CHECKS_BUILD)/clock_tree_pending_bad.txt; \
+	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^FAIL clock_tree/lclk_core/insertion: gen1 slow' $(CHECKS_BUILD)/clock_tree_pending_bad.txt \
+	  && grep -q '^FAIL clock_tree/hclk/insertion: gen2 slow' $(CHECKS_BUILD)/clock_tree_pending_bad.txt
+	scripts/clock_tree_check.py --build $(CHECKS_BUILD)/clock_tree_pending_bad --recorded tests/cases/clock_tree_bad \
+	  --pending tests/cases/clock_tree_bad/pending | tee $(CHECKS_BUILD)/clock_tree_pending_bad_row.txt; \
+	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^FAIL the row clock_tree names no group and figure' $(CHECKS_BUILD)/clock_tree_pending_bad_row.txt
 
 # hold response on every port
 check-hold:
