@@ -227,30 +227,31 @@ module ssa_link_rx
   end
 
   // fifo write
+  // escape goes first, because a link loss can meet a data dword or eof
   always_comb begin
     write_valid = 1'b0;
     write_last  = 1'b0;
     write_dword = held_old_q;
-    if (data_ok) begin
-      write_valid = held_old_valid_q;
-    end else if (eof) begin
-      write_valid = held_old_valid_q;
-      write_last  = 1'b1;
-    end else if (escape) begin
+    if (escape) begin
       write_valid = held_old_valid_q || held_new_valid_q;
       write_last  = 1'b1;
       if (!held_old_valid_q)
         write_dword = held_new_q;
+    end else if (eof) begin
+      write_valid = held_old_valid_q;
+      write_last  = 1'b1;
+    end else if (data_ok) begin
+      write_valid = held_old_valid_q;
     end
   end
 
   always_comb begin
     if (!write_last)
       write_status = 2'b00;
-    else if (eof)
-      write_status = end_status;
-    else
+    else if (escape)
       write_status = 2'b10;
+    else
+      write_status = end_status;
   end
 
   assign write_data = {write_status, write_last, first_out_q, write_dword};
