@@ -89,6 +89,7 @@ module ssa_link_pipe
     .clk         (clk),
     .rst_n       (rst_n),
     .write_valid (fifo_write),
+    .write_end   (fifo_write_data[33]),
     .write_data  (fifo_write_data),
     .full        (fifo_full),
     .level       (fifo_level),

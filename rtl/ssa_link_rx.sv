@@ -197,7 +197,7 @@ module ssa_link_rx
         frame_error_q <= 1'b1;
       if (sof)
         overflow_q <= 1'b0;
-      else if (write_valid && fifo_full)
+      else if (write_valid && !write_last && fifo_full)
         overflow_q <= 1'b1;
 
       if (eof)

@@ -5,6 +5,7 @@ module ssa_rx_fifo #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       write_valid,
+  input  logic                       write_end,
   input  logic [WIDTH-1:0]           write_data,
   output logic                       full,
   output logic [$clog2(DEPTH+1)-1:0] level,
@@ -25,8 +26,9 @@ module ssa_rx_fifo #(
   logic                    push;
   logic                    pop;
 
-  assign full = (level_q == LEVEL_BITS'(DEPTH));
-  assign push = write_valid && !full;
+  // the last entry is kept for the write that ends a frame, which is never dropped
+  assign full = level_q >= LEVEL_BITS'(DEPTH - 1);
+  assign push = write_valid && (write_end || !full);
   assign pop  = (level_q != '0) && (!out_valid_q || read_ready);
 
   // storage
