@@ -73,14 +73,19 @@ module ssa_link_fsm
         end else if ((open_q || tx_valid) && !tx_abort && !tx_busy) begin
           base = TX_READY;
         end
+      // wtrm means that the drive has sent its eof, so a frame whose sof or eof was lost ends here
       RX_READY:
         if (rx_code == CODE_SOF)
           base = RX_DATA;
+        else if (rx_code == CODE_WTRM)
+          base = RX_ERROR;
         else if (drive_sync)
           base = IDLE;
       RX_DATA:
         if (rx_code == CODE_EOF)
           base = rx_good ? RX_OK : RX_ERROR;
+        else if (rx_code == CODE_WTRM)
+          base = RX_ERROR;
         else if (drive_sync)
           base = IDLE;
       RX_OK, RX_ERROR:

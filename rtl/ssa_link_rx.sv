@@ -50,6 +50,8 @@ module ssa_link_rx
   logic        data_ok;
   logic        sof;
   logic        eof;
+  logic        eof_lost;
+  logic        frame_end;
   logic        escape;
   logic [31:0] crc;
   logic        crc_busy;
@@ -155,6 +157,10 @@ module ssa_link_rx
   assign eof     = d_valid_q && d_code_q == CODE_EOF && in_frame_q;
   assign escape  = in_frame_q && ((d_valid_q && d_code_q == CODE_SYNC) || link_down);
 
+  // wtrm inside a frame means that eof was lost to a decode error, and the frame ends as bad
+  assign eof_lost  = d_valid_q && d_code_q == CODE_WTRM && in_frame_q;
+  assign frame_end = eof || eof_lost;
+
   ssa_crc32 u_crc (
     .clk   (clk),
     .rst_n (rst_n),
@@ -167,7 +173,7 @@ module ssa_link_rx
 
   // the crc dword entered the check two cycles before eof at the earliest, so crc is final here
   assign crc_zero   = (crc == '0) && !crc_busy;
-  assign end_status = frame_error_q ? 2'b10 : (crc_zero && !overflow_q ? 2'b00 : 2'b01);
+  assign end_status = frame_error_q ? 2'b10 : (crc_zero && !overflow_q && !eof_lost ? 2'b00 : 2'b01);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +189,7 @@ module ssa_link_rx
         first_data_q  <= 1'b1;
         first_out_q   <= 1'b1;
         frame_error_q <= 1'b0;
-      end else if (eof || escape) begin
+      end else if (frame_end || escape) begin
         in_frame_q <= 1'b0;
       end
 
@@ -200,7 +206,7 @@ module ssa_link_rx
       else if (write_valid && !write_last && fifo_full)
         overflow_q <= 1'b1;
 
-      if (eof)
+      if (frame_end)
         good_q <= held_new_valid_q && end_status == 2'b00;
     end
   end
@@ -210,7 +216,7 @@ module ssa_link_rx
     if (!rst_n) begin
       held_new_valid_q <= 1'b0;
       held_old_valid_q <= 1'b0;
-    end else if (sof || eof || escape) begin
+    end else if (sof || frame_end || escape) begin
       held_new_valid_q <= 1'b0;
       held_old_valid_q <= 1'b0;
     end else if (data_ok) begin
@@ -227,7 +233,7 @@ module ssa_link_rx
   end
 
   // fifo write
-  // escape goes first, because a link loss can meet a data dword or eof
+  // escape goes first, because a link loss can meet a data dword or a frame end
   always_comb begin
     write_valid = 1'b0;
     write_last  = 1'b0;
@@ -237,7 +243,7 @@ module ssa_link_rx
       write_last  = 1'b1;
       if (!held_old_valid_q)
         write_dword = held_new_q;
-    end else if (eof) begin
+    end else if (frame_end) begin
       write_valid = held_old_valid_q;
       write_last  = 1'b1;
     end else if (data_ok) begin
