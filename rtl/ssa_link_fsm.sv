@@ -6,6 +6,7 @@ module ssa_link_fsm
   input  logic       link_enable,
   input  logic       rx_locked,
   input  code_t      rx_code,
+  input  logic       rx_new,
   input  logic       rx_good,
   input  logic       hold_needed,
   input  logic       tx_valid,
@@ -14,6 +15,8 @@ module ssa_link_fsm
   input  logic       data_valid,
   input  logic       data_is_crc,
   input  logic       accept,
+  input  code_t      sent_code,
+  input  logic       request_started,
   output code_t      want,
   output logic       send_align,
   output logic       link_lost,
@@ -45,11 +48,28 @@ module ssa_link_fsm
   logic [3:0] base;
   logic [3:0] state_next;
   logic       open_q;
+  logic       heard_q;
+  logic       announced_q;
   logic       sending;
   logic       drive_hold;
   logic       drive_sync;
   logic       end_drive;
   logic [1:0] end_drive_code;
+
+  // rx_code holds a primitive across cont and from before the adapter's own request, so an
+  // answer counts only when a primitive has arrived since the last request went out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      heard_q     <= 1'b0;
+      announced_q <= 1'b0;
+    end else begin
+      if (request_started)
+        heard_q <= 1'b0;
+      else if (rx_new)
+        heard_q <= 1'b1;
+      announced_q <= sent_code == CODE_X_RDY;
+    end
+  end
 
   assign drive_hold = rx_code == CODE_HOLD;
   assign drive_sync = rx_code == CODE_SYNC;
@@ -94,7 +114,7 @@ module ssa_link_fsm
       TX_READY:
         if (rx_code == CODE_X_RDY)
           base = hold_needed ? IDLE : RX_READY;
-        else if (rx_code == CODE_R_RDY)
+        else if (rx_code == CODE_R_RDY && heard_q && announced_q)
           base = TX_SOF;
       TX_SOF, TX_DATA, TX_EOF:
         if (drive_sync) begin
@@ -113,7 +133,7 @@ module ssa_link_fsm
           end_drive_code = drive_sync ? 2'b10 : (rx_code == CODE_R_ERR ? 2'b01 : 2'b00);
         end
       ESCAPE:
-        if (drive_sync)
+        if (drive_sync && heard_q)
           base = IDLE;
       default:
         base = DOWN;

@@ -40,6 +40,9 @@ module ssa_link_pipe
   localparam int HOLD_THRESHOLD = 5;
 
   code_t       rx_code;
+  logic        rx_new;
+  code_t       sent_code;
+  logic        request_started;
   logic        rx_good;
   logic        rx_locked;
   logic        fifo_write;
@@ -75,6 +78,7 @@ module ssa_link_pipe
     .frame_accept (frame_accept),
     .link_down    (link_lost),
     .rx_code      (rx_code),
+    .rx_new       (rx_new),
     .rx_good      (rx_good),
     .rx_locked    (rx_locked),
     .write_valid  (fifo_write),
@@ -120,6 +124,7 @@ module ssa_link_pipe
     .link_enable     (link_enable),
     .rx_locked       (rx_locked),
     .rx_code         (rx_code),
+    .rx_new          (rx_new),
     .rx_good         (rx_good),
     .hold_needed     (hold_needed),
     .tx_valid        (tx_valid),
@@ -128,6 +133,8 @@ module ssa_link_pipe
     .data_valid      (data_valid),
     .data_is_crc     (data_is_crc),
     .accept          (accept),
+    .sent_code       (sent_code),
+    .request_started (request_started),
     .want            (want),
     .send_align      (send_align),
     .link_lost       (link_lost),
@@ -165,15 +172,17 @@ module ssa_link_pipe
   );
 
   ssa_lp_tx_framer u_framer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .link_down    (send_align),
-    .want         (want),
-    .data_dword   (data_dword),
-    .accept       (accept),
-    .hold_started (ev_hold_sent),
-    .tx_data      (tx_data),
-    .tx_k         (tx_k)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .link_down       (send_align),
+    .want            (want),
+    .data_dword      (data_dword),
+    .accept          (accept),
+    .sent_code       (sent_code),
+    .request_started (request_started),
+    .hold_started    (ev_hold_sent),
+    .tx_data         (tx_data),
+    .tx_k            (tx_k)
   );
 
   // phy control

@@ -10,6 +10,7 @@ module ssa_link_rx
   input  logic        frame_accept,
   input  logic        link_down,
   output code_t       rx_code,
+  output logic        rx_new,
   output logic        rx_good,
   output logic        rx_locked,
   output logic        write_valid,
@@ -37,6 +38,7 @@ module ssa_link_rx
   logic        d_error_q;
   logic        cont_q;
   code_t       code_q;
+  logic        new_q;
   logic        good_q;
   logic        in_frame_q;
   logic        first_data_q;
@@ -139,14 +141,19 @@ module ssa_link_rx
     if (!rst_n) begin
       cont_q <= 1'b0;
       code_q <= CODE_UNKNOWN;
-    end else if (d_valid_q) begin
-      if (d_code_q == CODE_CONT) begin
-        cont_q <= 1'b1;
-      end else if (d_code_q != CODE_ALIGN && d_code_q != CODE_DATA) begin
-        cont_q <= 1'b0;
-        code_q <= d_code_q;
-      end else if (d_code_q == CODE_DATA && !cont_q) begin
-        code_q <= CODE_DATA;
+      new_q  <= 1'b0;
+    end else begin
+      new_q <= 1'b0;
+      if (d_valid_q) begin
+        if (d_code_q == CODE_CONT) begin
+          cont_q <= 1'b1;
+        end else if (d_code_q != CODE_ALIGN && d_code_q != CODE_DATA) begin
+          cont_q <= 1'b0;
+          code_q <= d_code_q;
+          new_q  <= 1'b1;
+        end else if (d_code_q == CODE_DATA && !cont_q) begin
+          code_q <= CODE_DATA;
+        end
       end
     end
   end
@@ -263,6 +270,7 @@ module ssa_link_rx
   assign write_data = {write_status, write_last, first_out_q, write_dword};
 
   assign rx_code   = code_q;
+  assign rx_new    = new_q;
   assign rx_good   = good_q;
   assign rx_locked = locked_q;
 

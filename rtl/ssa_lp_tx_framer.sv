@@ -7,6 +7,8 @@ module ssa_lp_tx_framer
   input  code_t       want,
   input  logic [31:0] data_dword,
   output logic        accept,
+  output code_t       sent_code,
+  output logic        request_started,
   output logic        hold_started,
   output logic [15:0] tx_data,
   output logic [1:0]  tx_k
@@ -30,6 +32,8 @@ module ssa_lp_tx_framer
   logic        align_now;
   logic [31:0] next_dword;
   logic        next_k;
+  logic        starting;
+  logic        started_q;
   code_t       next_last;
   logic [1:0]  next_run;
   logic        junk_advance;
@@ -55,6 +59,7 @@ module ssa_lp_tx_framer
     next_run     = run_q;
     accept       = 1'b0;
     junk_advance = 1'b0;
+    starting     = 1'b0;
     if (link_down) begin
       next_last = CODE_UNKNOWN;
       next_run  = 2'd0;
@@ -78,6 +83,7 @@ module ssa_lp_tx_framer
         next_dword = prim_dword(want);
         next_last  = want;
         next_run   = 2'd1;
+        starting   = 1'b1;
       end else if (run_q == 2'd1) begin
         next_dword = prim_dword(want);
         next_run   = 2'd2;
@@ -93,6 +99,17 @@ module ssa_lp_tx_framer
   end
 
   assign hold_started = accept && want == CODE_HOLD && last_q != CODE_HOLD;
+
+  // a primitive that asks the drive for an answer, anything but sync, has begun on the line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      started_q <= 1'b0;
+    else
+      started_q <= slot && starting && want != CODE_SYNC;
+  end
+
+  assign sent_code       = last_q;
+  assign request_started = started_q;
 
   // dword register and align spacing
   always_ff @(posedge clk or negedge rst_n) begin
