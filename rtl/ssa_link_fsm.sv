@@ -202,7 +202,8 @@ module ssa_link_fsm
   end
 
   assign send_align      = base == DOWN;
-  assign link_lost       = base == DOWN || base == WAIT;
+  // the receiver ends its frame a cycle after the loss, which keeps this logic off its fifo writes
+  assign link_lost       = state_q == DOWN || state_q == WAIT;
   assign frame_accept    = state_q == RX_READY || state_q == RX_DATA;
   assign fetch           = open_q && !end_valid;
   assign link_up         = state_q != DOWN && state_q != WAIT;

@@ -244,12 +244,9 @@ module ssa_link_rx
   always_comb begin
     write_valid = 1'b0;
     write_last  = 1'b0;
-    write_dword = held_old_q;
     if (escape) begin
       write_valid = held_old_valid_q || held_new_valid_q;
       write_last  = 1'b1;
-      if (!held_old_valid_q)
-        write_dword = held_new_q;
     end else if (frame_end) begin
       write_valid = held_old_valid_q;
       write_last  = 1'b1;
@@ -267,7 +264,9 @@ module ssa_link_rx
       write_status = end_status;
   end
 
-  assign write_data = {write_status, write_last, first_out_q, write_dword};
+  // only an escape writes with the older dword empty
+  assign write_dword = held_old_valid_q ? held_old_q : held_new_q;
+  assign write_data  = {write_status, write_last, first_out_q, write_dword};
 
   assign rx_code   = code_q;
   assign rx_new    = new_q;
