@@ -403,7 +403,7 @@ dword never leaves the link, so every dword that reaches the page buffer is payl
      - EOFp, CRC good
      - R_OKp
    * - 01
-     - EOFp, CRC bad, or a dword lost to a full receive FIFO
+     - EOFp, CRC bad, WTRMp in place of EOFp, or a dword lost to a full receive FIFO
      - R_ERRp
    * - 10
      - SYNC escape by the drive, loss of ``rx_locked``, ``link_enable`` at 0, or a decode error in
@@ -616,9 +616,9 @@ must stay within this for the workload to run without a stall.
      - 31 - 20 - 2 - floor(L\ :sub:`rx` / 2) - ceil(L\ :sub:`tx` / 2)
      - 5
 
-If a drive runs on beyond the allowed 20 dwords and a dword arrives with the FIFO full, that
-dword is dropped, the frame ends with end status 01 (a bad CRC at the emulator), and R_ERRp is
-returned.
+If a drive runs on beyond the allowed 20 dwords and a payload dword arrives with only the last
+entry free, that dword is dropped, the frame ends with end status 01 (a bad CRC at the emulator),
+and R_ERRp is returned. The last entry is kept for the write that ends the frame.
 
 Gen2 burst bound
 ----------------
