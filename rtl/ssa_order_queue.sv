@@ -22,7 +22,11 @@ module ssa_order_queue (
   output logic        entry_valid,
   output logic [1:0]  entry_kind,
   output logic [12:0] entry_value,
-  input  logic        entry_pop
+  input  logic        entry_pop,
+  output logic        entry_flushed,
+
+  // emulator flush
+  input  logic        flush_start
 );
 
   localparam int DWORD_DEPTH = 8;
@@ -39,6 +43,8 @@ module ssa_order_queue (
   logic [1:0]  entry_write_pointer;
   logic [1:0]  entry_read_pointer;
   logic [2:0]  entry_count;
+  logic [ENTRY_DEPTH-1:0] entry_marks;
+  logic        writing_marked;
 
   logic        dword_take;
   logic        dword_release;
@@ -116,6 +122,32 @@ module ssa_order_queue (
       entry_count <= entry_count + {2'd0, entry_push && !entry_full} - {2'd0, entry_pop && entry_valid};
     end
   end
+
+  // flush marks
+  // the first cycle of an emulator flush marks every entry present and the
+  // inline fis being written. replay discards the marked fises, so the set
+  // does not depend on how long the flush lasts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_marks <= '0;
+      writing_marked <= 1'b0;
+    end else begin
+      if (flush_start) begin
+        entry_marks <= '1;
+      end
+      if (entry_push && !entry_full) begin
+        entry_marks[entry_write_pointer] <= flush_start || writing_marked;
+      end
+
+      if (dword_commit || dword_discard) begin
+        writing_marked <= 1'b0;
+      end else if (flush_start && (dword_take || total_count != committed_count)) begin
+        writing_marked <= 1'b1;
+      end
+    end
+  end
+
+  assign entry_flushed = entry_marks[entry_read_pointer];
 
   assign entry_full = entry_count == 3'(ENTRY_DEPTH);
   assign entry_valid = entry_count != 3'd0;

@@ -88,6 +88,8 @@ module ssa_port_engine #(
   logic [1:0]          entry_kind;
   logic [12:0]         entry_value;
   logic                entry_pop;
+  logic                entry_flushed;
+  logic                flush_start;
 
   logic                append_req;
   logic [TAG_BITS-1:0] append_tag;
@@ -214,7 +216,9 @@ module ssa_port_engine #(
     .entry_valid,
     .entry_kind,
     .entry_value,
-    .entry_pop
+    .entry_pop,
+    .entry_flushed,
+    .flush_start
   );
 
   ssa_pe_chain #(
@@ -300,6 +304,7 @@ module ssa_port_engine #(
     .clk,
     .rst_n,
     .emu_flush,
+    .flush_start,
     .dword_valid,
     .dword_out,
     .dword_pop,
@@ -307,6 +312,7 @@ module ssa_port_engine #(
     .entry_kind,
     .entry_value,
     .entry_pop,
+    .entry_flushed,
     .replay_read_tag,
     .replay_head,
     .replay_offset,

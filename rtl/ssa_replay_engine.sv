@@ -5,6 +5,7 @@ module ssa_replay_engine #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                emu_flush,
+  output logic                flush_start,
 
   // order queue
   input  logic                dword_valid,
@@ -14,6 +15,7 @@ module ssa_replay_engine #(
   input  logic [1:0]          entry_kind,
   input  logic [12:0]         entry_value,
   output logic                entry_pop,
+  input  logic                entry_flushed,
 
   // tag file replay port
   output logic [TAG_BITS-1:0] replay_read_tag,
@@ -70,6 +72,8 @@ module ssa_replay_engine #(
   logic                identify;
   logic [2:0]          inline_remaining;
   logic                discard;
+  logic                flush_seen;
+  logic                flush_current;
   logic                sent_any;
 
   logic                page_valid;
@@ -140,12 +144,18 @@ module ssa_replay_engine #(
   logic                header_send;
   logic                inline_send;
 
-  assign flushing = emu_flush || discard;
+  // flush
+  // the set of fises discarded is fixed in the flush's first cycle: the one
+  // under replay, unless its last dword has gone, and those that the order
+  // queue marks. later fises wait until the flush ends.
+  assign flush_start = emu_flush && !flush_seen;
+  assign flush_current = flush_start && state != IDLE && !sent_last;
+  assign flushing = discard || flush_current;
   assign data_phase = state == HEADER || state == PAYLOAD;
   assign closed = entry_valid && entry_kind == KIND_END;
   assign fis_length = entry_value[11:0];
   assign fis_error = entry_value[12];
-  assign can_load = !out_valid || d2h_ready;
+  assign can_load = !emu_flush && (!out_valid || d2h_ready);
 
   // page walk
   // the tag's dwords form one stream over its chain. replay reads only dwords
@@ -386,6 +396,7 @@ module ssa_replay_engine #(
       identify <= 1'b0;
       inline_remaining <= 3'd0;
       discard <= 1'b0;
+      flush_seen <= 1'b0;
       sent_any <= 1'b0;
       half_sent <= 1'b0;
       send_dword <= 12'd0;
@@ -397,7 +408,8 @@ module ssa_replay_engine #(
       ev_lost_fis <= 1'b0;
       ev_abandoned_fis <= 1'b0;
 
-      if (emu_flush) begin
+      flush_seen <= emu_flush;
+      if (flush_current) begin
         discard <= 1'b1;
       end
 
@@ -411,7 +423,7 @@ module ssa_replay_engine #(
             fis_tag <= TAG_BITS'(entry_value[4:0]);
             identify <= entry_value[5];
             inline_remaining <= entry_value[2:0];
-            discard <= emu_flush;
+            discard <= entry_flushed || flush_start;
             sent_any <= 1'b0;
             half_sent <= 1'b0;
             send_dword <= 12'd0;
