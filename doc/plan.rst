@@ -771,7 +771,7 @@ test muxes, and the clock muxes of the select synchronizers.
      - Insertion limit (ns)
      - Skew limit (ns)
    * - lclk port
-     - PHY port registers of all four lanes (172)
+     - PHY port registers of all four lanes (172) and their reset synchronizers (8)
      - 1.1
      - 0.5
    * - lclk core
@@ -973,9 +973,9 @@ a transfer while the logic behind it is in reset.
 
 While the lclk side is in reset its transmitters send electrical idle. The link registers reset
 to ``phy_tx_control_N`` at 001 and ``phy_tx_data_N`` and ``phy_tx_k_N`` at 0, and the PHY port
-registers, which have no reset, take these values at the last lclk edge before the clock stops.
-The pins hold them until lclk runs again. Outside reset ``phy_tx_control_N`` follows
-``CONTROL_N`` through one register.
+registers take these values as soon as the reset is asserted, through a reset synchronizer of
+their own on the port root, so no lclk edge is needed. The pins hold them until lclk runs again.
+Outside reset ``phy_tx_control_N`` follows ``CONTROL_N`` through one register.
 
 Scan
 ----
