@@ -51,11 +51,10 @@ module ssa_ahb_slave #(
   logic        quota_register_q;
   logic        quota_bad_q;
 
-  // resets the request and is also read as data by the transfer state
-  /* verilator lint_off SYNCASYNCNET */
   logic        lclk_ready;
-  /* verilator lint_on SYNCASYNCNET */
   logic        emu_ready;
+  logic        lclk_active;
+  logic        emu_active;
   logic        acknowledge_synced;
   logic        request_q;
   logic        handshake_idle;
@@ -70,7 +69,7 @@ module ssa_ahb_slave #(
   logic        port_space;
 
   // domain state seen on hclk
-  // the lclk one also resets the request, which hresetn must never drop
+  // the lclk one also clears the request, which hresetn must never drop
   ssa_reset_sync u_reset_sync_lclk (
     .clk       (hclk),
     .rst_in_n  (lclk_rst_n),
@@ -83,6 +82,15 @@ module ssa_ahb_slave #(
     .rst_in_n  (emu_rst_n),
     .test_mode (test_mode),
     .rst_out_n (emu_ready)
+  );
+
+  // the synchronizer outputs fall at any time, so everything but the request
+  // reads them through two more stages
+  ssa_sync #(.WIDTH(2)) u_sync_domain_state (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     ({emu_ready, lclk_ready}),
+    .q     ({emu_active, lclk_active})
   );
 
   // address decode
@@ -98,14 +106,14 @@ module ssa_ahb_slave #(
     case (ahb_addr)
       REG_ID:           local_rdata = ID_VALUE;
       REG_CAPABILITY:   local_rdata = {10'd0, 6'(PAGE_COUNT), 5'd0, 3'(PORT_COUNT), 2'd0, 6'(TAG_COUNT)};
-      REG_RESET_STATUS: local_rdata = {30'd0, ~emu_ready, ~lclk_ready};
+      REG_RESET_STATUS: local_rdata = {30'd0, ~emu_active, ~lclk_active};
       default:          local_rdata = '0;
     endcase
   end
 
   // transfer state
   assign handshake_idle = ~request_q & ~acknowledge_synced;
-  assign start          = (state_q == START) & lclk_ready & ~quota_bad_q & handshake_idle;
+  assign start          = (state_q == START) & lclk_active & ~quota_bad_q & handshake_idle;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -118,7 +126,7 @@ module ssa_ahb_slave #(
           readyout_q <= 1'b1;
           resp_q     <= 1'b0;
           if (address_phase) begin
-            if (size_error | (lclk_register & ~lclk_ready)) begin
+            if (size_error | (lclk_register & ~lclk_active)) begin
               state_q    <= ERROR;
               readyout_q <= 1'b0;
               resp_q     <= 1'b1;
@@ -134,7 +142,7 @@ module ssa_ahb_slave #(
         end
 
         START: begin
-          if (quota_bad_q | ~lclk_ready) begin
+          if (quota_bad_q | ~lclk_active) begin
             state_q <= ERROR;
             resp_q  <= 1'b1;
           end else if (handshake_idle) begin
@@ -143,7 +151,7 @@ module ssa_ahb_slave #(
         end
 
         WAIT_ACK: begin
-          if (~lclk_ready) begin
+          if (~lclk_active) begin
             state_q <= ERROR;
             resp_q  <= 1'b1;
           end else if (acknowledge_synced) begin
@@ -221,7 +229,7 @@ module ssa_ahb_slave #(
 
   ssa_sync u_sync_acknowledge (
     .clk   (hclk),
-    .rst_n (lclk_ready),
+    .rst_n (hresetn),
     .d     (reg_acknowledge),
     .q     (acknowledge_synced)
   );
