@@ -934,6 +934,11 @@ lclk cycles later. hresetn follows AHB and is used directly. In test_mode
 each domain's reset comes straight from its port, so shift never clears a domain. No port accepts
 a transfer while the logic behind it is in reset.
 
+Each half of a crossing FIFO is reset by its own domain's reset alone. The other half sees that
+reset through a synchronizer and clears its pointers synchronously, and a half leaves its own
+reset only once it sees the other half idle. A pointer therefore never jumps while the other
+domain reads it.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 34 52
@@ -946,19 +951,20 @@ a transfer while the logic behind it is in reset.
        FIFOs, the lclk-side settings and counters. ``RATE`` returns to 0, and lclk restarts on
        pclk_g1 after release. The links are down, and software runs OOB again.
      - The emulator halves of the FIFOs are held empty, and ``fis_h2d_ready_N`` is low until the
-       lclk side is out of reset. A d2h frame that is open at the port is ended with one beat
-       carrying last and error. Each host frame that was accepted whole and has no status yet is
-       reported as aborted (status 11), in frame order. A host frame that was interrupted is
+       lclk side is out of reset and its halves run again. A d2h frame that is open at the port
+       is ended with one beat carrying last and error. Each host frame that was accepted whole
+       and has no status yet is reported as aborted (status 11), in frame order. A host frame that was interrupted is
        discarded after release up to its last dword and is then reported as aborted. An AHB
        access to an lclk-side register ends with ERROR while the lclk side is in reset.
    * - emu_reset_n
      - the emulator halves of the FIFOs, their frame-state bits and the count of host frames
        awaiting status
      - The lclk side flushes its half (``emu_flush``) from 2 or 3 lclk cycles after the
-       emulator side enters reset until 2 lclk cycles after it leaves, and for 2 cycles after every
-       release of the lclk reset. Meanwhile the d2h FIFO takes and drops every dword offered. The
-       FIS under replay and every FIS queued are discarded. A Data FIS of which at least one dword
-       had been sent is counted in ``ABANDONED_N``, and every other discarded FIS in ``LOST_N``. A
+       emulator side enters reset until 2 or 3 lclk cycles after the emulator halves run again,
+       which is at the third emu_clk edge after the emulator side leaves reset. It also flushes
+       after every release of the lclk reset until its halves run again, at least 3 lclk cycles.
+       Meanwhile the d2h FIFO takes and drops every dword offered. The FIS under replay and
+       every FIS queued are discarded. A Data FIS of which at least one dword had been sent is counted in ``ABANDONED_N``, and every other discarded FIS in ``LOST_N``. A
        FIS whose last dword had already left replay is not counted. The pages of a discarded Data
        FIS are freed as the writer delivers them, without being read, and replay drains and drops
        its outstanding reads. The stream resumes at a FIS boundary. A host frame being sent is ended with a SYNC escape, frames waiting in the lclk half

@@ -115,9 +115,6 @@ module harleston_ssa #(
   logic hclk_root;
   logic lclk_rst_n;
   logic emu_rst_n;
-  logic fifo_reset_request_n;
-  logic lclk_fifo_rst_n;
-  logic emu_fifo_rst_n;
   logic rate_select;
   logic leg_live_g2;
   logic leg_live_g1;
@@ -348,24 +345,6 @@ module harleston_ssa #(
     .rst_out_n (emu_rst_n)
   );
 
-  // both halves of every crossing fifo clear at the same edge of either reset,
-  // so neither half ever sees the other's pointer jump
-  assign fifo_reset_request_n = lclk_reset_n & emu_reset_n;
-
-  ssa_reset_sync u_reset_sync_lclk_fifo (
-    .clk       (lclk_core),
-    .rst_in_n  (fifo_reset_request_n),
-    .test_mode (test_mode),
-    .rst_out_n (lclk_fifo_rst_n)
-  );
-
-  ssa_reset_sync u_reset_sync_emu_fifo (
-    .clk       (emu_clk_root),
-    .rst_in_n  (fifo_reset_request_n),
-    .test_mode (test_mode),
-    .rst_out_n (emu_fifo_rst_n)
-  );
-
   // lanes and ports
   for (genvar n = 0; n < 4; n++) begin : g_port
     ssa_phy_port u_phy_port (
@@ -475,10 +454,8 @@ module harleston_ssa #(
     ssa_d2h_bridge u_d2h_bridge (
       .lclk            (lclk_core),
       .lclk_rst_n      (lclk_rst_n),
-      .lclk_fifo_rst_n (lclk_fifo_rst_n),
       .emu_clk         (emu_clk_root),
       .emu_rst_n       (emu_rst_n),
-      .emu_fifo_rst_n  (emu_fifo_rst_n),
       .d2h_valid       (d2h_valid[n]),
       .d2h_ready       (d2h_ready[n]),
       .d2h_dword       (d2h_dword[n]),
@@ -495,10 +472,8 @@ module harleston_ssa #(
     ssa_h2d_bridge u_h2d_bridge (
       .lclk                 (lclk_core),
       .lclk_rst_n           (lclk_rst_n),
-      .lclk_fifo_rst_n      (lclk_fifo_rst_n),
       .emu_clk              (emu_clk_root),
       .emu_rst_n            (emu_rst_n),
-      .emu_fifo_rst_n       (emu_fifo_rst_n),
       .fis_h2d_data         (fis_h2d_data[n]),
       .fis_h2d_valid        (fis_h2d_valid[n]),
       .fis_h2d_last         (fis_h2d_last[n]),

@@ -1,10 +1,8 @@
 module ssa_d2h_bridge (
   input  logic        lclk,
   input  logic        lclk_rst_n,
-  input  logic        lclk_fifo_rst_n,
   input  logic        emu_clk,
   input  logic        emu_rst_n,
-  input  logic        emu_fifo_rst_n,
 
   // lclk half
   input  logic        d2h_valid,
@@ -22,13 +20,23 @@ module ssa_d2h_bridge (
   output logic        fis_d2h_error
 );
 
-  logic [1:0]  emu_alive_flags;
-  logic        emu_alive_in_lclk;
+  logic        lclk_down_q;
+  logic        lclk_idle_q;
+  logic        emu_down_seen;
+  logic        emu_idle_seen;
+  logic        lclk_down_next;
+  logic        lclk_running;
+  logic        lclk_clear;
   logic        write_ready;
   logic [33:0] write_entry;
 
-  logic [1:0]  lclk_alive_flags;
-  logic        lclk_alive_in_emu;
+  logic        emu_down_q;
+  logic        emu_idle_q;
+  logic        lclk_down_seen;
+  logic        lclk_idle_seen;
+  logic        emu_down_next;
+  logic        emu_running;
+  logic        emu_clear;
   logic        read_valid;
   logic        read_ready;
   logic [33:0] read_entry;
@@ -43,20 +51,35 @@ module ssa_d2h_bridge (
   logic        load_entry;
   logic        load_abort;
 
-  // emulator reset seen on lclk
-  // the fifo reset stretches a short reset pulse of either port to two cycles, so it is always seen
-  ssa_sync #(.WIDTH(2)) u_sync_emu_alive (
+  // Each half leaves its own reset only once the other half is idle, and
+  // clears its pointers then, so that no pointer jumps while the other domain
+  // reads it. The views reset to running, so a half never acts on a view
+  // older than its own reset.
+
+  // lclk half state
+  ssa_sync #(.WIDTH(2)) u_sync_emu_state (
     .clk   (lclk),
     .rst_n (lclk_rst_n),
-    .d     ({emu_rst_n, lclk_fifo_rst_n}),
-    .q     (emu_alive_flags)
+    .d     ({emu_idle_q, emu_down_q}),
+    .q     ({emu_idle_seen, emu_down_seen})
   );
 
-  assign emu_alive_in_lclk = &emu_alive_flags;
+  assign lclk_down_next = lclk_down_q & ~emu_idle_seen;
+  assign lclk_running   = ~lclk_idle_q & ~emu_down_seen;
+  assign lclk_clear     = ~lclk_down_next & ~lclk_running;
 
-  assign emu_flush = ~emu_alive_in_lclk;
+  always_ff @(posedge lclk or negedge lclk_rst_n) begin
+    if (!lclk_rst_n) begin
+      lclk_down_q <= 1'b1;
+      lclk_idle_q <= 1'b1;
+    end else begin
+      lclk_down_q <= lclk_down_next;
+      lclk_idle_q <= lclk_down_next | emu_down_seen;
+    end
+  end
 
   // the engine stops sending while it flushes, and any dword offered meanwhile is dropped
+  assign emu_flush   = ~lclk_running;
   assign d2h_ready   = emu_flush | write_ready;
   assign write_entry = {d2h_error, d2h_last, d2h_dword};
 
@@ -64,33 +87,49 @@ module ssa_d2h_bridge (
     .WIDTH      (34),
     .ADDR_WIDTH (4)
   ) u_fifo (
-    .write_clk   (lclk),
-    .write_rst_n (lclk_fifo_rst_n),
-    .write_valid (d2h_valid & ~emu_flush),
-    .write_ready (write_ready),
-    .write_data  (write_entry),
-    .read_clk    (emu_clk),
-    .read_rst_n  (emu_fifo_rst_n),
-    .read_valid  (read_valid),
-    .read_ready  (read_ready),
-    .read_data   (read_entry)
+    .write_clk    (lclk),
+    .write_rst_n  (lclk_rst_n),
+    .write_active (lclk_running),
+    .write_clear  (lclk_clear),
+    .write_valid  (d2h_valid & ~emu_flush),
+    .write_ready  (write_ready),
+    .write_data   (write_entry),
+    .read_clk     (emu_clk),
+    .read_rst_n   (emu_rst_n),
+    .read_active  (emu_running),
+    .read_clear   (emu_clear),
+    .read_valid   (read_valid),
+    .read_ready   (read_ready),
+    .read_data    (read_entry)
   );
 
-  // lclk reset seen on emu_clk, stretched by the fifo reset
-  ssa_sync #(.WIDTH(2)) u_sync_lclk_alive (
+  // emulator half state
+  ssa_sync #(.WIDTH(2)) u_sync_lclk_state (
     .clk   (emu_clk),
     .rst_n (emu_rst_n),
-    .d     ({lclk_rst_n, emu_fifo_rst_n}),
-    .q     (lclk_alive_flags)
+    .d     ({lclk_idle_q, lclk_down_q}),
+    .q     ({lclk_idle_seen, lclk_down_seen})
   );
 
-  assign lclk_alive_in_emu = &lclk_alive_flags;
+  assign emu_down_next = emu_down_q & ~lclk_idle_seen;
+  assign emu_running   = ~emu_idle_q & ~lclk_down_seen;
+  assign emu_clear     = ~emu_down_next & ~emu_running;
+
+  always_ff @(posedge emu_clk or negedge emu_rst_n) begin
+    if (!emu_rst_n) begin
+      emu_down_q <= 1'b1;
+      emu_idle_q <= 1'b1;
+    end else begin
+      emu_down_q <= emu_down_next;
+      emu_idle_q <= emu_down_next | lclk_down_seen;
+    end
+  end
 
   // output register
-  assign output_free = ~output_valid_q | fis_d2h_ready;
-  assign abort_needed = abort_pending_q | (~lclk_alive_in_emu & frame_open_q);
+  assign output_free  = ~output_valid_q | fis_d2h_ready;
+  assign abort_needed = abort_pending_q | (~emu_running & frame_open_q);
   assign load_abort   = output_free & abort_needed;
-  assign load_entry   = output_free & lclk_alive_in_emu & ~abort_pending_q & read_valid;
+  assign load_entry   = output_free & ~abort_pending_q & read_valid;
   assign read_ready   = load_entry;
 
   always_ff @(posedge emu_clk or negedge emu_rst_n) begin
@@ -143,5 +182,13 @@ module ssa_d2h_bridge (
   assign fis_d2h_data  = output_data_q;
   assign fis_d2h_last  = output_last_q;
   assign fis_d2h_error = output_error_q;
+
+`ifndef SYNTHESIS
+  // a half runs only once it has left the down state
+  lclk_running_up: assert property (@(posedge lclk) disable iff (lclk_rst_n !== 1'b1)
+    lclk_running |-> !lclk_down_q);
+  emu_running_up: assert property (@(posedge emu_clk) disable iff (emu_rst_n !== 1'b1)
+    emu_running |-> !emu_down_q);
+`endif
 
 endmodule

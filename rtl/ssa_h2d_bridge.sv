@@ -1,10 +1,8 @@
 module ssa_h2d_bridge (
   input  logic        lclk,
   input  logic        lclk_rst_n,
-  input  logic        lclk_fifo_rst_n,
   input  logic        emu_clk,
   input  logic        emu_rst_n,
-  input  logic        emu_fifo_rst_n,
 
   // emulator half
   input  logic [31:0] fis_h2d_data,
@@ -27,8 +25,13 @@ module ssa_h2d_bridge (
 
   import ssa_pkg::TX_RESULT_ABORTED;
 
-  logic [1:0]  lclk_alive_flags;
-  logic        lclk_alive_in_emu;
+  logic        emu_down_q;
+  logic        emu_idle_q;
+  logic        lclk_down_seen;
+  logic        lclk_idle_seen;
+  logic        emu_down_next;
+  logic        emu_running;
+  logic        emu_clear;
   logic        data_write_ready;
   logic        accept;
   logic        push;
@@ -46,8 +49,13 @@ module ssa_h2d_bridge (
   logic        status_valid_q;
   logic [1:0]  status_q;
 
-  logic [1:0]  emu_alive_flags;
-  logic        emu_alive_in_lclk;
+  logic        lclk_down_q;
+  logic        lclk_idle_q;
+  logic        emu_down_seen;
+  logic        emu_idle_seen;
+  logic        lclk_down_next;
+  logic        lclk_running;
+  logic        lclk_clear;
   logic        data_read_valid;
   logic [33:0] read_entry;
   logic        frame_begin;
@@ -58,18 +66,35 @@ module ssa_h2d_bridge (
   logic        status_push;
   logic        status_write_ready;
 
-  // lclk reset seen on emu_clk, stretched by the fifo reset
-  ssa_sync #(.WIDTH(2)) u_sync_lclk_alive (
+  // Each half leaves its own reset only once the other half is idle, and
+  // clears its pointers then, so that no pointer jumps while the other domain
+  // reads it. The views reset to running, so a half never acts on a view
+  // older than its own reset.
+
+  // emulator half state
+  ssa_sync #(.WIDTH(2)) u_sync_lclk_state (
     .clk   (emu_clk),
     .rst_n (emu_rst_n),
-    .d     ({lclk_rst_n, emu_fifo_rst_n}),
-    .q     (lclk_alive_flags)
+    .d     ({lclk_idle_q, lclk_down_q}),
+    .q     ({lclk_idle_seen, lclk_down_seen})
   );
 
-  assign lclk_alive_in_emu = &lclk_alive_flags;
+  assign emu_down_next = emu_down_q & ~lclk_idle_seen;
+  assign emu_running   = ~emu_idle_q & ~lclk_down_seen;
+  assign emu_clear     = ~emu_down_next & ~emu_running;
+
+  always_ff @(posedge emu_clk or negedge emu_rst_n) begin
+    if (!emu_rst_n) begin
+      emu_down_q <= 1'b1;
+      emu_idle_q <= 1'b1;
+    end else begin
+      emu_down_q <= emu_down_next;
+      emu_idle_q <= emu_down_next | lclk_down_seen;
+    end
+  end
 
   // host stream in
-  assign fis_h2d_ready = lclk_alive_in_emu & (discard_q | data_write_ready);
+  assign fis_h2d_ready = emu_running & (discard_q | data_write_ready);
   assign accept        = fis_h2d_valid & fis_h2d_ready;
   assign push          = accept & ~discard_q;
   assign write_entry   = {~in_frame_q, fis_h2d_last, fis_h2d_data};
@@ -84,7 +109,7 @@ module ssa_h2d_bridge (
         in_frame_q <= ~fis_h2d_last;
       end
 
-      if (~lclk_alive_in_emu & in_frame_q) begin
+      if (~emu_running & in_frame_q) begin
         discard_q <= 1'b1;
       end else if (accept & fis_h2d_last) begin
         discard_q <= 1'b0;
@@ -95,7 +120,7 @@ module ssa_h2d_bridge (
   // frames owed a status
   // an lclk reset loses every status still owed, so each is reported as aborted
   assign emit_abort    = abort_owed_q != '0;
-  assign status_pop    = status_read_valid & lclk_alive_in_emu & ~emit_abort;
+  assign status_pop    = status_read_valid & ~emit_abort;
   assign frame_owed    = push & fis_h2d_last;
   assign frame_aborted = accept & fis_h2d_last & discard_q;
 
@@ -103,7 +128,7 @@ module ssa_h2d_bridge (
     if (!emu_rst_n) begin
       owed_q       <= '0;
       abort_owed_q <= '0;
-    end else if (~lclk_alive_in_emu) begin
+    end else if (~emu_running) begin
       owed_q       <= '0;
       abort_owed_q <= abort_owed_q + owed_q - 6'(emit_abort);
     end else begin
@@ -135,31 +160,46 @@ module ssa_h2d_bridge (
     .WIDTH      (34),
     .ADDR_WIDTH (4)
   ) u_data_fifo (
-    .write_clk   (emu_clk),
-    .write_rst_n (emu_fifo_rst_n),
-    .write_valid (push),
-    .write_ready (data_write_ready),
-    .write_data  (write_entry),
-    .read_clk    (lclk),
-    .read_rst_n  (lclk_fifo_rst_n),
-    .read_valid  (data_read_valid),
-    .read_ready  (tx_ready & ~hold),
-    .read_data   (read_entry)
+    .write_clk    (emu_clk),
+    .write_rst_n  (emu_rst_n),
+    .write_active (emu_running),
+    .write_clear  (emu_clear),
+    .write_valid  (push),
+    .write_ready  (data_write_ready),
+    .write_data   (write_entry),
+    .read_clk     (lclk),
+    .read_rst_n   (lclk_rst_n),
+    .read_active  (lclk_running),
+    .read_clear   (lclk_clear),
+    .read_valid   (data_read_valid),
+    .read_ready   (tx_ready & ~hold),
+    .read_data    (read_entry)
   );
 
-  // emulator reset seen on lclk
-  // the fifo reset stretches a short reset pulse of either port to two cycles, so it is always seen
-  ssa_sync #(.WIDTH(2)) u_sync_emu_alive (
+  // lclk half state
+  ssa_sync #(.WIDTH(2)) u_sync_emu_state (
     .clk   (lclk),
     .rst_n (lclk_rst_n),
-    .d     ({emu_rst_n, lclk_fifo_rst_n}),
-    .q     (emu_alive_flags)
+    .d     ({emu_idle_q, emu_down_q}),
+    .q     ({emu_idle_seen, emu_down_seen})
   );
 
-  assign emu_alive_in_lclk = &emu_alive_flags;
+  assign lclk_down_next = lclk_down_q & ~emu_idle_seen;
+  assign lclk_running   = ~lclk_idle_q & ~emu_down_seen;
+  assign lclk_clear     = ~lclk_down_next & ~lclk_running;
+
+  always_ff @(posedge lclk or negedge lclk_rst_n) begin
+    if (!lclk_rst_n) begin
+      lclk_down_q <= 1'b1;
+      lclk_idle_q <= 1'b1;
+    end else begin
+      lclk_down_q <= lclk_down_next;
+      lclk_idle_q <= lclk_down_next | emu_down_seen;
+    end
+  end
 
   // the link ends its open frame up to two cycles after tx_abort falls, so nothing is offered until then
-  assign tx_abort = ~emu_alive_in_lclk;
+  assign tx_abort = ~lclk_running;
   assign hold     = tx_abort | (abort_tail_q != '0);
   assign tx_valid = data_read_valid & ~hold;
   assign tx_dword = read_entry[31:0];
@@ -195,21 +235,25 @@ module ssa_h2d_bridge (
     .WIDTH      (2),
     .ADDR_WIDTH (2)
   ) u_status_fifo (
-    .write_clk   (lclk),
-    .write_rst_n (lclk_fifo_rst_n),
-    .write_valid (status_push),
-    .write_ready (status_write_ready),
-    .write_data  (tx_result),
-    .read_clk    (emu_clk),
-    .read_rst_n  (emu_fifo_rst_n),
-    .read_valid  (status_read_valid),
-    .read_ready  (status_pop),
-    .read_data   (status_read_data)
+    .write_clk    (lclk),
+    .write_rst_n  (lclk_rst_n),
+    .write_active (lclk_running),
+    .write_clear  (lclk_clear),
+    .write_valid  (status_push),
+    .write_ready  (status_write_ready),
+    .write_data   (tx_result),
+    .read_clk     (emu_clk),
+    .read_rst_n   (emu_rst_n),
+    .read_active  (emu_running),
+    .read_clear   (emu_clear),
+    .read_valid   (status_read_valid),
+    .read_ready   (status_pop),
+    .read_data    (status_read_data)
   );
 
 `ifndef SYNTHESIS
   // the status fifo has no back pressure
-  status_never_lost: assert property (@(posedge lclk) disable iff (!lclk_fifo_rst_n)
+  status_never_lost: assert property (@(posedge lclk) disable iff (!lclk_rst_n)
     status_push |-> status_write_ready);
 `endif
 
