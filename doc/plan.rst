@@ -950,8 +950,9 @@ domain reads it.
      - link pipes, routers, tag files, page buffer and free list, replay, the lclk halves of the
        FIFOs, the lclk-side settings and counters. ``RATE`` returns to 0, and lclk restarts on
        pclk_g1 after release. The links are down, and software runs OOB again.
-     - The emulator halves of the FIFOs are held empty, and ``fis_h2d_ready_N`` is low until the
-       lclk side is out of reset and its halves run again. A d2h frame that is open at the port
+     - From 2 or 3 emu_clk cycles after the lclk side enters reset the emulator halves of the
+       FIFOs are held empty, and ``fis_h2d_ready_N`` is low until the lclk side is out of reset
+       and its halves run again. A d2h frame that is open at the port
        is ended with one beat carrying last and error. Each host frame that was accepted whole
        and has no status yet is reported as aborted (status 11), in frame order. A host frame that was interrupted is
        discarded after release up to its last dword and is then reported as aborted. An AHB
