@@ -105,6 +105,11 @@ reason = "Gray-coded FIFO pointers, one bit changes per write or read"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_port[*].u_d2h_bridge.lclk_down_q", "g_port[*].u_d2h_bridge.lclk_idle_q", "g_port[*].u_d2h_bridge.emu_down_q", "g_port[*].u_d2h_bridge.emu_idle_q", "g_port[*].u_h2d_bridge.lclk_down_q", "g_port[*].u_h2d_bridge.lclk_idle_q", "g_port[*].u_h2d_bridge.emu_down_q", "g_port[*].u_h2d_bridge.emu_idle_q"]
+reason = "reset handshake of the FIFO halves, each flag a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ahb_slave.request_q", "u_settings.reg_acknowledge"]
 reason = "request and acknowledge of the settings handshake, each held until the other side answers"
 
