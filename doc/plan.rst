@@ -128,8 +128,8 @@ store and an entry queue.
      - 8 x 32 bits
      - the dwords of inline FISes, and the header dword of each Data FIS
    * - entry queue
-     - 4 x 15 bits
-     - a kind of 2 bits and a value of 13 bits for each entry
+     - 4 x 16 bits
+     - a kind of 2 bits, a value of 13 bits and a flush mark for each entry
 
 .. list-table:: Entry kinds
    :header-rows: 1
@@ -965,7 +965,8 @@ domain reads it.
        which is at the third emu_clk edge after the emulator side leaves reset. It also flushes
        after every release of the lclk reset until its halves run again, at least 3 lclk cycles.
        Meanwhile the d2h FIFO takes and drops every dword offered. The FIS under replay and
-       every FIS queued are discarded. A Data FIS of which at least one dword had been sent is counted in ``ABANDONED_N``, and every other discarded FIS in ``LOST_N``. A
+       every FIS queued when the flush starts, the one still being written included, are
+       discarded. A FIS queued after that is held until the flush ends and then replayed. A Data FIS of which at least one dword had been sent is counted in ``ABANDONED_N``, and every other discarded FIS in ``LOST_N``. A
        FIS whose last dword had already left replay is not counted. The pages of a discarded Data
        FIS are freed as the writer delivers them, without being read, and replay drains and drops
        its outstanding reads. The stream resumes at a FIS boundary. A host frame being sent is ended with a SYNC escape, frames waiting in the lclk half
