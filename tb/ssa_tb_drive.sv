@@ -26,6 +26,9 @@ module ssa_tb_drive #(
   bit comwake_seen = 0;
   int decode_error_left = 0;
   int unlock_left = 0;
+  int unlock_wait = 0;
+  int unlock_pending = 0;
+  int error_word = -1;
 
   // receive decode
   logic [15:0] first_word = '0;
@@ -35,7 +38,9 @@ module ssa_tb_drive #(
   bit cont_active = 0;
   int align_run = 0;
   logic [31:0] host_primitive = '0;
+  logic [31:0] previous_primitive = '0;
   longint host_primitive_index = 0;
+  longint xrdy_received_index = -1;
   longint last_align_index = 0;
 
   // receive frame
@@ -73,6 +78,7 @@ module ssa_tb_drive #(
   int gap_left = 0;
   bit align_pending = 0;
   int eof_aligns = 0;
+  int wtrm_wait = 0;
 
   // host frame being received
   int host_hold_at = 0;
@@ -82,6 +88,10 @@ module ssa_tb_drive #(
   bit host_error = 0;
   int response_wait = 0;
   logic [1:0] answer = '0;
+  bit rrdy_pending = 0;
+  int rrdy_wait = 0;
+  int rrdy_hold_left = 0;
+  longint rrdy_started_index = -1;
 
   // command model
   int write_remaining[$];
@@ -120,6 +130,11 @@ module ssa_tb_drive #(
       decode_error_left--;
     if (unlock_left > 0)
       unlock_left--;
+    if (unlock_wait > 0) begin
+      unlock_wait--;
+      if (unlock_wait == 0)
+        unlock_left = unlock_pending;
+    end
   end
 
   // one word each way per clock
@@ -168,6 +183,7 @@ module ssa_tb_drive #(
         return;
       end
       cont_active = 0;
+      previous_primitive = host_primitive;
       if (dword != host_primitive) begin
         if (verbose > 0)
           $display("%t lane %0d: adapter sends %s, drive state %s", $realtime, LANE, primitive_name(dword), state.name());
@@ -176,6 +192,10 @@ module ssa_tb_drive #(
       host_primitive = dword;
       case (dword)
         PRIM_SOF: begin
+          check(previous_primitive == PRIM_X_RDY && xrdy_received_index >= 0 &&
+                rrdy_started_index > xrdy_received_index,
+                $sformatf("lane %0d: SOF after %s without an R_RDY answer to an X_RDY (X_RDY at word %0d, R_RDY from word %0d, SOF at word %0d)",
+                          LANE, primitive_name(previous_primitive), xrdy_received_index, rrdy_started_index, index));
           receiving = 1;
           receive_done = 0;
           receive_aborted = 0;
@@ -228,6 +248,8 @@ module ssa_tb_drive #(
           port.hold_max = response;
       end
     end
+    if (dword == PRIM_X_RDY)
+      xrdy_received_index = index;
     if (dword == PRIM_R_RDY && state == SEND_X_RDY && xrdy_first) begin
       response = int'(index - xrdy_index);
       xrdy_first = 0;
@@ -244,7 +266,10 @@ module ssa_tb_drive #(
       if (port.run_on_once > 0) begin
         run_on_left = port.run_on_once;
         port.run_on_once = 0;
-        frame.bad_crc = 1;
+        if (port.run_on_keeps_crc)
+          frame.overflow = 1;
+        else
+          frame.bad_crc = 1;
         if (sent_expectation != null) begin
           sent_expectation.error = 1;
           sent_expectation.overflow = 1;
@@ -258,10 +283,15 @@ module ssa_tb_drive #(
       next_dword();
       rx_data = send_dword[15:0];
       rx_k = {1'b0, send_primitive};
+      if (error_word == 0)
+        rx_status[3] <= 1'b1;
       second_word = 1;
     end else begin
       rx_data = send_dword[31:16];
       rx_k = 2'b00;
+      if (error_word == 1)
+        rx_status[3] <= 1'b1;
+      error_word = -1;
       second_word = 0;
     end
   endtask
@@ -271,6 +301,8 @@ module ssa_tb_drive #(
     send_dword = code;
     if (code == PRIM_ALIGN)
       return;
+    if (code == PRIM_R_RDY && last_primitive != PRIM_R_RDY)
+      rrdy_started_index = word_index;
     if (port.cont_enable && code == last_primitive && code != PRIM_SOF && code != PRIM_EOF &&
         code != PRIM_HOLD && code != PRIM_HOLDA) begin
       repeat_count++;
@@ -322,6 +354,8 @@ module ssa_tb_drive #(
   task automatic link_down();
     if (state != NOCOMM && state != IDLE)
       $display("%t lane %0d: link lost in state %s, phy status %04b", $realtime, LANE, state.name(), rx_status);
+    if (port.cut_on_link_down && frame != null && (state == SEND_DATA || state == SEND_EOF))
+      cut_expectation();
     state = NOCOMM;
     host_primitive = 32'h0;
     cont_active = 0;
@@ -334,6 +368,9 @@ module ssa_tb_drive #(
     frame = null;
     holding_for_adapter = 0;
     own_hold_active = 0;
+    rrdy_pending = 0;
+    rrdy_wait = 0;
+    rrdy_hold_left = 0;
     write_remaining.delete();
     write_tag.delete();
     write_queued.delete();
@@ -355,9 +392,19 @@ module ssa_tb_drive #(
         port.busy = 0;
         if (gap_left > 0)
           gap_left--;
-        if (host_primitive == PRIM_X_RDY && !(port.drive_tx.size() && gap_left == 0)) begin
-          start_receive();
-          put_primitive(PRIM_R_RDY);
+        if ((host_primitive == PRIM_X_RDY || rrdy_pending) && !(port.drive_tx.size() && gap_left == 0)) begin
+          // a late answer stays decided even if the adapter moves on meanwhile
+          if (rrdy_wait < port.rrdy_delay) begin
+            rrdy_pending = 1;
+            rrdy_wait++;
+            put_primitive(PRIM_SYNC);
+          end else begin
+            rrdy_pending = 0;
+            rrdy_wait = 0;
+            start_receive();
+            rrdy_hold_left = port.rrdy_hold;
+            put_primitive(PRIM_R_RDY);
+          end
         end else if (port.drive_tx.size() && gap_left == 0 && port.drive_tx[0].gap_before == 0 &&
                      word_index >= port.drive_tx[0].not_before) begin
           frame = port.drive_tx.pop_front();
@@ -381,6 +428,7 @@ module ssa_tb_drive #(
           send_scrambler = 16'hFFFF;
           send_crc = 32'h52325032;
           data_index = 0;
+          port.data_sent = 0;
           holding_for_adapter = 0;
           own_hold_active = 0;
           expect_at_emulator(frame);
@@ -403,26 +451,39 @@ module ssa_tb_drive #(
           eof_aligns--;
           put_primitive(PRIM_ALIGN);
         end else begin
-          put_primitive(PRIM_EOF);
+          if (frame.eof_error_word >= 0) begin
+            // eof as two data words, one of them flagged as a decode error
+            send_primitive = 0;
+            send_dword = PRIM_EOF;
+            last_primitive = 32'h0;
+            repeat_count = 0;
+            error_word = frame.eof_error_word;
+          end else begin
+            put_primitive(PRIM_EOF);
+          end
           if (port.measure)
             port.last_eof_slot = port.slot;
+          wtrm_wait = 0;
           state = SEND_WTRM;
         end
       end
 
       SEND_WTRM: begin
         if (host_primitive == PRIM_R_OK || host_primitive == PRIM_R_ERR || host_primitive == PRIM_SYNC) begin
+          if (wtrm_wait > port.wtrm_max_wait)
+            port.wtrm_max_wait = wtrm_wait;
           if (host_primitive == PRIM_R_OK) begin
             port.frames_good++;
             if (frame.fis_type() != FIS_DATA && frame.dwords.size() > 7)
               port.dropped_sent++;
             if (frame.fis_type() == FIS_DMA_SETUP && int'(frame.dwords[1][4:0]) >= tag_count)
               port.bad_tags_sent++;
-            check(!frame.bad_crc && frame.decode_error_at < 0,
-                  $sformatf("lane %0d: R_OK for %s sent with a bad crc or a decode error", LANE, frame.name));
+            check(!frame.bad_crc && frame.decode_error_at < 0 && frame.eof_error_word < 0 && !frame.overflow,
+                  $sformatf("lane %0d: R_OK for %s sent with a bad crc, a decode error or a run-on past the limit",
+                            LANE, frame.name));
           end else if (host_primitive == PRIM_R_ERR) begin
             port.frames_crc_error++;
-            check(frame.bad_crc || frame.decode_error_at >= 0,
+            check(frame.bad_crc || frame.decode_error_at >= 0 || frame.eof_error_word >= 0 || frame.overflow,
                   $sformatf("lane %0d: R_ERR for %s sent with a good crc", LANE, frame.name));
           end else begin
             fail($sformatf("lane %0d: SYNC instead of R_OK/R_ERR for %s", LANE, frame.name));
@@ -432,6 +493,7 @@ module ssa_tb_drive #(
           gap_left = 1;
           put_primitive(PRIM_SYNC);
         end else begin
+          wtrm_wait++;
           put_primitive(PRIM_WTRM);
         end
       end
@@ -449,10 +511,12 @@ module ssa_tb_drive #(
         if (receiving || receive_done) begin
           state = RECEIVE_R_IP;
           receive_step();
-        end else if (host_primitive != PRIM_X_RDY) begin
+        end else if (host_primitive != PRIM_X_RDY && rrdy_hold_left == 0) begin
           state = IDLE;
           put_primitive(PRIM_SYNC);
         end else begin
+          if (rrdy_hold_left > 0)
+            rrdy_hold_left--;
           put_primitive(PRIM_R_RDY);
         end
       end
@@ -536,8 +600,14 @@ module ssa_tb_drive #(
     // a word in error, or rx_locked lost for a few dwords, while the frame goes on
     if (data_index == frame.decode_error_at)
       decode_error_left = 2;
-    if (data_index == frame.unlock_at)
-      unlock_left = 12;
+    if (data_index == frame.unlock_at) begin
+      if (frame.unlock_delay == 0) begin
+        unlock_left = frame.unlock_length;
+      end else begin
+        unlock_wait = frame.unlock_delay;
+        unlock_pending = frame.unlock_length;
+      end
+    end
 
     if (data_index >= frame.dwords.size()) begin
       put_data(frame.bad_crc ? ~send_crc : send_crc);
@@ -549,7 +619,25 @@ module ssa_tb_drive #(
     send_crc = crc_step(send_crc, frame.dwords[data_index]);
     put_data(frame.dwords[data_index]);
     data_index++;
+    port.data_sent = data_index;
   endtask
+
+  // a frame that the link loses in mid-data ends in error, or is not sent at all if it is inline
+  function automatic void cut_expectation();
+    port.frames_cut++;
+    if (sent_expectation == null)
+      return;
+    if (frame.fis_type() == FIS_DATA) begin
+      sent_expectation.partial = 1;
+      sent_expectation.error = 1;
+      return;
+    end
+    foreach (port.expect_d2h[i])
+      if (port.expect_d2h[i] == sent_expectation) begin
+        port.expect_d2h.delete(i);
+        return;
+      end
+  endfunction
 
   function automatic void start_own_hold(int length);
     own_hold_active = 1;
@@ -737,7 +825,8 @@ module ssa_tb_drive #(
     bit is_data = 0;
     is_data = sent.fis_type() == FIS_DATA;
     sent_expectation = null;
-    if (!is_data && (sent.bad_crc || sent.cut_short() || sent.decode_error_at >= 0 || sent.dwords.size() > 7))
+    if (!is_data && (sent.bad_crc || sent.cut_short() || sent.decode_error_at >= 0 || sent.eof_error_word >= 0 ||
+                     sent.dwords.size() > 7))
       return;
 
     // a frame cut before its first dword left the link never reaches the router
@@ -748,11 +837,18 @@ module ssa_tb_drive #(
     if (is_data)
       identify_pending = 0;
     expected.epoch = port.epoch;
-    expected.error = sent.bad_crc || sent.cut_short() || sent.past_count || sent.decode_error_at >= 0;
+    expected.error = sent.bad_crc || sent.cut_short() || sent.past_count || sent.decode_error_at >= 0 ||
+                     sent.eof_error_word >= 0;
     expected.partial = sent.cut_short();
     if (expected.partial)
       while (expected.dwords.size() > sent.cut_point() + (sent.unlock_at >= 0 ? 2 : 0) && expected.dwords.size() > 1)
         void'(expected.dwords.pop_back());
+
+    // with eof lost the frame is ended without knowing its crc dword, which may come as its last beat
+    if (sent.eof_error_word >= 0) begin
+      expected.partial = 1;
+      expected.dwords.push_back(sent.bad_crc ? ~crc_of(sent.dwords) : crc_of(sent.dwords));
+    end
 
     // data beyond 2048 payload dwords is cut and the fis ends in error
     if (is_data && expected.dwords.size() > 2049) begin
