@@ -1,8 +1,107 @@
 // Directed tests: link area. Included inside module ssa_tb.
 
+  // a data fis of known transfer count, so that only its end can set the error flag
+  function automatic ssa_frame push_counted_data(int p, int tag, int payload);
+    ssa_frame frame;
+    ports[p].drive_tx.push_back(make_dma_setup(32'(tag), 1, 4 * payload));
+    frame = make_data(payload, ports[p].data_source);
+    ports[p].drive_tx.push_back(frame);
+    return frame;
+  endfunction
+
+  task automatic read_counter(int p, logic [11:0] offset, output int value);
+    logic [31:0] data;
+    reg_read(port_register(p, offset), data);
+    value = int'(data[15:0]);
+  endtask
+
+  // rx_locked lost after a few dwords of a data fis and of an inline fis
+  task automatic link_loss_rounds(string rate);
+    ssa_frame frame;
+    int errors;
+    int cases;
+    int index;
+    errors = ports[2].d2h_errors_seen;
+    cases = 0;
+    for (int cut = 2; cut <= 4; cut++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        index = 2 * (cut - 2) + delay;
+        frame = push_counted_data(2, 3, 20 + 7 * index);
+        frame.unlock_at = cut + 1;
+        frame.unlock_delay = delay;
+        frame.unlock_length = 24 + 8 * index;
+        ports[2].drive_tx.push_back(make_sdb(32'h8));
+        cases++;
+
+        // the register fis has five dwords, so its cut stays ahead of the crc
+        frame = make_register_d2h(8'h41);
+        frame.unlock_at = cut;
+        frame.unlock_delay = delay;
+        frame.unlock_length = 64 - 8 * index;
+        ports[2].drive_tx.push_back(frame);
+        ports[2].drive_tx.push_back(make_sdb(32'h10));
+      end
+    end
+    wait_quiet(80);
+    check(ports[2].d2h_errors_seen - errors == cases,
+          $sformatf("link loss at %s: %0d FISes ended with error, expected %0d", rate,
+                    ports[2].d2h_errors_seen - errors, cases));
+  endtask
+
+  task automatic test_link_loss();
+    start_links(1);
+    link_loss_rounds("Gen2");
+    start_links(0);
+    link_loss_rounds("Gen1");
+    finish_checks();
+  endtask
+
+  // link_enable 0 while a long data fis arrives, and 1 again later
+  task automatic link_disable_round(int payload, int cut, realtime off_ns);
+    int errors;
+    int cut_before;
+    int sent_before;
+    realtime limit;
+    errors = ports[2].d2h_errors_seen;
+    cut_before = ports[2].frames_cut;
+    ports[2].cut_on_link_down = 1;
+    void'(push_counted_data(2, 4, payload));
+    ports[2].drive_tx.push_back(make_sdb(32'h10));
+    sent_before = ports[2].frames_sent + 1;
+    limit = $realtime + 20000.0;
+    while (!(ports[2].frames_sent > sent_before && ports[2].data_sent >= cut) && $realtime < limit)
+      @(negedge hclk);
+    reg_write(port_register(2, REG_CONTROL), 32'h0);
+    #(off_ns);
+    reg_write(port_register(2, REG_CONTROL), 32'h1);
+    poll(port_register(2, REG_STATUS), 32'h100, 32'h100, 100, "port 2 link_up after link_enable 1");
+    wait_quiet(40);
+    ports[2].cut_on_link_down = 0;
+    check(ports[2].frames_cut == cut_before + 1,
+          $sformatf("link_enable 0 at dword %0d of %0d did not cut the data FIS at the drive", cut, payload));
+    check(ports[2].d2h_errors_seen == errors + 1,
+          $sformatf("link_enable 0 at dword %0d of %0d: %0d FISes ended with error, expected 1", cut, payload,
+                    ports[2].d2h_errors_seen - errors));
+  endtask
+
+  task automatic test_link_disable();
+    start_links(1);
+    link_disable_round(50, 8, 200.0);
+    link_disable_round(600, 301, 3000.0);
+    link_disable_round(250, 40, 1100.0);
+    link_disable_round(400, 123, 600.0);
+    start_links(0);
+    link_disable_round(50, 9, 250.0);
+    link_disable_round(600, 200, 2500.0);
+    link_disable_round(300, 77, 800.0);
+    finish_checks();
+  endtask
+
   task automatic link_tests(input string name, output bit known);
-    known = 0;
+    known = 1;
     case (name)
-      default: ;
+      "link_loss":        test_link_loss();
+      "link_disable":     test_link_disable();
+      default:            known = 0;
     endcase
   endtask
