@@ -97,11 +97,69 @@
     finish_checks();
   endtask
 
+  // a drive that runs on to its eof with the receive fifo full and replay stopped
+  task automatic full_fifo_round(int payload, int ready_at);
+    int errors;
+    int crc_errors;
+    int crc_errors_after;
+    int answered;
+    int sent_before;
+    realtime limit;
+    read_counter(0, REG_RX_CRC_ERROR, crc_errors);
+    errors = ports[0].d2h_errors_seen;
+    answered = ports[0].frames_good + ports[0].frames_crc_error;
+    ports[0].ready_percent = 0;
+    ports[0].run_on = 100000;
+    ports[0].run_on_once = 100000;
+    ports[0].run_on_keeps_crc = 1;
+    void'(push_counted_data(0, 1, payload));
+    ports[0].drive_tx.push_back(make_sdb(32'h2));
+    sent_before = ports[0].frames_sent + 1;
+
+    // ready again part way, or after the drive's answer
+    limit = $realtime + 40000.0;
+    if (ready_at > 0) begin
+      while (!(ports[0].frames_sent > sent_before && ports[0].data_sent >= ready_at) &&
+             $realtime < limit)
+        @(posedge emu_clk);
+      ports[0].ready_percent = 100;
+    end
+    while (ports[0].frames_good + ports[0].frames_crc_error < answered + 2 && $realtime < limit)
+      @(posedge emu_clk);
+    check(ports[0].frames_good + ports[0].frames_crc_error == answered + 2,
+          $sformatf("full receive FIFO: the %0d-dword data FIS was not answered", payload));
+    check(ports[0].run_on_once == 0, "full receive FIFO: the adapter never held the drive");
+    ports[0].run_on = 2;
+    ports[0].run_on_once = 0;
+    ports[0].run_on_keeps_crc = 0;
+    repeat (50) @(posedge emu_clk);
+    ports[0].ready_percent = 100;
+
+    wait_quiet(60);
+    check(ports[0].d2h_errors_seen == errors + 1,
+          $sformatf("full receive FIFO with %0d dwords: %0d FISes ended with error, expected 1", payload,
+                    ports[0].d2h_errors_seen - errors));
+    read_counter(0, REG_RX_CRC_ERROR, crc_errors_after);
+    check(crc_errors_after == crc_errors + 1,
+          $sformatf("full receive FIFO with %0d dwords: RX_CRC_ERROR_0 rose by %0d, expected 1", payload,
+                    crc_errors_after - crc_errors));
+  endtask
+
+  task automatic test_fifo_full_end();
+    start_links(1);
+    reg_write(port_register(0, REG_QUOTA), 32'd1);
+    full_fifo_round(300, 0);
+    full_fifo_round(900, 400);
+    reg_write(port_register(0, REG_QUOTA), 32'd12);
+    finish_checks();
+  endtask
+
   task automatic link_tests(input string name, output bit known);
     known = 1;
     case (name)
       "link_loss":        test_link_loss();
       "link_disable":     test_link_disable();
+      "fifo_full_end":    test_fifo_full_end();
       default:            known = 0;
     endcase
   endtask
