@@ -154,12 +154,53 @@
     finish_checks();
   endtask
 
+  // eof lost to a decode error on either of its words, then wtrm
+  task automatic eof_error_rounds(string rate);
+    ssa_frame frame;
+    int crc_errors;
+    int crc_errors_after;
+    int errors;
+    read_counter(2, REG_RX_CRC_ERROR, crc_errors);
+    errors = ports[2].d2h_errors_seen;
+    ports[2].wtrm_max_wait = 0;
+    for (int word = 0; word < 2; word++) begin
+      frame = make_register_d2h(8'h51);
+      frame.eof_error_word = word;
+      ports[2].drive_tx.push_back(frame);
+      ports[2].drive_tx.push_back(make_sdb(32'h20));
+      frame = push_counted_data(2, 5, 30 + word);
+      frame.eof_error_word = word;
+      ports[2].drive_tx.push_back(make_sdb(32'h20));
+    end
+    wait_quiet(40);
+    $display("eof decode error at %s: longest WTRM run before the answer %0d dwords", rate, ports[2].wtrm_max_wait);
+    check(ports[2].wtrm_max_wait <= 16,
+          $sformatf("eof decode error at %s: the drive sent WTRM for %0d dwords before an answer", rate,
+                    ports[2].wtrm_max_wait));
+    check(ports[2].d2h_errors_seen == errors + 2,
+          $sformatf("eof decode error at %s: %0d FISes ended with error, expected 2", rate,
+                    ports[2].d2h_errors_seen - errors));
+    read_counter(2, REG_RX_CRC_ERROR, crc_errors_after);
+    check(crc_errors_after == crc_errors + 4,
+          $sformatf("eof decode error at %s: RX_CRC_ERROR_2 rose by %0d, expected 4", rate,
+                    crc_errors_after - crc_errors));
+  endtask
+
+  task automatic test_eof_decode_error();
+    start_links(1);
+    eof_error_rounds("Gen2");
+    start_links(0);
+    eof_error_rounds("Gen1");
+    finish_checks();
+  endtask
+
   task automatic link_tests(input string name, output bit known);
     known = 1;
     case (name)
       "link_loss":        test_link_loss();
       "link_disable":     test_link_disable();
       "fifo_full_end":    test_fifo_full_end();
+      "eof_decode_error": test_eof_decode_error();
       default:            known = 0;
     endcase
   endtask
