@@ -194,6 +194,84 @@
     finish_checks();
   endtask
 
+  // emulator reset while lane 0 announces a host frame and the drive answers late
+  task automatic wait_tx_primitive(int lane, logic [31:0] code, int limit_ns);
+    logic [15:0] previous;
+    logic [1:0] previous_k;
+    realtime limit;
+    limit = $realtime + limit_ns;
+    previous = 16'h0;
+    previous_k = 2'b00;
+    forever begin
+      @(negedge drive_clock);
+      if (previous == code[15:0] && previous_k == 2'b01 && phy_tx_data[lane] == code[31:16] && phy_tx_k[lane] == 2'b00)
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("lane %0d: no %s from the adapter within %0d ns", lane, primitive_name(code), limit_ns));
+        return;
+      end
+      previous = phy_tx_data[lane];
+      previous_k = phy_tx_k[lane];
+    end
+  endtask
+
+  function automatic ssa_frame make_host_frame(int length);
+    logic [31:0] dwords[$];
+    dwords.push_back(32'h0000_00C7);
+    for (int i = 1; i < length; i++)
+      dwords.push_back(32'hC700_0000 + 32'(i));
+    return make_frame($sformatf("vendor host frame %0d", length), dwords);
+  endfunction
+
+  task automatic escape_round(int lead, realtime pulse_ns, int hold, int offer_edges);
+    int statuses;
+    realtime limit;
+    ports[0].rrdy_delay = 2;
+    ports[0].rrdy_hold = hold;
+    host_send(0, make_host_frame(5 + 7 * lead));
+    wait_tx_primitive(0, PRIM_X_RDY, 4000);
+    repeat (lead) @(posedge drive_clock);
+    #1.3;
+    emu_reset_n = 0;
+    #(pulse_ns);
+    emu_reset_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].epoch++;
+      ports[p].d2h_resync = ports[p].expect_d2h.size() > 0;
+      ports[p].d2h_open = 0;
+      ports[p].host_tx.delete();
+      ports[p].expect_status.delete();
+    end
+
+    // the next frame in the third emu_clk cycle after the release
+    statuses = ports[0].statuses_seen;
+    repeat (offer_edges) @(posedge emu_clk);
+    host_send(0, make_host_frame(40 - 5 * lead));
+    limit = $realtime + 10000.0;
+    while (ports[0].statuses_seen == statuses && $realtime < limit)
+      @(posedge emu_clk);
+    check(ports[0].statuses_seen > statuses,
+          $sformatf("escape round %0d/%.0f ns/%0d: no status for the host frame after the emulator reset", lead,
+                    pulse_ns, hold));
+    wait_quiet(20);
+    ports[0].rrdy_delay = 0;
+    ports[0].rrdy_hold = 0;
+  endtask
+
+  task automatic escape_rounds();
+    for (int lead = 2; lead <= 4; lead++)
+      for (int hold = 2; hold <= 6; hold += 2)
+        escape_round(lead, hold == 2 ? 1.0 : hold == 4 ? 12.0 : 30.0, hold, 2);
+  endtask
+
+  task automatic test_escape_handshake();
+    start_links(1);
+    escape_rounds();
+    start_links(0);
+    escape_rounds();
+    finish_checks();
+  endtask
+
   task automatic link_tests(input string name, output bit known);
     known = 1;
     case (name)
@@ -201,6 +279,7 @@
       "link_disable":     test_link_disable();
       "fifo_full_end":    test_fifo_full_end();
       "eof_decode_error": test_eof_decode_error();
+      "escape_handshake": test_escape_handshake();
       default:            known = 0;
     endcase
   endtask
