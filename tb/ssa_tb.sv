@@ -202,48 +202,64 @@ module ssa_tb;
     .resp     (ahb_resp)
   );
 
+  // Every clock starts at clock_origin as at time zero. Moving the origin ahead stops each clock
+  // at its next low phase and starts it again from there, so each test of a run sees the phases
+  // that it sees alone, with no clock pulse cut short.
+  realtime clock_origin = 0.0;
+
   // phy clocks from one half-period tick, so the drive clock only changes over while both are low
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    #2;
     forever begin
-      for (int phase = 0; phase < 4; phase++) begin
-        if (phase == 0)
-          drive_on_gen2 = drive_gen2;
-        pclk_g2 = phase % 2 == 0;
-        pclk_g1 = phase < 2;
-        drive_clock = drive_on_gen2 ? pclk_g2 : pclk_g1;
-        if (phase % 2 == 0)
-          pclk_g2_edges++;
-        #(period_ns / 2.0);
-      end
+      #(clock_origin + 2.0 - $realtime);
+      do
+        for (int phase = 0; phase < 4; phase++) begin
+          if (phase == 0)
+            drive_on_gen2 = drive_gen2;
+          pclk_g2 = phase % 2 == 0;
+          pclk_g1 = phase < 2;
+          drive_clock = drive_on_gen2 ? pclk_g2 : pclk_g1;
+          if (phase % 2 == 0)
+            pclk_g2_edges++;
+          #(period_ns / 2.0);
+        end
+      while (clock_origin < $realtime);
     end
   end
 
   // emu_stop holds emu_clk low, so that only scan_clk can clock the emulator side
   bit emu_stop = 0;
 
-  initial begin
-    #1.7;
-    forever #10 emu_clk = emu_stop ? 1'b0 : ~emu_clk;
-  end
+  initial
+    forever begin
+      #(clock_origin + 1.7 - $realtime);
+      do
+        #10 emu_clk = emu_stop ? 1'b0 : ~emu_clk;
+      while (emu_clk || clock_origin < $realtime);
+    end
 
   // in test_mode the AHB side runs on scan_clk, so the bus model follows scan_clk there
   bit hclk_from_scan = 0;
 
-  initial begin
-    #0.9;
-    forever #5 if (!hclk_from_scan) hclk = ~hclk;
-  end
+  initial
+    forever begin
+      #(clock_origin + 0.9 - $realtime);
+      do
+        #5 if (!hclk_from_scan) hclk = ~hclk;
+      while (hclk || clock_origin < $realtime);
+    end
 
   always @(scan_clk)
     if (hclk_from_scan)
       hclk = scan_clk;
 
-  initial begin
-    #3.1;
-    forever #10 scan_clk = ~scan_clk;
-  end
+  initial
+    forever begin
+      #(clock_origin + 3.1 - $realtime);
+      do
+        #10 scan_clk = ~scan_clk;
+      while (scan_clk || clock_origin < $realtime);
+    end
 
   // shortest spacing of tx word changes, which bounds lclk's pulses from below
   realtime last_change [PORTS];
@@ -1650,15 +1666,25 @@ module ssa_tb;
 
   // run
   string test_name = "workload";
+  string current_test = "workload";
+  string test_list[$];
+  string failed_tests[$];
   int watchdog_us = 800;
+  int test_checks_from = 0;
+  int test_failures_from = 0;
+  int earlier_fises = 0;
 
+  // the watchdog counts from the start of the current test
   initial begin
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: %s still running after %0d us", test_name, watchdog_us));
+    do
+      #(clock_origin + watchdog_us * 1000.0 - $realtime);
+    while ($realtime < clock_origin + watchdog_us * 1000.0);
+    fail($sformatf("watchdog: %s still running after %0d us", current_test, watchdog_us));
     finish_run();
   end
 
+  // +test=a,b,c runs a, then b, then c, each from power-up
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -1666,8 +1692,40 @@ module ssa_tb;
     void'($value$plusargs("reset_skew=%d", reset_skew));
     void'($value$plusargs("verbose_lane=%d", verbose_lane));
     void'($value$plusargs("verbose_from_ns=%f", verbose_from));
-    power_on();
-    case (test_name)
+    split_names(test_name, test_list);
+    if (test_list.size() == 0)
+      test_list.push_back(test_name);
+    foreach (test_list[i]) begin
+      if (i > 0)
+        restart_bench();
+      current_test = test_list[i];
+      test_checks_from = checks;
+      test_failures_from = failures;
+      power_on();
+      run_test(current_test);
+
+      // a process that the test forked and left running must not reach into the next test
+      disable fork;
+      if (test_list.size() > 1)
+        $display("%s: %0d checks, %0d failures, at %t", current_test, checks - test_checks_from,
+                 failures - test_failures_from, $time);
+      close_test();
+    end
+    finish_run();
+  end
+
+  function automatic void split_names(string list, ref string names[$]);
+    int first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > first)
+          names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":  test_workload();
       "gen1":      test_gen1();
       "overrun":   test_overrun();
@@ -1682,27 +1740,90 @@ module ssa_tb;
       "flush":     test_flush();
       default: begin
         bit known = 0;
-        link_tests(test_name, known);
-        if (!known) replay_tests(test_name, known);
-        if (!known) reset_tests(test_name, known);
-        if (!known) fail($sformatf("unknown test %s", test_name));
+        link_tests(name, known);
+        if (!known) replay_tests(name, known);
+        if (!known) reset_tests(name, known);
+        if (!known) fail($sformatf("unknown test %s", name));
       end
     endcase
-    finish_run();
-  end
+  endtask
+
+  function automatic void close_test();
+    if (failures > test_failures_from)
+      failed_tests.push_back(current_test);
+    test_failures_from = failures;
+  endfunction
+
+  // back to the state at time zero: resets asserted, clocks stopped low, models and bench state
+  // cleared, then the clocks start again from a new origin
+  task automatic restart_bench();
+    lclk_reset_n = 0;
+    emu_reset_n = 0;
+    hresetn = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    emu_stop = 0;
+    hclk_from_scan = 0;
+    drive_gen2 = 0;
+    clock_origin = $ceil($realtime + 2.0 * period_ns) + 50.0;
+    #(clock_origin - 20.0 - $realtime);
+
+    // the models see their port states dropped and clear themselves
+    for (int p = 0; p < PORTS; p++) begin
+      earlier_fises += ports[p].d2h_frames;
+      ports[p] = null;
+    end
+    tag_count = 32;
+
+    // bench state
+    drive_on_gen2 = 0;
+    pclk_g2_edges = 0;
+    shortest_change = 1.0e9;
+    change_watch = 0;
+    lclk_reset_cycles = 0;
+    emu_reset_cycles = 0;
+    lclk_reset_watch = 0;
+    last_wait_cycles = 0;
+    flush_rounds = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      last_change[p] = 0.0;
+      port_frame_open[p] = 0;
+      reset_offered[p] = 0;
+      reset_offered_beat[p] = 'x;
+      reset_beats[p] = 0;
+      reset_closing[p] = 0;
+    end
+
+    // bus model, which a stopped process may have left mid-transfer
+    u_ahb.busy = 0;
+    u_ahb.wait_cycles = 0;
+    u_ahb.wait_limit = 24;
+    u_ahb.idle();
+    #(clock_origin - $realtime);
+  endtask
 
   always @(posedge hclk)
     if (failures >= 40 && !finished)
       finish_run();
 
   task automatic finish_run();
+    int fises;
+    string failed;
     if (finished)
       return;
     finished = 1;
+    fises = earlier_fises;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] != null)
+        fises += ports[p].d2h_frames;
     $display("%s: %0d checks, %0d failures, %0d FISes to the emulator, at %t", test_name, checks, failures,
-             ports[0].d2h_frames + ports[1].d2h_frames + ports[2].d2h_frames + ports[3].d2h_frames, $time);
+             fises, $time);
     if (failures > 0) begin
-      $display("BENCH FAIL %s", test_name);
+      close_test();
+      foreach (failed_tests[i])
+        failed = i == 0 ? failed_tests[i] : {failed, ",", failed_tests[i]};
+      $display("BENCH FAIL %s", failed_tests.size() ? failed : test_name);
       $error("%0d checks failed", failures);
     end else begin
       $display("BENCH PASS");

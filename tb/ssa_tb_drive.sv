@@ -99,7 +99,7 @@ module ssa_tb_drive #(
   bit write_queued[$];
   bit identify_pending = 0;
 
-  initial begin
+  function automatic void start();
     rx_data = 16'h0000;
     rx_k = 2'b00;
     rx_status = 4'h0;
@@ -108,9 +108,92 @@ module ssa_tb_drive #(
     random_seed = 32'h5EED_0000 + LANE * 977;
     last_primitive = 32'h0;
     host_primitive = 32'h0;
-    wait (ports[LANE] != null);
-    port = ports[LANE];
+  endfunction
+
+  // the bench drops the port states between the tests of a run, and this model then starts afresh
+  initial begin
+    start();
+    forever begin
+      wait (ports[LANE] != null);
+      port = ports[LANE];
+      wait (ports[LANE] != port);
+      clear();
+    end
   end
+
+  function automatic void clear();
+    port = null;
+    word_index = 0;
+
+    // phy
+    cominit_seen = 0;
+    comwake_seen = 0;
+    decode_error_left = 0;
+    unlock_left = 0;
+    unlock_wait = 0;
+    unlock_pending = 0;
+    error_word = -1;
+
+    // receive
+    first_word = '0;
+    first_k = '0;
+    first_word_index = 0;
+    have_first = 0;
+    cont_active = 0;
+    align_run = 0;
+    previous_primitive = '0;
+    host_primitive_index = 0;
+    xrdy_received_index = -1;
+    last_align_index = 0;
+    receiving = 0;
+    receive_done = 0;
+    receive_aborted = 0;
+    receive_scrambler = '0;
+    receive_dwords.delete();
+
+    // transmit
+    send_dword = '0;
+    send_primitive = 0;
+    second_word = 0;
+    repeat_count = 0;
+    align_counter = 0;
+    frame = null;
+    sent_expectation = null;
+    data_index = 0;
+    send_scrambler = '0;
+    send_crc = '0;
+    run_on_left = 0;
+    holding_for_adapter = 0;
+    own_hold_left = 0;
+    own_hold_answered = 0;
+    own_hold_active = 0;
+    own_hold_slots = 0;
+    hold_start_index = 0;
+    xrdy_index = 0;
+    xrdy_first = 0;
+    gap_left = 0;
+    align_pending = 0;
+    eof_aligns = 0;
+    wtrm_wait = 0;
+
+    // host frames and commands
+    host_hold_at = 0;
+    host_hold_length = 0;
+    host_hold_done = 0;
+    host_sync_at = 0;
+    host_error = 0;
+    response_wait = 0;
+    answer = '0;
+    rrdy_pending = 0;
+    rrdy_wait = 0;
+    rrdy_hold_left = 0;
+    rrdy_started_index = -1;
+    write_remaining.delete();
+    write_tag.delete();
+    write_queued.delete();
+    identify_pending = 0;
+    start();
+  endfunction
 
   function automatic int random_below(int limit);
     return int'(next_random(random_seed) % 32'(limit));

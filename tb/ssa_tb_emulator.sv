@@ -26,14 +26,29 @@ module ssa_tb_emulator #(
   bit beat_taken = 0;
   bit reset_pulse = 0;
 
-  initial begin
+  function automatic void start();
     h2d_data = 32'h0;
     h2d_valid = 0;
     h2d_last = 0;
     d2h_ready = 0;
     random_seed = 32'hE0E0_0001 + PORT * 7919;
-    wait (ports[PORT] != null);
-    port = ports[PORT];
+  endfunction
+
+  // the bench drops the port states between the tests of a run, and this model then starts afresh
+  initial begin
+    start();
+    forever begin
+      wait (ports[PORT] != null);
+      port = ports[PORT];
+      wait (ports[PORT] != port);
+      port = null;
+      sending = null;
+      send_index = 0;
+      receive_dwords.delete();
+      beat_taken = 0;
+      reset_pulse = 0;
+      start();
+    end
   end
 
   function automatic int random_below(int limit);
