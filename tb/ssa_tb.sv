@@ -1673,6 +1673,7 @@ module ssa_tb;
   int test_checks_from = 0;
   int test_failures_from = 0;
   int earlier_fises = 0;
+  bit test_stopped = 0;
 
   // the watchdog counts from the start of the current test
   initial begin
@@ -1701,8 +1702,14 @@ module ssa_tb;
       current_test = test_list[i];
       test_checks_from = checks;
       test_failures_from = failures;
-      power_on();
-      run_test(current_test);
+      test_stopped = 0;
+      fork
+        begin
+          power_on();
+          run_test(current_test);
+        end
+        wait (test_stopped);
+      join_any
 
       // a process that the test forked and left running must not reach into the next test
       disable fork;
@@ -1803,9 +1810,10 @@ module ssa_tb;
     #(clock_origin - $realtime);
   endtask
 
+  // a test ends at its 40th failure, and the run goes on with the next
   always @(posedge hclk)
-    if (failures >= 40 && !finished)
-      finish_run();
+    if (failures - test_failures_from >= 40)
+      test_stopped = 1;
 
   task automatic finish_run();
     int fises;
