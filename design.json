@@ -103,13 +103,12 @@
       "+test=overrun",
       "+test=hold",
       "+test=ncq",
-      "+test=writes",
+      "+test=writes,rate",
       "+test=full",
       "+test=resets",
       "+test=cut",
-      "+test=rate",
-      "+test=registers",
-      "+test=flush"
+      "+test=registers,flush",
+      "+test=link_loss,link_disable,fifo_full_end,eof_decode_error,escape_handshake"
     ],
     "timescale": "1ns/1ps"
   },
