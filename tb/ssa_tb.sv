@@ -1776,11 +1776,10 @@ module ssa_tb;
     clock_origin = $ceil($realtime + 2.0 * period_ns) + 50.0;
     #(clock_origin - 20.0 - $realtime);
 
-    // the models see their port states dropped and clear themselves
-    for (int p = 0; p < PORTS; p++) begin
+    // port states and models
+    for (int p = 0; p < PORTS; p++)
       earlier_fises += ports[p].d2h_frames;
-      ports[p] = null;
-    end
+    drop_ports();
     tag_count = 32;
 
     // bench state

@@ -110,13 +110,12 @@ module ssa_tb_drive #(
     host_primitive = 32'h0;
   endfunction
 
-  // the bench drops the port states between the tests of a run, and this model then starts afresh
   initial begin
     start();
     forever begin
       wait (ports[LANE] != null);
       port = ports[LANE];
-      wait (ports[LANE] != port);
+      @(ports_dropped);
       clear();
     end
   end

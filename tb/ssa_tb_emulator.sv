@@ -34,13 +34,12 @@ module ssa_tb_emulator #(
     random_seed = 32'hE0E0_0001 + PORT * 7919;
   endfunction
 
-  // the bench drops the port states between the tests of a run, and this model then starts afresh
   initial begin
     start();
     forever begin
       wait (ports[PORT] != null);
       port = ports[PORT];
-      wait (ports[PORT] != port);
+      @(ports_dropped);
       port = null;
       sending = null;
       send_index = 0;

@@ -351,6 +351,16 @@ package ssa_tb_pkg;
       ports[p] = new(p);
   endfunction
 
+  // Between the tests of a run the models wait on this event and then clear themselves. An event
+  // costs nothing meanwhile, where a wait on the handles would be evaluated at every step.
+  event ports_dropped;
+
+  task automatic drop_ports();
+    for (int p = 0; p < PORTS; p++)
+      ports[p] = null;
+    -> ports_dropped;
+  endtask
+
   // fis builders
   function automatic ssa_frame make_frame(string name, logic [31:0] dwords[$]);
     ssa_frame frame;
