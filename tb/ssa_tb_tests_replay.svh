@@ -130,10 +130,11 @@
     end
   endtask
 
-  // Replay pace at Gen1 with a ready 50 MHz stream. Gen1 line rate needs a little over 0.5 dwords
-  // per lclk cycle once the Data FIS header beats are added, and the pace is given as about 0.53,
-  // so 0.52 is taken as the floor. Each port drains a stored 1300-dword FIS, and the pace is
-  // timed over dwords 128 to 1280, clear of the start and of the last page.
+  // Replay pace at Gen1 with a ready 50 MHz stream, which takes at most 0.67 dwords per lclk
+  // cycle. A drive sends at most one dword per two lclk cycles, so replay must stay above 0.5
+  // with some margin for line rate to hold, and the floor is 0.52. Each port drains a stored
+  // 1300-dword FIS, and the pace is timed over dwords 128 to 1280, clear of the start and of the
+  // last page.
   localparam int DRAIN_FROM = 128;
   localparam int DRAIN_TO = 1280;
   localparam real DRAIN_FLOOR = 0.52;
