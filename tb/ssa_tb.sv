@@ -1705,7 +1705,8 @@ module ssa_tb;
       test_stopped = 0;
       fork
         begin
-          power_on();
+          if (!reset_test_powers_on(current_test))
+            power_on();
           run_test(current_test);
         end
         wait (test_stopped);
