@@ -158,6 +158,250 @@
     finish_checks();
   endtask
 
+  // crossings: each domain's registers change only at its own clock edges
+  realtime emu_edge_time = -1.0;
+  realtime lclk_edge_time = -1.0;
+  bit crossing_watch = 0;
+  int emu_side_changes = 0;
+  int lclk_side_changes = 0;
+  bit crossing_reported [string];
+
+  always @(posedge emu_clk)
+    emu_edge_time = $realtime;
+
+  // every pclk_g1 rise is also a pclk_g2 rise, so this covers lclk at both rates
+  always @(posedge pclk_g2)
+    lclk_edge_time = $realtime;
+
+  function automatic void crossing_fault(int p, string name, string clock, realtime last_edge);
+    string key;
+    key = $sformatf("%0d %s", p, name);
+    if (crossing_reported.exists(key))
+      return;
+    crossing_reported[key] = 1;
+    fail($sformatf("port %0d: %s changed %.3f ns after the last %s edge, with lclk_reset_n %b and emu_reset_n %b",
+                   p, name, $realtime - last_edge, clock, lclk_reset_n, emu_reset_n));
+  endfunction
+
+  function automatic void emu_side_change(int p, string name);
+    if (!crossing_watch)
+      return;
+    emu_side_changes++;
+    if ($realtime != emu_edge_time && emu_reset_n === 1'b1)
+      crossing_fault(p, name, "emu_clk", emu_edge_time);
+  endfunction
+
+  function automatic void lclk_side_change(int p, string name);
+    if (!crossing_watch)
+      return;
+    lclk_side_changes++;
+    if ($realtime != lclk_edge_time && lclk_reset_n === 1'b1)
+      crossing_fault(p, name, "lclk", lclk_edge_time);
+  endfunction
+
+  // The emulator outputs are watched at the pins. The lclk side has no pin of its own that shows
+  // a change between its edges, so its FIFO halves and bridge outputs are watched inside the design.
+  for (genvar n = 0; n < PORTS; n++) begin : g_crossing_watch
+    always @(fis_h2d_ready[n])
+      emu_side_change(n, "fis_h2d_ready");
+    always @(fis_h2d_status_valid[n] or fis_h2d_status[n])
+      emu_side_change(n, "fis_h2d_status");
+    always @(fis_d2h_valid[n] or fis_d2h_last[n] or fis_d2h_error[n] or fis_d2h_data[n])
+      emu_side_change(n, "the d2h output");
+    always @(dut.g_port[n].u_d2h_bridge.u_fifo.read_valid)
+      emu_side_change(n, "the d2h FIFO's read_valid");
+    always @(dut.g_port[n].u_h2d_bridge.u_data_fifo.write_ready)
+      emu_side_change(n, "the h2d FIFO's write_ready");
+    always @(dut.g_port[n].u_h2d_bridge.u_status_fifo.read_valid)
+      emu_side_change(n, "the status FIFO's read_valid");
+
+    always @(dut.g_port[n].u_d2h_bridge.d2h_ready or dut.g_port[n].u_d2h_bridge.emu_flush)
+      lclk_side_change(n, "d2h_ready or emu_flush");
+    always @(dut.g_port[n].u_d2h_bridge.u_fifo.write_ready)
+      lclk_side_change(n, "the d2h FIFO's write_ready");
+    always @(dut.g_port[n].u_h2d_bridge.tx_valid or dut.g_port[n].u_h2d_bridge.tx_abort)
+      lclk_side_change(n, "tx_valid or tx_abort");
+    always @(dut.g_port[n].u_h2d_bridge.u_data_fifo.read_valid)
+      lclk_side_change(n, "the h2d FIFO's read_valid");
+    always @(dut.g_port[n].u_h2d_bridge.u_status_fifo.write_ready)
+      lclk_side_change(n, "the status FIFO's write_ready");
+  end
+
+  // emulator reset at a point of the lclk cycle, with replay on every port and a host frame
+  // that the drive holds on port 1, so that its FIFO is full
+  task automatic emu_reset_round(int round, realtime offset, realtime length);
+    realtime limit;
+    int low_cycles;
+    bit placed;
+    logic [31:0] lost;
+    logic [31:0] abandoned;
+
+    ports[0].ready_percent = 100;
+    ports[2].ready_percent = 50;
+    ports[3].ready_percent = 70;
+    read_fpdma(0, 1 + round, 8);
+    write_dma(1, 4);
+    read_fpdma(2, 1 + round, 8);
+    read_fpdma(3, 1 + round, 2);
+    wait_for_type(1, FIS_DMA_ACTIVATE, 200);
+    ports[1].long_hold_at = 40;
+    ports[1].long_hold_length = 200;
+    host_data(1, 2048);
+
+    limit = $realtime + 100000.0;
+    low_cycles = 0;
+    placed = 0;
+    while (!placed && $realtime < limit) begin
+      @(posedge emu_clk);
+      low_cycles = ports[1].h2d_current_begun && fis_h2d_ready[1] === 1'b0 ? low_cycles + 1 : 0;
+      placed = low_cycles >= 4 && ports[0].d2h_open && ports[2].d2h_open;
+      for (int p = 0; p < PORTS; p++)
+        if (p != 1 && ports[p].expect_status.size())
+          placed = 0;
+    end
+    check(placed, $sformatf("emulator reset %0d: traffic not in place", round));
+    ports[1].long_hold_at = -1;
+
+    @(posedge pclk_g2);
+    #(offset);
+    emu_reset_n = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].epoch++;
+      ports[p].d2h_resync = ports[p].expect_d2h.size() > 0;
+      ports[p].d2h_open = 0;
+      ports[p].host_tx.delete();
+      ports[p].expect_status.delete();
+    end
+    #(length);
+    emu_reset_n = 1;
+
+    // the write finishes with its data sent again, and every port replays a new read
+    repeat (3) @(posedge emu_clk);
+    host_data(1, 2048);
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].ready_percent = 100;
+      read_fpdma(p, (5 + round) % tag_count, 2);
+    end
+    wait_quiet(300);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_register(p, REG_LOST), lost);
+      reg_read(port_register(p, REG_ABANDONED), abandoned);
+      check(32'(ports[p].d2h_skipped) == lost[15:0] + abandoned[15:0],
+            $sformatf("emulator reset %0d: port %0d skipped %0d FISes in all, LOST %0d, ABANDONED %0d", round, p,
+                      ports[p].d2h_skipped, lost[15:0], abandoned[15:0]));
+      check_counters(p);
+    end
+  endtask
+
+  task automatic test_reset_emu_crossing();
+    start_links(1);
+    crossing_watch = 1;
+    emu_reset_round(0, period_ns - 0.05, 1.0);
+    emu_reset_round(1, 0.05, 40.0);
+    emu_reset_round(2, 0.4 * period_ns, 600.0);
+    emu_reset_round(3, period_ns - 0.05, 0.02);
+    crossing_watch = 0;
+    check(lclk_side_changes > 0 && emu_side_changes > 0, "crossing watch saw no changes");
+    finish_checks();
+  endtask
+
+  // lclk reset at a point of the emu_clk cycle, in mid-traffic both ways
+  task automatic lclk_reset_round(int round);
+    realtime limit;
+    bit placed;
+    bit error;
+    logic [31:0] data;
+
+    ports[0].ready_percent = 100;
+    read_fpdma(0, 1, 8);
+    write_dma(1, 4);
+    read_dma(2, 1);
+    read_fpdma(3, 2, 2);
+    wait_for_type(1, FIS_DMA_ACTIVATE, 200);
+    host_data(1, 2048);
+
+    limit = $realtime + 100000.0;
+    placed = 0;
+    while (!placed && $realtime < limit) begin
+      @(negedge emu_clk);
+      #0.1;
+      case (round)
+        0: placed = ports[1].h2d_current != null && ports[1].h2d_current.fis_type() == FIS_DATA &&
+                    fis_h2d_valid[1] === 1'b1 && fis_h2d_last[1] === 1'b1 && fis_h2d_ready[1] === 1'b1;
+        1: placed = ports[0].d2h_dwords > 300 && ports[0].d2h_open && fis_d2h_valid[0] === 1'b1 &&
+                    fis_d2h_ready[0] === 1'b1;
+        default: placed = ports[0].d2h_dwords > 300 && ports[0].d2h_open && ports[1].h2d_current_begun;
+      endcase
+    end
+    check(placed, $sformatf("lclk reset %0d: traffic not in place", round));
+
+    // just before the edge that takes the beat, or at a point after an edge
+    case (round)
+      0, 1: #(9.85);
+      2: begin
+        @(posedge emu_clk);
+        #7.3;
+      end
+      default: begin
+        @(posedge emu_clk);
+        #0.05;
+      end
+    endcase
+    lclk_reset_enter();
+
+    // The drive can take the zero words of the idle pins for a data dword before it sees rx_locked
+    // fall, so its check for data outside a frame is dropped from the reset on.
+    for (int p = 0; p < PORTS; p++)
+      ports[p].link_active = 0;
+    repeat (60) @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].clear_counts();
+      check(!port_frame_open[p], $sformatf("lclk reset %0d: port %0d's d2h frame still open after 60 emu_clk cycles",
+                                           round, p));
+    end
+
+    lclk_reset_leave();
+    poll(REG_RESET_STATUS, 32'h1, 32'h0, 50, "lclk side out of reset");
+    lclk_reset_watch = 0;
+    poll(REG_RATE_STATUS, 32'h3, 32'h2, 50, "Gen1 after the lclk reset");
+    set_drive_rate(0);
+    start_links(1);
+    limit = $realtime + 100000.0;
+    while ((ports[0].abort_mode || ports[1].abort_mode || ports[2].abort_mode || ports[3].abort_mode) &&
+           $realtime < limit)
+      @(posedge emu_clk);
+    repeat (200) @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      while (ports[p].expect_d2h.size() && ports[p].expect_d2h[0].epoch < ports[p].epoch)
+        void'(ports[p].expect_d2h.pop_front());
+      ports[p].d2h_abort_allowed = 0;
+      check(!ports[p].abort_mode && ports[p].aborts_seen == ports[p].abort_target,
+            $sformatf("lclk reset %0d: port %0d reported %0d host frames aborted, %0d owed", round, p,
+                      ports[p].aborts_seen, ports[p].abort_target));
+    end
+
+    // traffic after the reset
+    write_dma(1, 4);
+    wait_for_type(1, FIS_DMA_ACTIVATE, 200);
+    host_data(1, 2048);
+    for (int p = 0; p < PORTS; p++)
+      read_fpdma(p, 6, 2);
+    wait_quiet(300);
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
+  endtask
+
+  task automatic test_reset_lclk_crossing();
+    crossing_watch = 1;
+    for (int round = 0; round < 4; round++) begin
+      start_links(1);
+      lclk_reset_round(round);
+    end
+    crossing_watch = 0;
+    check(emu_side_changes > 0, "crossing watch saw no changes");
+    finish_checks();
+  endtask
+
   task automatic reset_tests(input string name, output bit known);
     known = 1;
     case (name)
@@ -168,6 +412,14 @@
       "reset_switch_pins": begin
         reset_limit(name, 300);
         test_reset_switch_pins();
+      end
+      "reset_emu_crossing": begin
+        reset_limit(name, 1500);
+        test_reset_emu_crossing();
+      end
+      "reset_lclk_crossing": begin
+        reset_limit(name, 1500);
+        test_reset_lclk_crossing();
       end
       default: known = 0;
     endcase
