@@ -402,6 +402,95 @@
     finish_checks();
   endtask
 
+  // an lclk-side access cut by the lclk reset, asserted lead ns before data-phase edge number position
+  task automatic ahb_cut(bit is_write, logic [11:0] address, int position, realtime lead);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    logic [1:0] prior;
+    logic [1:0] response;
+    int waits;
+    string access;
+    access = $sformatf("%s %03h with the lclk reset %.2f ns before data-phase edge %0d", is_write ? "write" : "read",
+                       address, lead, position);
+    fork
+      begin
+        @(negedge hclk);
+        u_ahb.access(is_write, address, 32'h0000_000E, data, error, completed);
+      end
+      begin
+        @(posedge hclk iff (ahb_sel === 1'b1 && ahb_trans[1] === 1'b1 && ahb_readyout === 1'b1));
+        repeat (position - 1) @(posedge hclk);
+        #(10.0 - lead);
+        prior = {ahb_readyout, ahb_resp};
+        lclk_reset_enter();
+        #(lead + 0.2);
+        response = {ahb_readyout, ahb_resp};
+        check(prior === 2'b00, $sformatf("%s: HREADYOUT %b HRESP %b before the reset, expected a wait cycle", access,
+                                          prior[1], prior[0]));
+        if (lead < 1.0)
+          check(response === prior, $sformatf("%s: HREADYOUT %b HRESP %b after that edge, expected no change", access,
+                                               response[1], response[0]));
+
+        // wait cycles, then exactly two cycles of ERROR
+        waits = 0;
+        while (response === 2'b00 && waits < 16) begin
+          @(posedge hclk);
+          #0.2;
+          response = {ahb_readyout, ahb_resp};
+          waits++;
+        end
+        check(response === 2'b01, $sformatf("%s: HREADYOUT %b HRESP %b after %0d wait cycles, expected the first ERROR cycle",
+                                            access, response[1], response[0], waits));
+        @(posedge hclk);
+        #0.2;
+        response = {ahb_readyout, ahb_resp};
+        check(response === 2'b11, $sformatf("%s: HREADYOUT %b HRESP %b, expected the second ERROR cycle", access,
+                                            response[1], response[0]));
+      end
+    join
+    check(completed && error, $sformatf("%s: ended %s", access, error ? "ERROR" : "OKAY"));
+
+    #100.0;
+    lclk_reset_leave();
+    poll(REG_RESET_STATUS, 32'h1, 32'h0, 50, "lclk side out of reset");
+    lclk_reset_watch = 0;
+    if (is_write)
+      reg_expect(address, 32'hF, 32'h2, $sformatf("after the %s", access));
+  endtask
+
+  task automatic test_reset_ahb_error();
+    logic [31:0] data;
+    int write_waits;
+    int read_waits;
+
+    // shortest handshakes, so that every edge swept lies inside the data phase
+    write_waits = 100;
+    read_waits = 100;
+    for (int i = 0; i < 6; i++) begin
+      reg_write(port_register(0, REG_CONTROL), 32'h2);
+      if (last_wait_cycles < write_waits)
+        write_waits = last_wait_cycles;
+      reg_read(port_register(0, REG_STATUS), data);
+      if (last_wait_cycles < read_waits)
+        read_waits = last_wait_cycles;
+      repeat (3) @(posedge pclk_g1);
+    end
+    $display("ahb error: shortest handshakes %0d wait cycles for a write, %0d for a read", write_waits, read_waits);
+    check(write_waits >= 3 && read_waits >= 3, "handshakes too short to sweep");
+
+    for (int position = 1; position < write_waits; position++)
+      ahb_cut(1, port_register(0, REG_CONTROL), position, 0.05);
+    for (int position = 1; position < read_waits; position++)
+      ahb_cut(0, port_register(0, REG_STATUS), position, 0.05);
+    ahb_cut(1, port_register(2, REG_CONTROL), write_waits - 1, 4.0);
+
+    // the first access after the reset is served
+    reg_write(port_register(0, REG_CONTROL), 32'hE);
+    reg_expect(port_register(0, REG_CONTROL), 32'hF, 32'hE, "CONTROL_0 after the cut accesses");
+    finish_checks();
+  endtask
+
   task automatic reset_tests(input string name, output bit known);
     known = 1;
     case (name)
@@ -420,6 +509,10 @@
       "reset_lclk_crossing": begin
         reset_limit(name, 1500);
         test_reset_lclk_crossing();
+      end
+      "reset_ahb_error": begin
+        reset_limit(name, 300);
+        test_reset_ahb_error();
       end
       default: known = 0;
     endcase
