@@ -261,14 +261,15 @@ module ssa_tb;
       while (scan_clk || clock_origin < $realtime);
     end
 
-  // shortest spacing of tx word changes, which bounds lclk's pulses from below
+  // Shortest spacing of tx word changes, which bounds lclk's pulses from below. The lclk reset
+  // clears the port registers at once, so a change in reset is no lclk pulse.
   realtime last_change [PORTS];
   realtime shortest_change = 1.0e9;
   bit change_watch = 0;
 
   for (genvar n = 0; n < PORTS; n++) begin : g_watch
     always @(phy_tx_data[n] or phy_tx_k[n]) begin
-      if (change_watch && last_change[n] > 0.0) begin
+      if (change_watch && lclk_reset_n === 1'b1 && last_change[n] > 0.0) begin
         if ($realtime - last_change[n] < shortest_change)
           shortest_change = $realtime - last_change[n];
         if ($realtime - last_change[n] < 0.99 * period_ns)
