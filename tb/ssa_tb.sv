@@ -284,13 +284,16 @@ module ssa_tb;
   int lclk_reset_cycles = 0;
   int emu_reset_cycles = 0;
 
-  // d2h beats while the lclk side is in reset: the beat already offered, then one closing beat
+  // D2h beats while the lclk side is in reset: the beat already offered, then one closing beat.
+  // The emulator half learns of the reset through a two-flop synchronizer, so up to two entries
+  // already in it may still be loaded behind the offered beat.
   bit lclk_reset_watch = 0;
   bit port_frame_open [PORTS];
   bit reset_offered [PORTS];
   logic [33:0] reset_offered_beat [PORTS];
   int reset_beats [PORTS];
   int reset_closing [PORTS];
+  int reset_stream [PORTS];
 
   always @(posedge emu_clk) begin
     lclk_reset_cycles = lclk_reset_n ? 0 : lclk_reset_cycles + 1;
@@ -318,6 +321,9 @@ module ssa_tb;
       reset_beats[p]++;
     end else if (port_frame_open[p] && reset_closing[p] == 0 && beat === {2'b11, 32'h0}) begin
       reset_closing[p]++;
+      reset_beats[p]++;
+    end else if (reset_closing[p] == 0 && reset_stream[p] < 2) begin
+      reset_stream[p]++;
       reset_beats[p]++;
     end else begin
       fail($sformatf("port %0d: d2h beat %0d in emu_clk cycle %0d of the lclk reset: data %08h last %b error %b; expected %s",
@@ -1069,6 +1075,7 @@ module ssa_tb;
       reset_offered_beat[p] = {fis_d2h_error[p], fis_d2h_last[p], fis_d2h_data[p]};
       reset_beats[p] = 0;
       reset_closing[p] = 0;
+      reset_stream[p] = 0;
       ports[p].epoch++;
       ports[p].d2h_abort_allowed = 1;
       ports[p].drive_tx.delete();
