@@ -464,6 +464,8 @@
       end
     join
     check(completed && (error || okay_allowed), $sformatf("%s: ended %s", access, error ? "ERROR" : "OKAY"));
+    if (completed && !error)
+      $display("ahb error: %s ended OKAY, its acknowledge already crossing", access);
 
     #100.0;
     lclk_reset_leave();
