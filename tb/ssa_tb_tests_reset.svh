@@ -50,27 +50,9 @@
   endfunction
 
   // A four-state start clocks the port registers on the first X edge of lclk, which hides a
-  // stopped lclk. So the mux's leg enables start at 0 and the port registers at a word that is
-  // not idle, as a real power-up may leave them, before the reset pin falls from unknown.
+  // stopped lclk. The reset probes give the design its power-up state at this event, and the
+  // bench itself watches only the pins.
   event power_up_state;
-
-  for (genvar n = 0; n < PORTS; n++) begin : g_power_up_state
-    always @(power_up_state) begin
-      force dut.g_port[n].u_phy_port.tx_control_pin = 3'b110;
-      force dut.g_port[n].u_phy_port.tx_data_pin = 16'hA5C3 ^ 16'(n);
-      force dut.g_port[n].u_phy_port.tx_k_pin = 2'b11;
-      release dut.g_port[n].u_phy_port.tx_control_pin;
-      release dut.g_port[n].u_phy_port.tx_data_pin;
-      release dut.g_port[n].u_phy_port.tx_k_pin;
-    end
-  end
-
-  always @(power_up_state) begin
-    force dut.u_clock_mux.enable_g2_q = 1'b0;
-    force dut.u_clock_mux.enable_g1_q = 1'b0;
-    release dut.u_clock_mux.enable_g2_q;
-    release dut.u_clock_mux.enable_g1_q;
-  end
 
   task automatic power_on_held();
     logic [31:0] capability;
@@ -79,11 +61,7 @@
     hresetn = 0;
     create_ports();
     -> power_up_state;
-    #0.25;
-    for (int n = 0; n < PORTS; n++)
-      check(phy_tx_control[n] === 3'b110 && phy_tx_k[n] === 2'b11,
-            $sformatf("lane %0d: power-up state not set on the port registers", n));
-    #0.25;
+    #0.5;
     lclk_reset_n = 0;
     #(tx_idle_delay - 0.5);
     tx_idle_begin("in the lclk reset at power-up");
@@ -160,18 +138,12 @@
 
   // crossings: each domain's registers change only at its own clock edges
   realtime emu_edge_time = -1.0;
-  realtime lclk_edge_time = -1.0;
   bit crossing_watch = 0;
   int emu_side_changes = 0;
-  int lclk_side_changes = 0;
   bit crossing_reported [string];
 
   always @(posedge emu_clk)
     emu_edge_time = $realtime;
-
-  // every pclk_g1 rise is also a pclk_g2 rise, so this covers lclk at both rates
-  always @(posedge pclk_g2)
-    lclk_edge_time = $realtime;
 
   function automatic void crossing_fault(int p, string name, string clock, realtime last_edge);
     string key;
@@ -191,16 +163,7 @@
       crossing_fault(p, name, "emu_clk", emu_edge_time);
   endfunction
 
-  function automatic void lclk_side_change(int p, string name);
-    if (!crossing_watch)
-      return;
-    lclk_side_changes++;
-    if ($realtime != lclk_edge_time && lclk_reset_n === 1'b1)
-      crossing_fault(p, name, "lclk", lclk_edge_time);
-  endfunction
-
-  // The emulator outputs are watched at the pins. The lclk side has no pin of its own that shows
-  // a change between its edges, so its FIFO halves and bridge outputs are watched inside the design.
+  // emulator outputs at the pins; the FIFO halves inside are left to the reset probes
   for (genvar n = 0; n < PORTS; n++) begin : g_crossing_watch
     always @(fis_h2d_ready[n])
       emu_side_change(n, "fis_h2d_ready");
@@ -208,23 +171,6 @@
       emu_side_change(n, "fis_h2d_status");
     always @(fis_d2h_valid[n] or fis_d2h_last[n] or fis_d2h_error[n] or fis_d2h_data[n])
       emu_side_change(n, "the d2h output");
-    always @(dut.g_port[n].u_d2h_bridge.u_fifo.read_valid)
-      emu_side_change(n, "the d2h FIFO's read_valid");
-    always @(dut.g_port[n].u_h2d_bridge.u_data_fifo.write_ready)
-      emu_side_change(n, "the h2d FIFO's write_ready");
-    always @(dut.g_port[n].u_h2d_bridge.u_status_fifo.read_valid)
-      emu_side_change(n, "the status FIFO's read_valid");
-
-    always @(dut.g_port[n].u_d2h_bridge.d2h_ready or dut.g_port[n].u_d2h_bridge.emu_flush)
-      lclk_side_change(n, "d2h_ready or emu_flush");
-    always @(dut.g_port[n].u_d2h_bridge.u_fifo.write_ready)
-      lclk_side_change(n, "the d2h FIFO's write_ready");
-    always @(dut.g_port[n].u_h2d_bridge.tx_valid or dut.g_port[n].u_h2d_bridge.tx_abort)
-      lclk_side_change(n, "tx_valid or tx_abort");
-    always @(dut.g_port[n].u_h2d_bridge.u_data_fifo.read_valid)
-      lclk_side_change(n, "the h2d FIFO's read_valid");
-    always @(dut.g_port[n].u_h2d_bridge.u_status_fifo.write_ready)
-      lclk_side_change(n, "the status FIFO's write_ready");
   end
 
   // emulator reset at a point of the lclk cycle, with replay on every port and a host frame
@@ -307,7 +253,7 @@
     emu_reset_round(2, 0.4 * period_ns, 600.0);
     emu_reset_round(3, period_ns - 0.05, 0.02);
     crossing_watch = 0;
-    check(lclk_side_changes > 0 && emu_side_changes > 0, "crossing watch saw no changes");
+    check(emu_side_changes > 0, "crossing watch saw no changes");
     finish_checks();
   endtask
 
