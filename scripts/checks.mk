@@ -20,7 +20,7 @@ HOLD_LOG ?=
 
 .PHONY: checks checks-bad check-x check-x-layout check-x-rtl check-x-bad check-scan check-scan-bad \
   check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-clock-tree-pending-bad \
-  check-hold check-hold-bad check-slack-bad
+  check-hold check-hold-bad check-slack-bad check-reset-probes
 
 checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold
 
@@ -108,3 +108,7 @@ check-slack-bad:
 	scripts/ci_slack.py tests/cases/slack_bad/timing.txt tests/cases/slack_bad/pending --hold \
 	  | tee $(CHECKS_BUILD)/slack_bad_row.txt; \
 	  test $${PIPESTATUS[0]} -ne 0 && grep -q '^FAIL the row harleston_ssa:slack names no item' $(CHECKS_BUILD)/slack_bad_row.txt
+
+# reset tests with probes inside the design, on the RTL
+check-reset-probes:
+	scripts/reset_probe_check.py --build $(CHECKS_BUILD)/reset_probes --rtl $(CHECK_RTL)
