@@ -22,7 +22,7 @@ HOLD_LOG ?=
   check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-clock-tree-pending-bad \
   check-hold check-hold-bad check-slack-bad check-reset-probes
 
-checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold
+checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold check-reset-probes
 
 checks-bad: check-x-bad check-scan-bad check-rate-bad check-clock-tree-bad check-clock-tree-pending-bad check-hold-bad
 

@@ -93,6 +93,7 @@ own_check check-x-layout x_check
 own_check check-scan scan_shift
 own_check check-rate rate_switch
 own_check check-hold hold_bound
+own_check check-reset-probes reset_probes
 
 # the clock-tree check reads its rows by group and figure itself
 make check-clock-tree CLOCK_TREE_PENDING=signoff/pending
