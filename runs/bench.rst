@@ -134,3 +134,79 @@ With the discard of the rest of the FIS under replay taken out, both runs failed
 Not reached: a discarded Data FIS whose walk ends while its last reads are in flight. Its end
 waits for the tail page's free, which in every trace came later than the last read's return, so the
 third copy, which ends the FIS without waiting for outstanding reads, passed both runs.
+
+Directed tests of the port defects
+----------------------------------
+
+Nine defects at the ports were mended together: frame ends lost at a link loss, at link_enable 0
+and at a full receive FIFO, a frame whose EOFp was lost to a decode error left unanswered, stale
+handshakes after the adapter's own SYNC escape, FISes left queued by an emulator reset, the Gen1
+replay rate, PHY pins without a reset of their own, and FIFO halves and the AHB state machine
+reset across domains. Each has a directed test written from the specification by someone other
+than the author of its mend. The twelve runs of the sign-off's bench are its limit, so a run may
+now name several tests (``+test=a,b,c``), which run one after another from power-up in one
+simulation, with every model cleared and every process the last test left stopped between them.
+
+Every test below was run in the simulator alone and inside its grouped run, on the RTL of release
+2.4 and on the mended RTL. Each failed on the first and passed on the second:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - First failure on the RTL of release 2.4
+   * - link_loss
+     - ``port 2: data 27 cut by SYNC arrived without error``, then SDB FISes of 3 and 7 dwords
+   * - link_disable
+     - ``port 2: data 50 cut by SYNC arrived without error``, then ``port 2 not quiet after 40 us``
+   * - fifo_full_end
+     - ``port 0: data 300 overrun past the receive FIFO arrived without error`` (165 dwords merged
+       with the next SDB FIS)
+   * - eof_decode_error
+     - ``port 2 not quiet after 40 us`` (the adapter answers WTRMp with R_IPp)
+   * - escape_handshake
+     - ``lane 0: SOF after X_RDY without an R_RDY answer to an X_RDY``
+   * - discard
+     - ``discard 0 (30 ns reset): port 0: 2 of the 3 FISes queued at the reset reached the
+       emulator``, and ``LOST_0 rose by 0, expected 2``, at resets of 30, 170 and 750 ns
+   * - drain
+     - ``drain: port 0 replays 0.490 dwords per lclk cycle at Gen1, floor 0.52`` (0.667 after the
+       mend, the 50 MHz stream's own limit)
+   * - reset_switch_pins
+     - ``lane 0: tx 7b4a k 00 control 000 in the lclk reset 14 ns after the RATE write``
+   * - reset_lclk_crossing
+     - ``port 0: fis_h2d_ready changed 19.950 ns after the last emu_clk edge, with lclk_reset_n 0``
+   * - reset_ahb_error
+     - ``write 100 with the lclk reset 0.05 ns before data-phase edge 2: HREADYOUT 0 HRESP 1 after
+       that edge, expected no change``
+
+Two defects show only inside the design in a four-state simulation. With its registers starting
+unknown, the PHY port takes its reset values at the first unknown lclk edge, so reset_power_pins
+passes on the old RTL in the simulator. The sign-off's two-state build fails it there (control
+000 on every lane), and so does the simulator with registers starting at 0. An emulator reset's
+asynchronous clear of the lclk halves changes no pin. ``make check-reset-probes`` therefore runs
+reset_power_pins, reset_emu_crossing and reset_lclk_crossing with a probe module beside the bench
+(``tb/ssa_tb_reset_probes.sv``, outside the sign-off's bench). It sets a power-up state in the
+port registers and the clock mux and watches the FIFO halves and the bridges for changes between
+their own clock edges. On the RTL of release 2.4 all three fail:
+
+.. code-block:: text
+
+   reset_power_pins       fail
+                          BENCH FAIL 100.0 ns: lane 0: tx a5c3 k 11 control 110 in the lclk reset at power-up, expected 0, 00, 001
+   reset_emu_crossing     fail
+                          BENCH FAIL 6341.3 ns: port 1: the h2d FIFO's read_valid changed 6.616 ns after the last lclk edge, with lclk_reset_n 1 and emu_reset_n 0
+   reset_lclk_crossing    fail
+                          BENCH FAIL 15291.6 ns: port 0: the h2d FIFO's write_ready changed 19.950 ns after the last emu_clk edge, with lclk_reset_n 0 and emu_reset_n 1
+   RESET PROBE CHECK FAIL
+
+On the mended RTL the same check passes, with 23,875 lclk-side and 364 emulator-side changes
+watched in reset_emu_crossing.
+
+Not covered by a directed test: a frame whose SOFp is lost to a decode error (the receiver now
+answers WTRMp with R_ERRp in RX_READY as well; seen only in a simulation of the link pipe alone),
+an emulator reset that meets an inline FIS still being written, a FIS that arrives while a long
+emulator reset is held (it is replayed after the flush), and clock-mux leg enables that power up
+at 1. The drive model can miss a one-dword host SYNCp while it sends its own ALIGN pair, so
+reset_emu_crossing lets port 1's read wait for its write's status after each reset.
