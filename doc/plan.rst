@@ -372,14 +372,15 @@ sequence of beats on the d2h stream. The first beat is dword 0 of the FIS. The l
 A Data FIS is sent as its header dword followed by its payload, which is read from the tag's head
 page at the replay offset (cut-through). Replay reads only dwords counted in the tag's received
 count, which rises with ``wr_done``, when the bank grants the write, and not when the word enters
-the write buffer. Replay reads up to three words ahead. A page is freed once its last read has been
+the write buffer. Replay reads up to two words ahead, and a word that leaves the buffer frees its
+slot for a read asked for in the same cycle. A page is freed once its last read has been
 granted, because the bank then serves that read ahead of any later write to the page. After each
 free the head is looked up again, which takes two cycles.
 
 A dword is sent only once a later dword of the same FIS has been read, or once the FIS's end
 entry is in the order queue. The last payload dword therefore always carries last and the end
 status, even when replay has caught up with the writer. With a ready stream replay sends about
-0.71 dwords per lclk cycle, and a stream at 50 MHz takes 0.33 at Gen2.
+0.56 dwords per lclk cycle, and a stream at 50 MHz takes 0.33 at Gen2.
 
 Store-and-forward would deadlock. Four 8 KB FISes would need 64 pages, and the buffer holds 48.
 

@@ -168,7 +168,10 @@ module ssa_replay_engine #(
   assign two_ready = !offset[0] && (closed ? fis_left >= 12'd2 : available >= 13'd2);
 
   assign read_possible = data_phase && page_valid && !free_req && !rd_valid && one_ready;
-  assign read_request = read_possible && !flushing && {1'b0, outstanding} + {1'b0, buffer_count} < 3'd2;
+  // a word that leaves the buffer in this cycle frees its slot for this request,
+  // since a read returns at least five cycles after it is asked for
+  assign read_request = read_possible && !flushing
+                        && {1'b0, outstanding} + {1'b0, buffer_count} - {2'b0, buffer_pop} < 3'd2;
   assign rd_page = page;
   assign rd_word = offset[6:1];
   assign read_grant = rd_valid && rd_ready;
