@@ -157,7 +157,7 @@ timing:
 	  DB=$(ORFS_RESULTS)/$(STAGE_DB_$(STAGE)) MODE=$$mode CORNER=$$corner STAGE=$(STAGE) \
 	    REPORT=$(FLOW_BUILD)/timing/$(STAGE)_$${mode}_$$corner \
 	    $(PNR_RUN) flow/timing.tcl > $(FLOW_BUILD)/timing/$(STAGE)_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  grep "^result" $(FLOW_BUILD)/timing/$(STAGE)_$${mode}_$$corner.log; \
+	  grep "^result\|^outputs" $(FLOW_BUILD)/timing/$(STAGE)_$${mode}_$$corner.log; \
 	done; done
 
 # layout picture

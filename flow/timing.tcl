@@ -25,3 +25,13 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -digits 3 > $report.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
 check_setup -verbose > $report.check_setup.rpt
+
+# hold at the outputs apart
+# The flow leaves output hold to the routed hold and shift passes, so before
+# routing it is reported apart from hold at the registers and macros.
+set output_hold 1.0e30
+foreach path_end [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1 -endpoint_path_count 1] {
+  set output_hold [expr {min($output_hold, [sta::format_time [$path_end slack] 3])}]
+}
+set_false_path -hold -to [all_outputs]
+puts "outputs $::env(MODE) $corner hold_wns [format %.3f $output_hold] internal_hold_wns [format %.3f [worst_slack -min]]"

@@ -39,6 +39,20 @@ def listed(item):
     return next((key for key, pattern in rows if matches(pattern, item)), None)
 
 
+# Before routing the flow leaves output hold to the routed hold and shift
+# passes, so the hold judged here is that of registers and macros. Output hold
+# is printed, and the sign-off's slack check on the routed layout judges it.
+internal_hold = {}
+for line in open(results_path):
+    if not line.startswith("outputs "):
+        continue
+    match = re.match(r"outputs (\S+) (\S+) hold_wns (\S+) internal_hold_wns (\S+)$", line.strip())
+    if not match or match.group(2) not in CORNERS:
+        print("FAIL unparsed line: " + line.strip())
+        failures += 1
+        continue
+    internal_hold[(match.group(1), CORNERS[match.group(2)])] = (float(match.group(4)), float(match.group(3)))
+
 results = 0
 for line in open(results_path):
     if not line.startswith("result "):
@@ -52,7 +66,13 @@ for line in open(results_path):
     mode, corner = match.group(1), CORNERS[match.group(2)]
     slacks = [("setup", float(match.group(3)))]
     if judge_hold:
-        slacks.append(("hold", float(match.group(5))))
+        if (mode, corner) in internal_hold:
+            internal, outputs = internal_hold[(mode, corner)]
+            slacks.append(("hold", internal))
+            print("note output_hold/%s/%s %.3f ns, left to the routed passes" % (mode, corner, outputs))
+        else:
+            print("FAIL no output hold line for %s %s" % (mode, corner))
+            failures += 1
     for kind, slack in slacks:
         item = "%s/%s/%s" % (kind, mode, corner)
         key = listed(item)
