@@ -961,3 +961,49 @@ registers no longer share leaves with the far bank registers and lost late clock
 return had been using. The bound is not kept; the clock-tree
 skew of run AQ stays listed. A bound that spares the read return would need the port read
 registers' clock aim set on purpose, which is not tried here.
+
+Runs AT to AW: the mended port logic and the third read-ahead word
+------------------------------------------------------------------
+
+Nine defects at the ports were mended together (``runs/bench.rst``, Directed tests of the port
+defects). The first layout of the mended RTL, run AT, read three words ahead in replay, 64 more
+registers on each port's read return and a three-way select in front of the d2h FIFO. Synthesis
+gave 117,181 cells and 23,750 registers (run AQ 115,655 and 23,406). Global routing started
+with 3,104 tracks over the reserve (run AQ 839), with the global router's Metal3 congestion at
+1,593 (214) and TopMetal1 at 876 (555), and ended at 4,633. The congestion lay north of the
+band around ports 1 and 2, on nets of the replay engines, the d2h and h2d FIFOs and the order
+queues, in a strip from y = 1,400 to 1,900 um where the cells stand at 70 to 77% density. The
+half-perimeter wire of the placed d2h FIFOs rose by 27%, of the replay engines by 29% and of
+the h2d data FIFOs by 16%, while the whole design's stayed within 1%. Detailed routing went
+from 38,381 violations after its second iteration to 3,206 after an hour, falling by a third
+every 13 minutes, too slow for the CI, and the run was stopped.
+
+Three runs, each to the start of global routing, looked for the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from run AT
+     - Cells
+     - Tracks over the reserve at the first global route
+   * - AU
+     - ``TAG_COUNT`` 9
+     - 115,394
+     - 2,959
+   * - AV
+     - the 700 long nets of the worst paths given Metal5 and TopMetal1 (run AT's placement
+       estimate had only 92 nets on failing paths, and 7 moved)
+     - 117,181
+     - 3,111
+   * - AW
+     - replay reading two words ahead, as before the mend
+     - 116,270
+     - 878 (968 at the end of the stage)
+
+Neither the cell count nor the late-net layers moved the overflow; the third read-ahead word did.
+Replay now reads two words ahead as before, and a word that leaves the buffer frees its slot for
+a read asked for in the same cycle. The drain test measures 0.556 dwords per lclk cycle at Gen1
+on every port, against 0.490 before the mend and 0.667 with the third word, and all twelve bench
+runs pass. A fourth run, the mended RTL without the FIFO reset handshake, was stopped before
+global routing once run AW had answered.

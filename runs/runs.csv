@@ -56,3 +56,7 @@ AP,TAG_COUNT 10 (run AO with the scan feed aim 0.22 ns below the core mean),deta
 AQ,TAG_COUNT 10 (release 2.4 layout at 53d184c; run AN's flow with the routed ECO's close-reachable phase left out),GDS and whole sign-off from a clean checkout,sign-off extraction,-0.198,-10.8,0.082,956,0,5752995,release.rst
 AR,TAG_COUNT 10 (bank requests decoded into the write-buffer heads; not on main),global route (stopped: GRT-0116),global-route estimate (stage report),-0.011,,,7998,,5752995,closure.rst
 AS,TAG_COUNT 10 (run AQ with sink clusters bounded to 60 um),routed ECO gen2 pass (stopped),router's extraction with capacitance x 1.12,-1.346,-370.41,,904,,5752995,closure.rst
+AT,TAG_COUNT 10 (the mended port logic with replay reading three words ahead; not kept),detailed route (stopped at 3206 violations after 60 min),global-route estimate (stage report),-1.736,,0.049,4633,3206,5752995,closure.rst
+AU,TAG_COUNT 9 (run AT's RTL),first global route (stopped),none,,,,2959,,5752995,closure.rst
+AV,TAG_COUNT 10 (run AT with the 700 long nets of the worst paths on Metal5 and TopMetal1),first global route (stopped),none,,,,3111,,5752995,closure.rst
+AW,TAG_COUNT 10 (run AT with replay reading two words ahead),global route,global-route estimate (stage report),-0.635,,0.056,968,,5752995,closure.rst
