@@ -181,11 +181,15 @@ Every test below was run in the simulator alone and inside its grouped run, on t
      - ``write 100 with the lclk reset 0.05 ns before data-phase edge 2: HREADYOUT 0 HRESP 1 after
        that edge, expected no change``
 
-Two defects show only inside the design in a four-state simulation. With its registers starting
-unknown, the PHY port takes its reset values at the first unknown lclk edge, so reset_power_pins
-passes on the old RTL in the simulator. The sign-off's two-state build fails it there (control
-000 on every lane), and so does the simulator with registers starting at 0. An emulator reset's
-asynchronous clear of the lclk halves changes no pin. ``make check-reset-probes`` therefore runs
+Two defects show only inside the design. In a four-state simulation the PHY port takes its
+reset values at the first unknown lclk edge, so reset_power_pins passes on the old RTL there. In
+the sign-off's two-state build it fails on the old RTL (control 000 on every lane), but on the
+mended RTL as well: with every register starting at 0 and ``lclk_reset_n`` low from time zero,
+the port's reset synchronizer never rises, so its output has no falling edge and the
+asynchronous reset of the port registers never acts. The CI rehearsal of the mended RTL showed
+this (``lane 0: tx 0000 k 00 control 000 in the lclk reset at power-up``), and the test left the
+sign-off's bench runs for the probe check below, which sets a power-up state in four states. An
+emulator reset's asynchronous clear of the lclk halves changes no pin. ``make check-reset-probes`` therefore runs
 reset_power_pins, reset_emu_crossing and reset_lclk_crossing with a probe module beside the bench
 (``tb/ssa_tb_reset_probes.sv``, outside the sign-off's bench). It sets a power-up state in the
 port registers and the clock mux and watches the FIFO halves and the bridges for changes between
