@@ -20,7 +20,7 @@ section flow
 make synth
 make place
 make timing STAGE=place | tee $flow/timing_place.txt
-scripts/ci_slack.py $flow/timing_place.txt signoff/pending
+scripts/ci_slack.py $flow/timing_place.txt signoff/pending --stage placement
 make check-slack-bad
 
 # floorplan and scan targets, and their bad input

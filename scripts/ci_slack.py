@@ -2,11 +2,20 @@
 import re
 import sys
 
-if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] != "--hold"):
-    sys.exit("usage: ci_slack.py TIMING_RESULTS PENDING [--hold]")
-
-results_path, pending_path = sys.argv[1:3]
-judge_hold = len(sys.argv) == 4
+usage = "usage: ci_slack.py TIMING_RESULTS PENDING [--hold] [--stage NAME]"
+arguments = sys.argv[1:]
+if len(arguments) < 2:
+    sys.exit(usage)
+results_path, pending_path = arguments[:2]
+options = arguments[2:]
+judge_hold = "--hold" in options
+if judge_hold:
+    options.remove("--hold")
+stage = None
+if options[:1] == ["--stage"] and len(options) == 2:
+    stage = options[1]
+elif options:
+    sys.exit(usage)
 
 # The flow's corners carry the sign-off's names here, so that a row's item
 # matches the same misses in CI as in the sign-off.
@@ -18,12 +27,17 @@ def matches(pattern, name):
     return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
 
 
-# slack rows of the pending list, by item
+# slack rows of the pending list, by item. A row keyed STAGE/ITEM, without a
+# colon, lists a miss of the estimate at that stage alone; the sign-off does
+# not read it.
 failures = 0
 rows = []
 for line in open(pending_path):
     words = line.split()
     if not words or words[0].startswith("#"):
+        continue
+    if stage and ":" not in words[0] and words[0].startswith(stage + "/"):
+        rows.append((words[0], words[0][len(stage) + 1:]))
         continue
     name, check, item = (words[0].split(":", 2) + ["", ""])[:3]
     if check != "slack" or not matches(name, DESIGN):
