@@ -1007,3 +1007,19 @@ a read asked for in the same cycle. The drain test measures 0.556 dwords per lcl
 on every port, against 0.490 before the mend and 0.667 with the third word, and all twelve bench
 runs pass. A fourth run, the mended RTL without the FIFO reset handshake, was stopped before
 global routing once run AW had answered.
+
+Run AX: the mended port logic (release 3.0)
+-------------------------------------------
+
+Run AX is the mended RTL with replay reading two words ahead (``runs/release.rst``). Global
+routing started 847 tracks over the reserve and ended at 854 (run AQ 839 and 956); the late-net
+step found no net on a failing path at the placement estimate and moved none. The setup repair
+on settled routes ended at -0.648 ns (run AQ -0.879), detailed routing finished clean in 176 s,
+and the routed ECO's gen2 pass kept its fifth round at +0.001 ns by its own reading, after 3,432
+s, most of it rerouting 119 late nets that it then undid. The sign-off's extraction gives +0.074
+ns at the slow corner in ``gen2``, on the write path from ``write_port[0]``'s head page to bank
+5's address register (run AQ -0.198 ns on 162 ends), so setup is met in every mode for the
+first time. The clock trees came out with lclk core skew 0.745 ns (run AQ 0.841) and scan_clk
+2.444 / 0.526 ns (2.728 / 0.668), now within their limits, and lclk port insertion 1.189 ns
+(1.101), further over its limit, with 180 sinks on the port root against 172. Why the same tree
+scripts gave these figures was not traced; the netlist and the placement differ from run AQ's.
