@@ -70,7 +70,11 @@ project's checks gave:
      - lclk port 1.189 / 0.190 ns (insertion over 1.1, listed), lclk core 2.602 / 0.745 ns,
        scan_clk 2.444 / 0.526 ns, emu_clk 1.316 / 0.231 ns, hclk 1.048 / 0.117 ns
 
-@@SIGNOFF@@
+The whole sign-off (``make signoff``) on the same layout had passed design, size, structure,
+placement, antenna and crossings when this record was written, and its other checks were still
+running. Its bench, mutants and gate-level runs use the bench's run list of commit 389fad1, which
+still holds reset_power_pins, so they are expected to fail on that test; the bench, coverage,
+mutants and gate-level checks were started again with the run list of commit 1abcc52.
 
 Release 2.4 (run AQ)
 --------------------
