@@ -30,7 +30,9 @@ from a clone of commit 389fad1 on cores 8 to 14, which slowed both.
    * - routed ECO, gen2, gen2 hold and shift passes
      - 3,432 s, 155 s and 178 s (0 violations)
 
-The rehearsal stopped at its bench wait (83 minutes in), because the bench's twelfth run
+The flow reached the bench wait 83 minutes in. The rehearsal ended after 142 minutes, exit 1,
+when the sign-off's bench job ended (bench 4,585 s, mutants 4,594 s, coverage 8,550 s, all while
+the whole sign-off below ran beside it), because the bench's twelfth run
 failed in the sign-off's two-state build on reset_power_pins, on the mended RTL as well
 (``runs/bench.rst``); the test now runs in the reset probe check only (commit 1abcc52). The
 steps after the bench wait were then run by hand in the same clone, as the CI script has them:
@@ -71,7 +73,7 @@ project's checks gave:
        scan_clk 2.444 / 0.526 ns, emu_clk 1.316 / 0.231 ns, hclk 1.048 / 0.117 ns
 
 The whole sign-off (``make signoff``) on the same layout had passed design, size, structure,
-placement, antenna and crossings when this record was written, and its other checks were still
+placement, antenna, crossings and grid when this record was written, and its other checks were still
 running. Its bench, mutants and gate-level runs use the bench's run list of commit 389fad1, which
 still holds reset_power_pins, so they are expected to fail on that test; the bench, coverage,
 mutants and gate-level checks were started again with the run list of commit 1abcc52.
