@@ -1666,12 +1666,6 @@ module ssa_tb;
     finish_checks();
   endtask
 
-  // directed tests of the port defects, one file per area; each task sets known
-  // when it runs the named test
-  `include "ssa_tb_tests_link.svh"
-  `include "ssa_tb_tests_replay.svh"
-  `include "ssa_tb_tests_reset.svh"
-
   // run
   string test_name = "workload";
   string current_test = "workload";
@@ -1682,6 +1676,57 @@ module ssa_tb;
   int test_failures_from = 0;
   int earlier_fises = 0;
   bit test_stopped = 0;
+
+  // Each test runs in a process of its own, which starts when test_serial counts up with
+  // current_test naming it, and ends by setting test_done_serial. The simulator that builds the
+  // sign-off's bench inlines every task into the process that calls it, so a single dispatching
+  // process would compile all tests as one function.
+  int test_serial = 0;
+  int test_done_serial = 0;
+
+  `define SSA_TEST(NAME, TASK) \
+    initial begin \
+      automatic int seen = 0; \
+      forever begin \
+        wait (test_serial != seen); \
+        seen = test_serial; \
+        if (current_test == NAME) begin \
+          fork \
+            TASK(); \
+            wait (test_stopped); \
+          join_any \
+          disable fork; \
+          test_done_serial = seen; \
+        end \
+      end \
+    end
+
+  // the same, under a time limit of the test's own
+  `define SSA_TEST_LIMITED(NAME, TASK, LIMIT_US) \
+    initial begin \
+      automatic int seen = 0; \
+      forever begin \
+        wait (test_serial != seen); \
+        seen = test_serial; \
+        if (current_test == NAME) begin \
+          fork \
+            begin \
+              test_limit(NAME, LIMIT_US); \
+              TASK(); \
+            end \
+            wait (test_stopped); \
+          join_any \
+          disable fork; \
+          test_done_serial = seen; \
+        end \
+      end \
+    end
+
+  // directed tests of the port defects, one file per area
+  `include "ssa_tb_tests_link.svh"
+  `include "ssa_tb_tests_replay.svh"
+  `include "ssa_tb_tests_reset.svh"
+
 
   // the watchdog counts from the start of the current test
   initial begin
@@ -1712,16 +1757,21 @@ module ssa_tb;
       test_failures_from = failures;
       test_stopped = 0;
       fork
-        begin
-          if (!reset_test_powers_on(current_test))
-            power_on();
-          run_test(current_test);
-        end
+        if (!reset_test_powers_on(current_test))
+          power_on();
         wait (test_stopped);
       join_any
-
-      // a process that the test forked and left running must not reach into the next test
       disable fork;
+      if (!test_stopped) begin
+        if (known_test(current_test)) begin
+          // the test's process stops what it forked and left running, so that nothing of it
+          // reaches into the next test
+          test_serial++;
+          wait (test_done_serial == test_serial);
+        end else begin
+          fail($sformatf("unknown test %s", current_test));
+        end
+      end
       if (test_list.size() > 1)
         $display("%s: %0d checks, %0d failures, at %t", current_test, checks - test_checks_from,
                  failures - test_failures_from, $time);
@@ -1740,29 +1790,28 @@ module ssa_tb;
       end
   endfunction
 
-  task automatic run_test(string name);
+  `SSA_TEST("workload", test_workload)
+  `SSA_TEST("gen1", test_gen1)
+  `SSA_TEST("overrun", test_overrun)
+  `SSA_TEST("hold", test_hold)
+  `SSA_TEST("ncq", test_ncq)
+  `SSA_TEST("writes", test_writes)
+  `SSA_TEST("full", test_full)
+  `SSA_TEST("resets", test_resets)
+  `SSA_TEST("cut", test_cut)
+  `SSA_TEST("rate", test_rate)
+  `SSA_TEST("registers", test_registers)
+  `SSA_TEST("flush", test_flush)
+
+  function automatic bit known_test(string name);
     case (name)
-      "workload":  test_workload();
-      "gen1":      test_gen1();
-      "overrun":   test_overrun();
-      "hold":      test_hold();
-      "ncq":       test_ncq();
-      "writes":    test_writes();
-      "full":      test_full();
-      "resets":    test_resets();
-      "cut":       test_cut();
-      "rate":      test_rate();
-      "registers": test_registers();
-      "flush":     test_flush();
-      default: begin
-        bit known = 0;
-        link_tests(name, known);
-        if (!known) replay_tests(name, known);
-        if (!known) reset_tests(name, known);
-        if (!known) fail($sformatf("unknown test %s", name));
-      end
+      "workload", "gen1", "overrun", "hold", "ncq", "writes", "full", "resets", "cut", "rate",
+      "registers", "flush":
+        return 1;
+      default:
+        return link_test_known(name) || replay_test_known(name) || reset_test_known(name);
     endcase
-  endtask
+  endfunction
 
   function automatic void close_test();
     if (failures > test_failures_from)

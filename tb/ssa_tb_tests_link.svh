@@ -272,14 +272,12 @@
     finish_checks();
   endtask
 
-  task automatic link_tests(input string name, output bit known);
-    known = 1;
-    case (name)
-      "link_loss":        test_link_loss();
-      "link_disable":     test_link_disable();
-      "fifo_full_end":    test_fifo_full_end();
-      "eof_decode_error": test_eof_decode_error();
-      "escape_handshake": test_escape_handshake();
-      default:            known = 0;
-    endcase
-  endtask
+  function automatic bit link_test_known(string name);
+    return name inside {"link_loss", "link_disable", "fifo_full_end", "eof_decode_error", "escape_handshake"};
+  endfunction
+
+  `SSA_TEST("link_loss", test_link_loss)
+  `SSA_TEST("link_disable", test_link_disable)
+  `SSA_TEST("fifo_full_end", test_fifo_full_end)
+  `SSA_TEST("eof_decode_error", test_eof_decode_error)
+  `SSA_TEST("escape_handshake", test_escape_handshake)

@@ -1,13 +1,11 @@
 // Directed tests: replay area. Included inside module ssa_tb.
 
-  task automatic replay_tests(input string name, output bit known);
-    known = 1;
-    case (name)
-      "discard": test_discard();
-      "drain":   test_drain();
-      default:   known = 0;
-    endcase
-  endtask
+  function automatic bit replay_test_known(string name);
+    return name inside {"discard", "drain"};
+  endfunction
+
+  `SSA_TEST("discard", test_discard)
+  `SSA_TEST("drain", test_drain)
 
   // a hung test fails at its own limit
   task automatic replay_deadline(string name, int limit_us);

@@ -1,7 +1,7 @@
 // Directed tests: reset area. Included inside module ssa_tb.
 
   // a hang fails well before the watchdog
-  task automatic reset_limit(string name, int limit_us);
+  task automatic test_limit(string name, int limit_us);
     fork
       begin
         #(limit_us * 1000.0);
@@ -453,29 +453,13 @@
     finish_checks();
   endtask
 
-  task automatic reset_tests(input string name, output bit known);
-    known = 1;
-    case (name)
-      "reset_power_pins": begin
-        reset_limit(name, 300);
-        test_reset_power_pins();
-      end
-      "reset_switch_pins": begin
-        reset_limit(name, 300);
-        test_reset_switch_pins();
-      end
-      "reset_emu_crossing": begin
-        reset_limit(name, 1500);
-        test_reset_emu_crossing();
-      end
-      "reset_lclk_crossing": begin
-        reset_limit(name, 1500);
-        test_reset_lclk_crossing();
-      end
-      "reset_ahb_error": begin
-        reset_limit(name, 300);
-        test_reset_ahb_error();
-      end
-      default: known = 0;
-    endcase
-  endtask
+  function automatic bit reset_test_known(string name);
+    return name inside {"reset_power_pins", "reset_switch_pins", "reset_emu_crossing", "reset_lclk_crossing",
+                        "reset_ahb_error"};
+  endfunction
+
+  `SSA_TEST_LIMITED("reset_power_pins", test_reset_power_pins, 300)
+  `SSA_TEST_LIMITED("reset_switch_pins", test_reset_switch_pins, 300)
+  `SSA_TEST_LIMITED("reset_emu_crossing", test_reset_emu_crossing, 1500)
+  `SSA_TEST_LIMITED("reset_lclk_crossing", test_reset_lclk_crossing, 1500)
+  `SSA_TEST_LIMITED("reset_ahb_error", test_reset_ahb_error, 300)
