@@ -98,59 +98,63 @@
   endtask
 
   // a drive that runs on to its eof with the receive fifo full and replay stopped
-  task automatic full_fifo_round(int payload, int ready_at);
+  task automatic full_fifo_round(int p, int payload, int ready_at);
     int errors;
     int crc_errors;
     int crc_errors_after;
     int answered;
     int sent_before;
     realtime limit;
-    read_counter(0, REG_RX_CRC_ERROR, crc_errors);
-    errors = ports[0].d2h_errors_seen;
-    answered = ports[0].frames_good + ports[0].frames_crc_error;
-    ports[0].ready_percent = 0;
-    ports[0].run_on = 100000;
-    ports[0].run_on_once = 100000;
-    ports[0].run_on_keeps_crc = 1;
-    void'(push_counted_data(0, 1, payload));
-    ports[0].drive_tx.push_back(make_sdb(32'h2));
-    sent_before = ports[0].frames_sent + 1;
+    read_counter(p, REG_RX_CRC_ERROR, crc_errors);
+    errors = ports[p].d2h_errors_seen;
+    answered = ports[p].frames_good + ports[p].frames_crc_error;
+    ports[p].ready_percent = 0;
+    ports[p].run_on = 100000;
+    ports[p].run_on_once = 100000;
+    ports[p].run_on_keeps_crc = 1;
+    void'(push_counted_data(p, 1, payload));
+    ports[p].drive_tx.push_back(make_sdb(32'h2));
+    sent_before = ports[p].frames_sent + 1;
 
     // ready again part way, or after the drive's answer
     limit = $realtime + 40000.0;
     if (ready_at > 0) begin
-      while (!(ports[0].frames_sent > sent_before && ports[0].data_sent >= ready_at) &&
+      while (!(ports[p].frames_sent > sent_before && ports[p].data_sent >= ready_at) &&
              $realtime < limit)
         @(posedge emu_clk);
-      ports[0].ready_percent = 100;
+      ports[p].ready_percent = 100;
     end
-    while (ports[0].frames_good + ports[0].frames_crc_error < answered + 2 && $realtime < limit)
+    while (ports[p].frames_good + ports[p].frames_crc_error < answered + 2 && $realtime < limit)
       @(posedge emu_clk);
-    check(ports[0].frames_good + ports[0].frames_crc_error == answered + 2,
-          $sformatf("full receive FIFO: the %0d-dword data FIS was not answered", payload));
-    check(ports[0].run_on_once == 0, "full receive FIFO: the adapter never held the drive");
-    ports[0].run_on = 2;
-    ports[0].run_on_once = 0;
-    ports[0].run_on_keeps_crc = 0;
+    check(ports[p].frames_good + ports[p].frames_crc_error == answered + 2,
+          $sformatf("port %0d full receive FIFO: the %0d-dword data FIS was not answered", p, payload));
+    check(ports[p].run_on_once == 0, $sformatf("port %0d full receive FIFO: the adapter never held the drive", p));
+    ports[p].run_on = 2;
+    ports[p].run_on_once = 0;
+    ports[p].run_on_keeps_crc = 0;
     repeat (50) @(posedge emu_clk);
-    ports[0].ready_percent = 100;
+    ports[p].ready_percent = 100;
 
     wait_quiet(60);
-    check(ports[0].d2h_errors_seen == errors + 1,
-          $sformatf("full receive FIFO with %0d dwords: %0d FISes ended with error, expected 1", payload,
-                    ports[0].d2h_errors_seen - errors));
-    read_counter(0, REG_RX_CRC_ERROR, crc_errors_after);
+    check(ports[p].d2h_errors_seen == errors + 1,
+          $sformatf("port %0d full receive FIFO with %0d dwords: %0d FISes ended with error, expected 1", p, payload,
+                    ports[p].d2h_errors_seen - errors));
+    read_counter(p, REG_RX_CRC_ERROR, crc_errors_after);
     check(crc_errors_after == crc_errors + 1,
-          $sformatf("full receive FIFO with %0d dwords: RX_CRC_ERROR_0 rose by %0d, expected 1", payload,
-                    crc_errors_after - crc_errors));
+          $sformatf("port %0d full receive FIFO with %0d dwords: RX_CRC_ERROR_%0d rose by %0d, expected 1", p, payload,
+                    p, crc_errors_after - crc_errors));
   endtask
 
   task automatic test_fifo_full_end();
     start_links(1);
-    reg_write(port_register(0, REG_QUOTA), 32'd1);
-    full_fifo_round(300, 0);
-    full_fifo_round(900, 400);
-    reg_write(port_register(0, REG_QUOTA), 32'd12);
+    for (int p = 0; p < PORTS; p++)
+      reg_write(port_register(p, REG_QUOTA), 32'd1);
+    full_fifo_round(0, 300, 0);
+    full_fifo_round(0, 900, 400);
+    for (int p = 1; p < PORTS; p++)
+      full_fifo_round(p, 300, 0);
+    for (int p = 0; p < PORTS; p++)
+      reg_write(port_register(p, REG_QUOTA), 32'd12);
     finish_checks();
   endtask
 
