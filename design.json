@@ -101,7 +101,7 @@
       "+test=workload",
       "+test=gen1",
       "+test=overrun",
-      "+test=hold",
+      "+test=hold,fifo_threshold",
       "+test=ncq",
       "+test=writes,rate",
       "+test=full",

@@ -158,6 +158,44 @@
     finish_checks();
   endtask
 
+  // inline fises behind a full dword store, with the drive running on 20 dwords after each HOLDp.
+  // each dword that the emulator takes lets rx_hold fall for one cycle while the receive fifo
+  // still holds most of a fis, so only the fill threshold keeps R_RDYp back.
+  task automatic test_fifo_threshold();
+    int good [PORTS];
+    int crc_errors [PORTS];
+    int count = 10;
+    start_links(1);
+    for (int p = 0; p < PORTS; p++) begin
+      good[p] = ports[p].frames_good;
+      crc_errors[p] = ports[p].frames_crc_error;
+      ports[p].ready_percent = 0;
+      ports[p].run_on = 20;
+      for (int i = 0; i < count; i++)
+        ports[p].drive_tx.push_back(make_frame("vendor fis",
+          {32'h0000_005B, 32'(p), 32'(i), 32'h3, 32'h4, 32'h5, 32'h6}));
+      ports[p].drive_tx.push_back(make_sdb(32'h0));
+    end
+
+    // store full, then a dword now and then
+    repeat (400) @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++)
+      ports[p].ready_percent = 3;
+    repeat (3000) @(posedge emu_clk);
+    for (int p = 0; p < PORTS; p++)
+      ports[p].ready_percent = 100;
+    wait_quiet(100);
+
+    for (int p = 0; p < PORTS; p++) begin
+      check(ports[p].frames_crc_error == crc_errors[p],
+            $sformatf("port %0d: %0d inline FISes answered R_ERR behind a full dword store", p,
+                      ports[p].frames_crc_error - crc_errors[p]));
+      check(ports[p].frames_good == good[p] + count + 1,
+            $sformatf("port %0d: %0d of %0d frames acknowledged behind a full dword store", p,
+                      ports[p].frames_good - good[p], count + 1));
+    end
+    finish_checks();
+  endtask
   // eof lost to a decode error on either of its words, then wtrm
   task automatic eof_error_rounds(string rate);
     ssa_frame frame;
@@ -277,11 +315,13 @@
   endtask
 
   function automatic bit link_test_known(string name);
-    return name inside {"link_loss", "link_disable", "fifo_full_end", "eof_decode_error", "escape_handshake"};
+    return name inside {"link_loss", "link_disable", "fifo_full_end", "fifo_threshold", "eof_decode_error",
+                        "escape_handshake"};
   endfunction
 
   `SSA_TEST("link_loss", test_link_loss)
   `SSA_TEST("link_disable", test_link_disable)
   `SSA_TEST("fifo_full_end", test_fifo_full_end)
+  `SSA_TEST("fifo_threshold", test_fifo_threshold)
   `SSA_TEST("eof_decode_error", test_eof_decode_error)
   `SSA_TEST("escape_handshake", test_escape_handshake)
