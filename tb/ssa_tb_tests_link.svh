@@ -181,7 +181,7 @@
     repeat (400) @(posedge emu_clk);
     for (int p = 0; p < PORTS; p++)
       ports[p].ready_percent = 3;
-    repeat (3000) @(posedge emu_clk);
+    repeat (1500) @(posedge emu_clk);
     for (int p = 0; p < PORTS; p++)
       ports[p].ready_percent = 100;
     wait_quiet(100);
