@@ -214,3 +214,96 @@ an emulator reset that meets an inline FIS still being written, a FIS that arriv
 emulator reset is held (it is replayed after the flush), and clock-mux leg enables that power up
 at 1. The drive model can miss a one-dword host SYNCp while it sends its own ALIGN pair, so
 reset_emu_crossing lets port 1's read wait for its write's status after each reset.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check on the current RTL caught 26 of 30 mutants in its draw over all logic
+and 15 of 20 in control logic. Each of the nine survivors was applied by hand to a scratch copy of
+the RTL, on the named instance only and switched on at run time, and the twelve bench runs were
+made on the sign-off's two-state build of that copy. Two survivors now fail through new tests. The
+other seven pass all twelve runs and change no pin behaviour that the specification states, for
+the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Mutant
+     - At the pins
+     - Test and first failure
+   * - ``ssa_rx_fifo.sv`` line 30, ``full`` stuck at 0 on port 2
+     - A payload dword past the last free entry is stored over unread ones, and the frame is
+       answered with R_OKp. The overrun run's long run-on on port 2 has the drive send a bad CRC
+       as well, so its R_ERRp never showed the loss.
+     - fifo_full_end, now on every port: ``lane 2: R_OK for data 300 sent with a bad crc, a decode
+       error or a run-on past the limit``
+   * - ``ssa_link_pipe.sv`` line 118, FIFO threshold term of ``hold_needed`` stuck at 0 on port 3
+     - R_RDYp is sent while the receive FIFO is at its threshold, whenever ``rx_hold`` falls for a
+       cycle, and the FIFO overflows.
+     - fifo_threshold: ``lane 3: R_ERR for vendor fis sent with a good crc``
+   * - ``ssa_lp_pkg.sv`` line 63, R_IPp decoded as an unknown primitive on port 0
+     - None. No state of the link acts on R_IPp, and both codes pass the receive filter alike.
+     - none possible
+   * - ``ssa_sram_bank.sv`` line 21, read enable stuck at 1 in bank 1, and in bank 4
+     - None. A write becomes write-through, which changes the macro's output at the write's own
+       edge. A read's data is captured one edge after its access, which is the earliest edge of the
+       next access, so the capture register still takes the read value. Only power changes.
+     - none possible
+   * - ``ssa_ahb_slave.sv`` line 200, load condition of ``lclk_rdata_q`` inverted
+     - None in a zero-delay simulation. ``reg_rdata`` takes the read value at least two hclk edges
+       before the acknowledge is seen and holds it until the next request, which comes only after
+       an address phase that switches ``ahb_rdata`` away from ``lclk_rdata_q``. The register then
+       samples a crossing while it may change, which is a matter for the crossing checks.
+     - none possible
+   * - ``ssa_replay_engine.sv`` line 395, ``flush_seen`` not reset on port 3
+     - None. It can only suppress the ``flush_start`` pulse in the first cycle after an lclk
+       reset, when that reset has emptied the order queue and replay. Every later entry takes its
+       flush mark when it is pushed.
+     - none possible
+   * - ``ssa_bank_arbiter.sv`` line 59, ``write_last_q[0]`` stuck at 1 in bank 3
+     - Timing only. After each write grant ports 0 and 2 come first, so ports 1 and 3 wait while
+       either of them has a write waiting. Every write is still granted, and the bank's throughput
+       and the read rules are unchanged. Only the cycle in which HOLDp starts can move, when
+       several ports back up at bank 3 near full, and the specification bounds no such case.
+     - not written
+   * - ``ssa_page_buffer.sv`` line 111, read wait count never reaching 3
+     - Timing only. A read that has waited three cycles is no longer promoted, but the write-run
+       limit and the readers' rotation still grant every read, a few cycles later when two replay
+       reads and a write stream meet at one bank. The specification gives no pin bound for the
+       d2h beats under that load.
+     - not written
+
+fifo_threshold stops replay on every port and queues ten 7-dword inline FISes behind the
+dword store, with the drive running on 20 dwords after each HOLDp. The emulator then takes a
+dword in 3% of its cycles for 30 us, so ``rx_hold`` falls for single cycles while the receive
+FIFO still holds most of a FIS. On the mutant the first FIS is answered with R_ERRp 20 us after
+the test starts. The test runs after hold in the fourth run (``+test=hold,fifo_threshold``).
+
+Both new tests pass on the unaltered RTL in the two-state build and in the four-state simulator,
+with the same check counts (341 in the hold run, 612 in the link run). All twelve runs pass in the
+two-state build. Their times, in two passes one run at a time on a machine running other jobs,
+were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Simulated
+     - CPU time, first pass
+     - CPU time, second pass
+   * - before
+     - 3,482 us
+     - 49.3 s
+     - 56.9 s
+   * - after
+     - 3,566 us
+     - 43.4 s
+     - 58.5 s
+
+The machine's load moved the totals more than the change did. Timed alone three times each, the
+hold run took 1.0 to 1.4 s before and 1.6 s after, and the link run 2.2 to 3.4 s before and 2.4 to
+2.5 s after, so the new tests add about 0.8 s to the twelve runs.
+
+Not done: tests for the two timing-only mutants, and the sign-off's own mutant check on these
+changes. The mutants were judged on the scratch copies only.
