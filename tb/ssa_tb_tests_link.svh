@@ -196,6 +196,7 @@
     end
     finish_checks();
   endtask
+
   // eof lost to a decode error on either of its words, then wtrm
   task automatic eof_error_rounds(string rate);
     ssa_frame frame;
