@@ -52,6 +52,11 @@ if scripts/ci_route_drc.py $bad/5_route_drc.rpt $bad/5_2_route.log $bad/pending;
   exit 1
 fi
 
+# clock trees of the routed layout and the check's bad input, beside the rest
+section "clock trees"
+make -j 2 check-clock-tree check-clock-tree-bad CLOCK_TREE_PENDING=signoff/pending > $out/ci_clock_tree.log 2>&1 &
+clock_trees=$!
+
 # the bench's verdict
 section "bench wait"
 if ! wait $bench; then
@@ -95,8 +100,13 @@ own_check check-rate rate_switch
 own_check check-hold hold_bound
 own_check check-reset-probes reset_probes
 
-# the clock-tree check reads its rows by group and figure itself
-make check-clock-tree CLOCK_TREE_PENDING=signoff/pending
+make check-x-bad check-scan-bad check-rate-bad check-clock-tree-pending-bad check-hold-bad
 
-make checks-bad
+# the clock-tree check reads its rows by group and figure itself
+section "clock trees wait"
+if ! wait $clock_trees; then
+  cat $out/ci_clock_tree.log
+  exit 1
+fi
+cat $out/ci_clock_tree.log
 section end
