@@ -72,11 +72,66 @@ project's checks gave:
      - lclk port 1.189 / 0.190 ns (insertion over 1.1, listed), lclk core 2.602 / 0.745 ns,
        scan_clk 2.444 / 0.526 ns, emu_clk 1.316 / 0.231 ns, hclk 1.048 / 0.117 ns
 
-The whole sign-off (``make signoff``) on the same layout had passed design, size, structure,
-placement, antenna, crossings and grid when this record was written, and its other checks were still
-running. Its bench, mutants and gate-level runs use the bench's run list of commit 389fad1, which
-still holds reset_power_pins, so they are expected to fail on that test; the bench, coverage,
-mutants and gate-level checks were started again with the run list of commit 1abcc52.
+Whole sign-off
+~~~~~~~~~~~~~~
+
+``make signoff`` on a clone of commit 389fad1 built the GDS of run AX, and its sign-off was
+stopped before it ended. The sign-off command then ran on that GDS and final DEF from a clone of
+commit 908141f (the bench with each test in a process of its own, ``runs/bench.rst``), as the
+Makefile's ``signoff`` target calls it with ``--record``, on cores 8 to 14 (``-j 7``), in 100
+minutes. The project's own checks of that target ran in the CI rehearsal below, on the same
+layout rebuilt from a clean clone.
+
+.. code-block:: text
+
+   FAIL  clocks       18 of 21 items passed, 5349 s
+         fail slew/gen2/typ_1p20V_25C: 192.96 ps (at most 150), u_page_buffer.rd_data[94]$_DFF_P_/CLK; 3 of 23474 pins over
+         fail slew/gen1/typ_1p20V_25C: 192.96 ps (at most 150), u_page_buffer.rd_data[94]$_DFF_P_/CLK; 3 of 23474 pins over
+         fail slew/shift/typ_1p20V_25C: 192.96 ps (at most 150), u_page_buffer.rd_data[94]$_DFF_P_/CLK; 3 of 23474 pins over
+   SIGNOFF FAIL harleston_ssa (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other check passed, among them slack (63 of 63), electrical, drc, lvs, antenna, routing,
+equiv, crossings, gatesim (24 runs on the synthesized and final netlists), ir (0.170% on VDD),
+power (200.8 mW on the workload), coverage (98.30% of lines, 97.94% of branches) and mutants
+(26 of 30, 15 of 20 in control logic). The lock check had no locked files to compare in the
+clone it ran in. ``runs/signoff.csv`` holds the figures that the run wrote.
+
+The three pins are read-return registers (``u_page_buffer.rd_data`` bits 83, 93 and 94) on the
+lclk core leaf ``clknet_leaf_903_core_tap073178``, whose inverter stands beside bank 7 at (1294.1,
+1330.6) um and also clocks five of bank 7's registers there. The three stand about 175 um north of
+it across the SRAM band. Every other register clock pin is at 120 ps or less. The miss is listed
+in ``signoff/pending`` under ``harleston_ssa:clocks:slew/*/typ_1p20V_25C``. No fix was tried on
+this layout.
+
+CI rehearsal of commit 908141f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The CI run of the previous push did not finish in 180 minutes. The bench's twelve runs had grown
+into one compiled process that took 70 minutes to build, and far longer with coverage on.
+With each test in a process of its own, a clean clone of commit 908141f ran ``.ci/run`` with an
+empty environment in 144 minutes 25 seconds, exit 0, with the whole sign-off above on the cores
+that the bench job leaves free after its first 15 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - bench job: bench, coverage and mutants (cores 8 to 14)
+     - 890 s in all (bench 289 s, mutants 26 of 30 and 15 of 20)
+   * - synthesis to detailed route (cores 0 to 7)
+     - 1,042 s to global route, detailed route 226 s
+   * - routed ECO, gen2, gen2 hold and shift passes
+     - 3,722 s, 180 s and 272 s (0 violations)
+   * - the sign-off's parasitics and slack on the routed layout, beside the equivalence proof
+     - 1,476 s (slack 63 of 63, setup +0.074 ns; EQUIVALENT in both jobs)
+   * - the project's checks and their bad inputs
+     - 1,736 s, of which the clock-tree check and its bad input took about 21 minutes
+
+The flow rebuilt run AX exactly: the routed slack figures equal those of run AX. The clock-tree
+check and its bad input now run side by side from the end of routing, beside the bench wait and
+the routed checks. On the rehearsal's build the two took 13 minutes 26 seconds together, against
+about 21 one after the other. The CI script with this change was not rehearsed end to end.
 
 Release 2.4 (run AQ)
 --------------------
