@@ -305,5 +305,6 @@ The machine's load moved the totals more than the change did. Timed alone three 
 hold run took 1.0 to 1.4 s before and 1.6 s after, and the link run 2.2 to 3.4 s before and 2.4 to
 2.5 s after, so the new tests add about 0.8 s to the twelve runs.
 
-Not done: tests for the two timing-only mutants, and the sign-off's own mutant check on these
-changes. The mutants were judged on the scratch copies only.
+The sign-off's bench, coverage and mutant checks then ran on commit 1ab1f71, which holds both
+tests. Mutants 23 and 103 were caught there, which gives 27 of 30 (90.0%) and 16 of 20 (80.0%),
+and the other seven survived as above. Tests for the two timing-only mutants were not written.
