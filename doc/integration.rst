@@ -8,10 +8,10 @@ and south. The PHY lanes and the PHY clocks enter on the south edge, the emulato
 the north edge, AHB-Lite is on the west edge and the scan ports are on the east edge. The ports
 and registers are specified in *Harleston-SSA interface*.
 
-The block is not signed off. The timing, clock and power figures below are those of run AN, the
-layout of release 2.3, and the items that it misses are listed under Open items. The views of
-run AN were not built; the figures in the table of views under Layers were read from the views
-of run Y (release 1.0) and have not been read again.
+The block is not signed off. The timing, clock, scan and power figures below are those of run
+AX, the layout of release 3.0, and the items that it misses are listed under Open items. The
+views of run AX were not built; the figures in the table of views under Layers were read from the
+views of run Y (release 1.0) and have not been read again.
 
 
 Outline and pins
@@ -95,10 +95,10 @@ clocks must run during a rate switch and whenever the lclk side leaves reset. lc
 mode ``gen2`` and pclk_g1 in mode ``gen1``, and the mux never gives it a phase shorter than
 3.333 ns.
 
-The mux drives two roots. The port root clocks only the 172 PHY port registers and their reset
-synchronizers, so that the PHY sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
+The mux drives two roots. The port root clocks only the 172 PHY port registers and the 8 stages of
+their reset synchronizers, so that the PHY sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
 SRAMs. Latency is counted from the PHY clock's pin of the block. The figures below were measured on
-run AN's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
+run AX's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
 
 .. list-table::
    :header-rows: 1
@@ -110,28 +110,28 @@ run AN's routed and extracted layout, and they are the same in ``gen2`` and ``ge
      - Slow skew (ns)
      - Fast corner (ns)
      - Fast skew (ns)
-   * - lclk port root, 172 registers
+   * - lclk port root, 180 registers
      - 1.1, skew 0.5
-     - 1.095
-     - 0.169
-     - 0.485
-     - 0.083
-   * - lclk core root, 20,467 registers and 12 SRAMs
+     - 1.189
+     - 0.190
+     - 0.512
+     - 0.081
+   * - lclk core root, 20,513 registers and 12 SRAMs
      - 3.0, skew 0.8
-     - 2.858
-     - 0.847
-     - 1.458
-     - 0.545
+     - 2.602
+     - 0.745
+     - 1.221
+     - 0.364
 
-At the slow corner the port root is within its insertion limit by 0.005 ns, and the core root is
-0.047 ns over its skew limit. The SRAM clock pins of the core root arrive at 2.011 to 2.324 ns
-and its registers at 2.150 to 2.858 ns. The core root's miss is listed under Open items.
+At the slow corner the port root is 0.089 ns over its insertion limit, and the core root is
+within both of its limits. The SRAM clock pins of the core root arrive at 1.857 to 2.152 ns and
+its registers at 2.063 to 2.602 ns. The port root's miss is listed under Open items.
 
 The PHY's clock-to-output and setup (4.3 ns each) are absolute and count from the PHY clock at the
 block's pin, at both rates. The chip must therefore route ``pclk_g2``, ``pclk_g1`` and the lane
-signals so that their relation at the block's pins is the PHY's own. In run AN every PHY output
-meets its budget, with 0.192 ns of setup at the slow corner in ``gen2``; hold at the fast corner
-is met with 0.153 ns or more over all outputs. The chip has little margin to add skew between the PHY clock and the lane
+signals so that their relation at the block's pins is the PHY's own. In run AX every PHY output
+meets its budget, with 0.231 ns of setup at the slow corner in ``gen2``. Hold at the fast corner
+is met with 0.161 ns or more over all outputs. The chip has little margin to add skew between the PHY clock and the lane
 wires.
 
 Rate switch
@@ -148,7 +148,7 @@ negotiation completes.
 
 A new value of ``RATE`` reaches the mux only once the previous switch has finished, so one switch
 is made at a time. The shortest lclk phase over four switches was 3.333 ns at both roots in the
-simulation of run AN's routed netlist.
+simulation of run AX's routed netlist.
 
 
 Resets
@@ -243,7 +243,7 @@ Test
 
 The block has full scan in 16 chains. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
 Each chain holds the registers of one clock root, and chain 15 holds the synchronizers. The
-lengths below are those of run Y's stitched layout (23,406 registers in all).
+lengths below are those of run AX's stitched layout (23,474 registers in all).
 
 .. list-table::
    :header-rows: 1
@@ -254,24 +254,24 @@ lengths below are those of run Y's stitched layout (23,406 registers in all).
      - Length
    * - 0 to 10
      - lclk core root
-     - 1,857 to 1,864
+     - 1,857 to 1,867
    * - 11 and 12
      - emu_clk root
-     - 1,320
+     - 1,324 and 1,326
    * - 13
      - lclk port root
-     - 172
+     - 180
    * - 14
      - hclk root
-     - 113
+     - 117
    * - 15
      - synchronizers
      - 14
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and scan_clk runs at 50 MHz, so a full load
-takes 1,864 cycles (37.3 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
+takes 1,867 cycles (37.3 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
 minimum on the inputs and 8.0 ns maximum and 0 ns minimum on the outputs, against scan_clk. test_mode
-forces both PHY legs of lclk off at both roots. The shift simulation of run AN's routed netlist
+forces both PHY legs of lclk off at both roots. The shift simulation of run AX's routed netlist
 passed through every chain with both PHY clocks toggling and with both held high. A PHY clock held
 low during shift was not simulated. In the functional modes the chip must hold ``test_mode`` and
 ``scan_en`` at 0 and may leave ``scan_clk`` stopped.
@@ -288,10 +288,10 @@ run east to west across the block and drop a TopVia2 array wherever it crosses a
 net.
 
 The specification limits static IR drop to 3% per rail. The drops of the levels add, so the chip
-shares that limit between its grid and the block. The sign-off of run AN measured the block's own
-static drop with ideal sources on every TopMetal1 strap: 0.173% (2.08 mV) on VDD and 0.144%
-(1.73 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.82% of 1.20 V
-(33 mV) on each rail. The same sign-off gives the block's power as 201.3 mW on the workload test in
+shares that limit between its grid and the block. The sign-off of run AX measured the block's own
+static drop with ideal sources on every TopMetal1 strap: 0.170% (2.04 mV) on VDD and 0.157%
+(1.88 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.83% of 1.20 V
+(34 mV) on each rail. The same sign-off gives the block's power as 200.8 mW on the workload test in
 mode ``gen2`` at the typical corner.
 
 
@@ -415,29 +415,27 @@ The views built from run Y hold the figures below.
 Open items
 ==========
 
-Run AN's whole sign-off leaves slack open: setup in ``gen2``. Every other check of the sign-off
-passed, and every hold, recovery and removal check was met. The items below are open, and each
-stands with its figure in ``signoff/pending``.
+Run AX's whole sign-off fails one check, clocks, on the clock slew of three registers. Every
+other check of the sign-off passed, and setup, hold, recovery and removal are met in every mode.
+The items below are open, and each stands with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
 
    * - Item
-     - Run AN
+     - Run AX
      - Effect on the chip
-   * - setup, slow corner
-     - -0.262 ns in ``gen2`` on 112 of 48,452 endpoints, on the read return and on the write path
-       from the write buffers' head registers to the banks. ``gen1`` and ``shift`` are met.
-     - none at the boundary. The block does not yet run at 150 MHz at the slow corner.
-   * - lclk core root skew
-     - 0.847 ns against 0.8 at the slow corner (insertion 2.858 ns, within 3.0)
-     - none at the boundary; the sign-off times the block's paths with these arrivals
-   * - scan_clk insertion and skew
-     - 2.729 ns against 2.7 and 0.668 ns against 0.6 at the slow corner
-     - none
+   * - clock slew at register pins, typical corner
+     - 192.96 ps against 150 ps on 3 of 23,474 pins, read-return registers whose leaf also clocks
+       registers of bank 7 across the SRAM band
+     - none at the boundary. The sign-off times their paths with this slew, and they are met.
+   * - lclk port root insertion
+     - 1.189 ns against 1.1 at the slow corner (skew 0.190 ns, within 0.5)
+     - none beyond the timing above, which the sign-off measured with this insertion, and PHY
+       output setup is met by 0.231 ns
    * - global routing
-     - 956 tracks over the layers' reserve, all within the free tracks. Detailed routing
+     - 854 tracks over the layers' reserve, all within the free tracks. Detailed routing
        finishes with no violation.
      - none
 
