@@ -319,30 +319,24 @@ no column stage, so the rows below record the review and why none of its fixes w
 Results on the release layout
 =============================
 
-Release 2.3 (run AN, ``runs/release.rst``) gives the following for the cases above that are
-judged by the layout. The bench cases are unchanged and pass, with ``+test=flush`` covering
+Release 3.0 (run AX, ``runs/release.rst``) gives the following for the cases above that are
+judged by the layout. The bench cases pass in the whole sign-off, with ``+test=flush`` covering
 case C5.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Result on run AN
+     - Result on run AX
    * - R10, scan_clk skew
-     - 0.668 ns against 0.6 over all scan flops at the slow corner (insertion 2.729 ns against
-       2.7), listed as a miss
+     - 0.526 ns against 0.6 over all scan flops at the slow corner (insertion 2.444 ns against
+       2.7), met
    * - R11, lclk insertion at the PHY port registers
-     - 1.095 ns against 1.1 (skew 0.169 ns), met
+     - 1.189 ns against 1.1 (skew 0.190 ns), not met and listed. The port root now also clocks
+       the 8 stages of the port registers' own reset synchronizers.
    * - C6, the grant loop across the band
-     - 112 ends miss setup in ``gen2`` at the slow corner (the whole sign-off). The worst path
-       (-0.262 ns) runs on the read return, from ``read_select_q[28]`` to ``rd_data[132]``, and
-       the next worst from port 0's and port 3's write-buffer heads (``head_valid``,
-       ``head_page``) to the input registers of banks 1, 3 and 5. By start and end, the 112
-       failing ends are 48 from the write-buffer heads to the banks' ``addr_q``, ``wdata_q``
-       and ``wmask_q``, 5 from the heads back to the write buffers or the replay engines, 4 on
-       the read return, 33 from the host FIFOs (``u_h2d_bridge.u_data_fifo``) to their link
-       transmitters and FIS routers, and 22 inside the link pipes and port engines, port 1
-       most (the whole sign-off's endpoint table). The loop is not closed. Giving the long nets of late
-       paths Metal5 and TopMetal1 took run AJ's -0.347 ns on 204 ends to -0.262 ns on 112 ends;
-       fencing the arbiters beside their banks (run AI) had made the worst slack -0.599 ns and
-       was not kept.
+     - met in ``gen2`` at the slow corner by 0.074 ns in the whole sign-off, on the path from
+       port 0's write-buffer head (``head_page[5]``) to bank 5's ``addr_q[7]``. Release 2.3 had
+       112 failing ends (-0.262 ns) and release 2.4 had 162 (-0.198 ns). Release 3.0 changed the
+       RTL and kept the flow, and why its layout meets setup was not traced (``runs/closure.rst``,
+       run AX).
