@@ -132,6 +132,10 @@ The flow rebuilt run AX exactly: the routed slack figures equal those of run AX.
 check and its bad input now run side by side from the end of routing, beside the bench wait and
 the routed checks. On the rehearsal's build the two took 13 minutes 26 seconds together, against
 about 21 one after the other. The CI script with this change was not rehearsed end to end.
+Its steps from the end of routing on (the bench job, the clock trees beside the routed checks,
+the project's checks and the bad inputs) ran with the pending list and tests of commit a547271 on
+the rehearsal's built tree in 37 minutes 36 seconds, exit 0 (bench job 984 s, routed checks
+1,078 s, project's checks 194 s, and the clock trees done by then).
 
 Release 2.4 (run AQ)
 --------------------
