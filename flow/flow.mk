@@ -107,7 +107,8 @@ route: grt
 # result stands in as the stage's database for the finish.
 # Setup, slew and hold are repaired in gen2, then hold in gen2 and in shift,
 # whose paths between the roots' scan feeds gen2 does not time. Each pass
-# extracts with the kit's rules scaled to its corner.
+# extracts with the kit's rules scaled to its corner. Register clock pins still
+# over the slew limit then get a leaf of their own.
 ECO_RULES_DIR = $(FLOW_BUILD)/rules
 KIT_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
@@ -119,14 +120,19 @@ $(ECO_RULES_DIR)/fast.rules: flow/corner_rules.py
 	mkdir -p $(ECO_RULES_DIR)
 	flow/corner_rules.py --rules $(KIT_RULES) --scale 0.88 --output $@
 
-$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT) $(ECO_RULES_DIR)/slow.rules $(ECO_RULES_DIR)/fast.rules
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT) flow/clock_leaf.tcl $(ECO_RULES_DIR)/slow.rules \
+  $(ECO_RULES_DIR)/fast.rules
 	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DRC_REPORT=$(FLOW_BUILD)/eco_gen2_drc.rpt \
 	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_gen2.log 2>&1
 	$(ECO_HOLD_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_hold.odb \
 	  ECO_DRC_REPORT=$(FLOW_BUILD)/eco_hold_drc.rpt $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_hold.log 2>&1
-	$(ECO_SHIFT_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_hold.odb ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_shift_drc.rpt \
-	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_shift.log 2>&1
+	$(ECO_SHIFT_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_hold.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_shift.odb \
+	  ECO_DRC_REPORT=$(FLOW_BUILD)/eco_shift_drc.rpt $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_shift.log 2>&1
+	rm -f $(FLOW_BUILD)/eco_leaf_drc.rpt
+	ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_shift.odb ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_leaf_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) flow/clock_leaf.tcl > $(FLOW_BUILD)/eco_leaf.log 2>&1
 	grep "^eco " $(FLOW_BUILD)/eco_gen2.log $(FLOW_BUILD)/eco_hold.log $(FLOW_BUILD)/eco_shift.log
+	grep "^leaf: " $(FLOW_BUILD)/eco_leaf.log
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
 gds: route

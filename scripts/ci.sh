@@ -46,6 +46,10 @@ scripts/ci_route_drc.py $reports/5_route_drc.rpt $logs/5_2_route.log signoff/pen
 scripts/ci_route_drc.py $flow/eco_gen2_drc.rpt $flow/eco_gen2.log signoff/pending
 scripts/ci_route_drc.py $flow/eco_hold_drc.rpt $flow/eco_hold.log signoff/pending
 scripts/ci_route_drc.py $flow/eco_shift_drc.rpt $flow/eco_shift.log signoff/pending
+# the clock leaf step routes only when some clock pin is over the slew limit
+if [ -f $flow/eco_leaf_drc.rpt ]; then
+  scripts/ci_route_drc.py $flow/eco_leaf_drc.rpt $flow/eco_leaf.log signoff/pending
+fi
 bad=tests/cases/route_drc_bad
 if scripts/ci_route_drc.py $bad/5_route_drc.rpt $bad/5_2_route.log $bad/pending; then
   echo "ci_route_drc.py passed its bad input"
