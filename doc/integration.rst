@@ -430,6 +430,8 @@ The items below are open, and each stands with its figure in ``signoff/pending``
      - 192.96 ps against 150 ps on 3 of 23,474 pins, read-return registers whose leaf also clocks
        registers of bank 7 across the SRAM band
      - none at the boundary. The sign-off times their paths with this slew, and they are met.
+       The flow now gives them a leaf of their own after the routed ECO (run AY), on which the
+       sign-off's clocks check passes.
    * - lclk port root insertion
      - 1.189 ns against 1.1 at the slow corner (skew 0.190 ns, within 0.5)
      - none beyond the timing above, which the sign-off measured with this insertion, and PHY

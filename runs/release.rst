@@ -6,8 +6,9 @@ Release 3.0 (run AX)
 
 Run AX is the layout of commit 389fad1, the RTL with the mends of nine defects at the ports
 (``runs/bench.rst``) and replay reading two words ahead (``runs/closure.rst``, runs AT to AW).
-The commits after it change the timing reports before routing, CI's slack check, the bench's run
-list, the pending rows and the records, and no input of the layout. A clean clone of commit
+The commits after it up to commit 28063be change the timing reports before routing, CI's slack
+check, the bench, the pending rows and the records, and no input of the layout. Commit 47621a0
+adds the clock leaf step to the routed ECO, which gives run AY (below). A clean clone of commit
 7499757 ran ``.ci/run`` with an empty environment (the CI rehearsal); its flow ran on 8 threads
 (cores 0 to 7) while ``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` built the same layout
 from a clone of commit 389fad1 on cores 8 to 14, which slowed both.
@@ -99,9 +100,14 @@ clone it ran in. ``runs/signoff.csv`` holds the figures that the run wrote.
 The three pins are read-return registers (``u_page_buffer.rd_data`` bits 83, 93 and 94) on the
 lclk core leaf ``clknet_leaf_903_core_tap073178``, whose inverter stands beside bank 7 at (1294.1,
 1330.6) um and also clocks five of bank 7's registers there. The three stand about 175 um north of
-it across the SRAM band. Every other register clock pin is at 120 ps or less. The miss is listed
-in ``signoff/pending`` under ``harleston_ssa:clocks:slew/*/typ_1p20V_25C``. No fix was tried on
-this layout.
+it across the SRAM band. Every other register clock pin is at 120 ps or less. The miss was
+listed in ``signoff/pending`` under ``harleston_ssa:clocks:slew/*/typ_1p20V_25C``, and a run of
+the clocks check with that row ended OPEN. The row was removed with the clock leaf step.
+
+The clock leaf step (commit 47621a0, ``runs/closure.rst``, run AY) gives the three registers a
+leaf of their own after the routed ECO. On run AY the sign-off's clocks check passes 21 of 21
+items (worst register clock pin 100.3 ps), and slack (63 of 63, setup +0.074 ns), electrical and
+parasitics pass. The sign-off's other checks were not run on run AY, and its GDS was not built.
 
 CI rehearsal of commit 908141f
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,3 +61,4 @@ AU,TAG_COUNT 9 (run AT's RTL),first global route (stopped),none,,,,2959,,5752995
 AV,TAG_COUNT 10 (run AT with the 700 long nets of the worst paths on Metal5 and TopMetal1),first global route (stopped),none,,,,3111,,5752995,closure.rst
 AW,TAG_COUNT 10 (run AT with replay reading two words ahead),global route,global-route estimate (stage report),-0.635,,0.056,968,,5752995,closure.rst
 AX,TAG_COUNT 10 (release 3.0 layout at 389fad1; the mended port logic with replay reading two words ahead),routed ECO; GDS and whole sign-off (SIGNOFF FAIL: clocks),sign-off extraction (whole sign-off),0.074,0,0.091,854,0,5752995,release.rst
+AY,TAG_COUNT 10 (run AX with a clock leaf of their own for three read-return registers after the routed ECO),routed ECO with the clock leaf step (sign-off parasitics; clocks; slack and electrical only),sign-off extraction (parasitics and slack checks),0.074,0,0.091,854,0,5752995,closure.rst
