@@ -252,6 +252,6 @@ The models fix the rules below, which the specification states as the design's.
 * A drive's HOLDp run is not broken by an ALIGN pair. R_RDYp may still arrive during WTRMp of a
   short frame, and R_OKp or R_ERRp for a short time after a state returns to idle. In the drive
   model X_RDYp from the adapter ends the drive's SYNC escape as well as SYNCp does.
-* A DMA Setup with a tag at or above ``TAG_COUNT`` is counted in ``BAD_TAG_N`` and leaves the
-  current tag unchanged, so the next Data FIS goes to that tag. This is the design's rule, and
-  the buffer model has no bad tags. The reference model follows it.
+* A DMA Setup with a good CRC and a tag at or above ``TAG_COUNT`` is counted in ``BAD_TAG_N`` and
+  leaves the current tag unchanged, so the next Data FIS goes to that tag. This is the design's
+  rule, and the buffer model has no bad tags. The reference model follows it.
