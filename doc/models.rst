@@ -251,7 +251,10 @@ The models fix the rules below, which the specification states as the design's.
   is sent while the fill is at or above it.
 * A drive's HOLDp run is not broken by an ALIGN pair. R_RDYp may still arrive during WTRMp of a
   short frame, and R_OKp or R_ERRp for a short time after a state returns to idle. In the drive
-  model X_RDYp from the adapter ends the drive's SYNC escape as well as SYNCp does.
+  model X_RDYp from the adapter ends the drive's SYNC escape as well as SYNCp does. The drive model
+  counts an R_RDYp as the answer to an X_RDYp only when it was sent after that X_RDYp was received,
+  a run continued by CONTp included, and an SOFp must reach it at least two words after the first
+  such R_RDYp.
 * A DMA Setup with a good CRC and a tag at or above ``TAG_COUNT`` is counted in ``BAD_TAG_N`` and
   leaves the current tag unchanged, so the next Data FIS goes to that tag. This is the design's
   rule, and the buffer model has no bad tags. The reference model follows it.

@@ -41,6 +41,7 @@ module ssa_tb_drive #(
   logic [31:0] previous_primitive = '0;
   longint host_primitive_index = 0;
   longint xrdy_received_index = -1;
+  longint rrdy_answer_index = -1;
   longint last_align_index = 0;
 
   // receive frame
@@ -143,6 +144,7 @@ module ssa_tb_drive #(
     previous_primitive = '0;
     host_primitive_index = 0;
     xrdy_received_index = -1;
+    rrdy_answer_index = -1;
     last_align_index = 0;
     receiving = 0;
     receive_done = 0;
@@ -274,10 +276,12 @@ module ssa_tb_drive #(
       host_primitive = dword;
       case (dword)
         PRIM_SOF: begin
-          check(previous_primitive == PRIM_X_RDY && xrdy_received_index >= 0 &&
-                rrdy_started_index > xrdy_received_index,
-                $sformatf("lane %0d: SOF after %s without an R_RDY answer to an X_RDY (X_RDY at word %0d, R_RDY from word %0d, SOF at word %0d)",
-                          LANE, primitive_name(previous_primitive), xrdy_received_index, rrdy_started_index, index));
+          // the adapter needs a whole r_rdy dword and a register before it can answer with sof
+          check(previous_primitive == PRIM_X_RDY && rrdy_answer_index >= 0 && index >= rrdy_answer_index + 2,
+                $sformatf("lane %0d: SOF after %s without my R_RDY answering this X_RDY (X_RDY at word %0d, my R_RDY since %s, last R_RDY run from word %0d, SOF at word %0d)",
+                          LANE, primitive_name(previous_primitive), xrdy_received_index,
+                          rrdy_answer_index < 0 ? "none" : $sformatf("word %0d", rrdy_answer_index),
+                          rrdy_started_index, index));
           receiving = 1;
           receive_done = 0;
           receive_aborted = 0;
@@ -330,8 +334,10 @@ module ssa_tb_drive #(
           port.hold_max = response;
       end
     end
-    if (dword == PRIM_X_RDY)
+    if (dword == PRIM_X_RDY) begin
       xrdy_received_index = index;
+      rrdy_answer_index = -1;
+    end
     if (dword == PRIM_R_RDY && state == SEND_X_RDY && xrdy_first) begin
       response = int'(index - xrdy_index);
       xrdy_first = 0;
@@ -385,6 +391,12 @@ module ssa_tb_drive #(
       return;
     if (code == PRIM_R_RDY && last_primitive != PRIM_R_RDY)
       rrdy_started_index = word_index;
+
+    // an r_rdy run that goes on under cont still answers an x_rdy seen meanwhile
+    if (code == PRIM_R_RDY && rrdy_answer_index < 0 && xrdy_received_index >= 0 &&
+        word_index > xrdy_received_index)
+      rrdy_answer_index = word_index;
+
     if (port.cont_enable && code == last_primitive && code != PRIM_SOF && code != PRIM_EOF &&
         code != PRIM_HOLD && code != PRIM_HOLDA) begin
       repeat_count++;
@@ -474,6 +486,11 @@ module ssa_tb_drive #(
         port.busy = 0;
         if (gap_left > 0)
           gap_left--;
+        // a late answer can lapse once the adapter withdraws its x_rdy
+        if (!port.late_rrdy_kept && host_primitive != PRIM_X_RDY) begin
+          rrdy_pending = 0;
+          rrdy_wait = 0;
+        end
         if ((host_primitive == PRIM_X_RDY || rrdy_pending) && !(port.drive_tx.size() && gap_left == 0)) begin
           // a late answer stays decided even if the adapter moves on meanwhile
           if (rrdy_wait < port.rrdy_delay) begin

@@ -260,6 +260,7 @@ package ssa_tb_pkg;
     bit cut_on_link_down = 0;
     int rrdy_delay = 0;
     int rrdy_hold = 0;
+    bit late_rrdy_kept = 1;
     ssa_random data_source;
 
     // drive results
