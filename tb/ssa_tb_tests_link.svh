@@ -266,15 +266,8 @@
     return make_frame($sformatf("vendor host frame %0d", length), dwords);
   endfunction
 
-  task automatic escape_round(int lead, realtime pulse_ns, int hold, int offer_edges);
-    int statuses;
-    realtime limit;
-    ports[0].rrdy_delay = 2;
-    ports[0].rrdy_hold = hold;
-    host_send(0, make_host_frame(5 + 7 * lead));
-    wait_tx_primitive(0, PRIM_X_RDY, 4000);
-    repeat (lead) @(posedge drive_clock);
-    #1.3;
+  // frames begun before the pulse are no longer expected from the emulator side
+  task automatic emulator_reset_pulse(realtime pulse_ns);
     emu_reset_n = 0;
     #(pulse_ns);
     emu_reset_n = 1;
@@ -285,6 +278,18 @@
       ports[p].host_tx.delete();
       ports[p].expect_status.delete();
     end
+  endtask
+
+  task automatic escape_round(int lead, realtime pulse_ns, int hold, int offer_edges);
+    int statuses;
+    realtime limit;
+    ports[0].rrdy_delay = 2;
+    ports[0].rrdy_hold = hold;
+    host_send(0, make_host_frame(5 + 7 * lead));
+    wait_tx_primitive(0, PRIM_X_RDY, 4000);
+    repeat (lead) @(posedge drive_clock);
+    #1.3;
+    emulator_reset_pulse(pulse_ns);
 
     // the next frame in the third emu_clk cycle after the release
     statuses = ports[0].statuses_seen;
@@ -315,9 +320,85 @@
     finish_checks();
   endtask
 
+  // emulator reset while lane 0 announces a host frame and the drive's sync run goes on under cont
+  task automatic continued_sync_round(string rate, int lead, realtime pulse_ns, int wait_dwords, int length,
+                                      bit drive_frame, output bit hung);
+    ssa_frame frame;
+    int statuses;
+    int frames;
+    int sync_run;
+    logic [31:0] status;
+    realtime limit;
+    string round;
+    round = $sformatf("escape_continued_sync at %s, X_RDY + %0d dwords, %.0f ns pulse, drive frame %0d", rate,
+                      lead, pulse_ns, drive_frame);
+    ports[0].rrdy_delay = wait_dwords;
+    ports[0].late_rrdy_kept = 0;
+    host_send(0, make_host_frame(length));
+    wait_tx_primitive(0, PRIM_X_RDY, 4000);
+    sync_run = g_port[0].u_drive.repeat_count;
+    repeat (2 * lead) @(posedge drive_clock);
+    #1.3;
+    emulator_reset_pulse(pulse_ns);
+
+    // a new host frame, and maybe one from the drive, six emu_clk cycles after the release
+    statuses = ports[0].statuses_seen;
+    frames = ports[0].d2h_frames;
+    repeat (6) @(posedge emu_clk);
+    check(sync_run >= 2 && g_port[0].u_drive.last_primitive == PRIM_SYNC &&
+          g_port[0].u_drive.repeat_count > sync_run,
+          $sformatf("%s: the drive's SYNC run under CONT did not last from before the X_RDY to the new frame", round));
+    ports[0].rrdy_delay = 0;
+    host_send(0, make_host_frame(45 - length));
+
+    // only sync ends the escape, so the drive keeps it up for a round trip before its x_rdy
+    if (drive_frame) begin
+      frame = make_register_d2h(8'h50);
+      frame.gap_before = 8;
+      ports[0].drive_tx.push_back(frame);
+    end
+    limit = $realtime + 10000.0;
+    while (!(ports[0].statuses_seen > statuses && ports[0].d2h_frames >= frames + int'(drive_frame)) &&
+           $realtime < limit)
+      @(posedge emu_clk);
+
+    hung = ports[0].statuses_seen == statuses || ports[0].d2h_frames < frames + int'(drive_frame);
+    if (hung) begin
+      reg_read(port_register(0, REG_STATUS), status);
+      check(ports[0].statuses_seen > statuses,
+            $sformatf("%s: no status for the new host frame within 10 us, STATUS_0.link_state %0d", round,
+                      status[15:12]));
+      check(ports[0].d2h_frames >= frames + int'(drive_frame),
+            $sformatf("%s: the drive's frame did not reach the emulator within 10 us, STATUS_0.link_state %0d",
+                      round, status[15:12]));
+    end else begin
+      wait_quiet(20);
+    end
+    ports[0].late_rrdy_kept = 1;
+  endtask
+
+  task automatic continued_sync_rounds(string rate, output bit hung);
+    hung = 0;
+    wait_quiet(40);
+    for (int round = 0; round < 4 && !hung; round++)
+      continued_sync_round(rate, 2 + 6 * round, round == 0 ? 1.0 : round == 1 ? 12.0 : round == 2 ? 30.0 : 7.0,
+                           60 + 10 * round, 5 + 11 * round, round % 2, hung);
+  endtask
+
+  task automatic test_escape_continued_sync();
+    bit hung_gen2;
+    bit hung_gen1;
+    start_links(1);
+    continued_sync_rounds("Gen2", hung_gen2);
+    start_links(0);
+    continued_sync_rounds("Gen1", hung_gen1);
+    if (!hung_gen2 && !hung_gen1)
+      finish_checks();
+  endtask
+
   function automatic bit link_test_known(string name);
     return name inside {"link_loss", "link_disable", "fifo_full_end", "fifo_threshold", "eof_decode_error",
-                        "escape_handshake"};
+                        "escape_handshake", "escape_continued_sync"};
   endfunction
 
   `SSA_TEST("link_loss", test_link_loss)
@@ -326,3 +407,4 @@
   `SSA_TEST("fifo_threshold", test_fifo_threshold)
   `SSA_TEST("eof_decode_error", test_eof_decode_error)
   `SSA_TEST("escape_handshake", test_escape_handshake)
+  `SSA_TEST("escape_continued_sync", test_escape_continued_sync)
