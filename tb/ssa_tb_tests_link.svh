@@ -396,9 +396,72 @@
       finish_checks();
   endtask
 
+  // emulator reset as the drive's late r_rdy run for frame a begins, one primitive per dword
+  task automatic stale_ready_round(string rate, int lead, realtime pulse_ns, int ready_dwords);
+    int failures_before;
+    int statuses;
+    int good;
+    int errors;
+    int errors_after;
+    realtime limit;
+    string round;
+    failures_before = failures;
+    round = $sformatf("escape_stale_ready at %s, X_RDY + %0d dwords, %.0f ns pulse", rate, lead, pulse_ns);
+    ports[0].cont_enable = 0;
+    ports[0].rrdy_delay = 9;
+    ports[0].rrdy_hold = ready_dwords;
+    read_counter(0, REG_TX_ERROR, errors);
+    host_send(0, make_host_frame(12));
+    wait_tx_primitive(0, PRIM_X_RDY, 4000);
+    repeat (2 * lead) @(posedge drive_clock);
+    #1.3;
+    emulator_reset_pulse(pulse_ns);
+
+    // frame b in the third emu_clk cycle after the release
+    statuses = ports[0].statuses_seen;
+    good = ports[0].host_frames_good;
+    repeat (2) @(posedge emu_clk);
+    host_send(0, make_host_frame(20));
+    limit = $realtime + 10000.0;
+    while (ports[0].statuses_seen == statuses && $realtime < limit)
+      @(posedge emu_clk);
+    check(ports[0].statuses_seen > statuses, $sformatf("%s: no status for frame B within 10 us", round));
+    check(ports[0].host_frames_good == good + 1,
+          $sformatf("%s: the drive acknowledged %0d frames with R_OK, expected 1", round,
+                    ports[0].host_frames_good - good));
+
+    // a failed round leaves expectations that no later frame meets
+    if (failures > failures_before) begin
+      ports[0].expect_h2d.delete();
+      ports[0].expect_status.delete();
+    end
+    wait_quiet(20);
+    read_counter(0, REG_TX_ERROR, errors_after);
+    check(errors_after == errors, $sformatf("%s: TX_ERROR_0 rose by %0d, expected 0", round, errors_after - errors));
+    ports[0].cont_enable = 1;
+    ports[0].rrdy_delay = 0;
+    ports[0].rrdy_hold = 0;
+  endtask
+
+  // The r_rdy run is as long as it takes frame b's x_rdy to reach the drive, so the drive drops it
+  // just before. Which reset instants catch the adapter in that window varies from round to round.
+  task automatic stale_ready_rounds(string rate, int ready_dwords);
+    for (int lead = 8; lead <= 10; lead++)
+      for (int pulse = 0; pulse < 3; pulse++)
+        stale_ready_round(rate, lead, 13.0 + 6.0 * pulse, ready_dwords);
+  endtask
+
+  task automatic test_escape_stale_ready();
+    start_links(0);
+    stale_ready_rounds("Gen1", 7);
+    start_links(1);
+    stale_ready_rounds("Gen2", 11);
+    finish_checks();
+  endtask
+
   function automatic bit link_test_known(string name);
     return name inside {"link_loss", "link_disable", "fifo_full_end", "fifo_threshold", "eof_decode_error",
-                        "escape_handshake", "escape_continued_sync"};
+                        "escape_handshake", "escape_continued_sync", "escape_stale_ready"};
   endfunction
 
   `SSA_TEST("link_loss", test_link_loss)
@@ -408,3 +471,4 @@
   `SSA_TEST("eof_decode_error", test_eof_decode_error)
   `SSA_TEST("escape_handshake", test_escape_handshake)
   `SSA_TEST("escape_continued_sync", test_escape_continued_sync)
+  `SSA_TEST("escape_stale_ready", test_escape_stale_ready)
