@@ -507,7 +507,14 @@ never ends a drive's HOLDp run. The states accept primitives that a drive may st
 the state has moved on. R_RDYp during WTRMp of a short host frame, and R_OKp or R_ERRp shortly
 after the link has returned to idle, are ignored. After the adapter has answered a drive frame
 with R_OKp or R_ERRp, X_RDYp returns the link to idle as SYNCp does. After the adapter's own SYNC
-escape of a host frame only SYNCp returns the link to idle.
+escape of a host frame, SYNCp or the drive's X_RDYp returns the link to idle.
+
+The receiver still shows what the drive sent before it could see a new primitive of the adapter,
+so R_RDYp after X_RDYp, and SYNCp or X_RDYp after the escape, count only from the fourth dword
+received after the adapter's primitive began. That dword is the first that the drive can have
+sent after seeing the primitive, which reaches ``phy_tx_data_N`` two lclk cycles after it begins
+and whose answer reaches the state machine five cycles after ``phy_rx_data_N``. A primitive
+continued by CONTp counts as received for as long as the junk lasts.
 
 HOLD response path
 ------------------

@@ -6,7 +6,7 @@ module ssa_link_fsm
   input  logic       link_enable,
   input  logic       rx_locked,
   input  code_t      rx_code,
-  input  logic       rx_new,
+  input  logic       rx_received,
   input  logic       rx_good,
   input  logic       hold_needed,
   input  logic       tx_valid,
@@ -48,7 +48,8 @@ module ssa_link_fsm
   logic [3:0] base;
   logic [3:0] state_next;
   logic       open_q;
-  logic       heard_q;
+  logic [2:0] heard_count_q;
+  logic       heard;
   logic       announced_q;
   logic       sending;
   logic       drive_hold;
@@ -56,20 +57,23 @@ module ssa_link_fsm
   logic       end_drive;
   logic [1:0] end_drive_code;
 
-  // rx_code holds a primitive across cont and from before the adapter's own request, so an
-  // answer counts only when a primitive has arrived since the last request went out
+  // rx_code still shows what the drive sent before it could see a new primitive of the adapter.
+  // The fourth dword received after request_started is the first that can answer it (two cycles
+  // to phy_tx_data, five from phy_rx_data), and a primitive continued by cont still counts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      heard_q     <= 1'b0;
-      announced_q <= 1'b0;
+      heard_count_q <= 3'd0;
+      announced_q   <= 1'b0;
     end else begin
       if (request_started)
-        heard_q <= 1'b0;
-      else if (rx_new)
-        heard_q <= 1'b1;
+        heard_count_q <= 3'd0;
+      else if (rx_received && !heard)
+        heard_count_q <= heard_count_q + 1'b1;
       announced_q <= sent_code == CODE_X_RDY;
     end
   end
+
+  assign heard = heard_count_q == 3'd4;
 
   assign drive_hold = rx_code == CODE_HOLD;
   assign drive_sync = rx_code == CODE_SYNC;
@@ -114,7 +118,7 @@ module ssa_link_fsm
       TX_READY:
         if (rx_code == CODE_X_RDY)
           base = hold_needed ? IDLE : RX_READY;
-        else if (rx_code == CODE_R_RDY && heard_q && announced_q)
+        else if (rx_code == CODE_R_RDY && heard && announced_q)
           base = TX_SOF;
       TX_SOF, TX_DATA, TX_EOF:
         if (drive_sync) begin
@@ -133,7 +137,7 @@ module ssa_link_fsm
           end_drive_code = drive_sync ? 2'b10 : (rx_code == CODE_R_ERR ? 2'b01 : 2'b00);
         end
       ESCAPE:
-        if (drive_sync && heard_q)
+        if ((drive_sync || rx_code == CODE_X_RDY) && heard)
           base = IDLE;
       default:
         base = DOWN;

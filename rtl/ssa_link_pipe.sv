@@ -40,7 +40,7 @@ module ssa_link_pipe
   localparam int HOLD_THRESHOLD = 5;
 
   code_t       rx_code;
-  logic        rx_new;
+  logic        rx_received;
   code_t       sent_code;
   logic        request_started;
   logic        rx_good;
@@ -78,7 +78,7 @@ module ssa_link_pipe
     .frame_accept (frame_accept),
     .link_down    (link_lost),
     .rx_code      (rx_code),
-    .rx_new       (rx_new),
+    .rx_received  (rx_received),
     .rx_good      (rx_good),
     .rx_locked    (rx_locked),
     .write_valid  (fifo_write),
@@ -124,7 +124,7 @@ module ssa_link_pipe
     .link_enable     (link_enable),
     .rx_locked       (rx_locked),
     .rx_code         (rx_code),
-    .rx_new          (rx_new),
+    .rx_received     (rx_received),
     .rx_good         (rx_good),
     .hold_needed     (hold_needed),
     .tx_valid        (tx_valid),

@@ -10,7 +10,7 @@ module ssa_link_rx
   input  logic        frame_accept,
   input  logic        link_down,
   output code_t       rx_code,
-  output logic        rx_new,
+  output logic        rx_received,
   output logic        rx_good,
   output logic        rx_locked,
   output logic        write_valid,
@@ -38,7 +38,6 @@ module ssa_link_rx
   logic        d_error_q;
   logic        cont_q;
   code_t       code_q;
-  logic        new_q;
   logic        good_q;
   logic        in_frame_q;
   logic        first_data_q;
@@ -141,16 +140,13 @@ module ssa_link_rx
     if (!rst_n) begin
       cont_q <= 1'b0;
       code_q <= CODE_UNKNOWN;
-      new_q  <= 1'b0;
     end else begin
-      new_q <= 1'b0;
       if (d_valid_q) begin
         if (d_code_q == CODE_CONT) begin
           cont_q <= 1'b1;
         end else if (d_code_q != CODE_ALIGN && d_code_q != CODE_DATA) begin
           cont_q <= 1'b0;
           code_q <= d_code_q;
-          new_q  <= 1'b1;
         end else if (d_code_q == CODE_DATA && !cont_q) begin
           code_q <= CODE_DATA;
         end
@@ -268,9 +264,9 @@ module ssa_link_rx
   assign write_dword = held_old_valid_q ? held_old_q : held_new_q;
   assign write_data  = {write_status, write_last, first_out_q, write_dword};
 
-  assign rx_code   = code_q;
-  assign rx_new    = new_q;
-  assign rx_good   = good_q;
-  assign rx_locked = locked_q;
+  assign rx_code     = code_q;
+  assign rx_received = d_valid_q;
+  assign rx_good     = good_q;
+  assign rx_locked   = locked_q;
 
 endmodule

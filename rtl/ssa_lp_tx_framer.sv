@@ -100,12 +100,12 @@ module ssa_lp_tx_framer
 
   assign hold_started = accept && want == CODE_HOLD && last_q != CODE_HOLD;
 
-  // a primitive that asks the drive for an answer, anything but sync, has begun on the line
+  // a new primitive has begun on the line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       started_q <= 1'b0;
     else
-      started_q <= slot && starting && want != CODE_SYNC;
+      started_q <= slot && starting;
   end
 
   assign sent_code       = last_q;
