@@ -989,8 +989,9 @@ domain reads it.
 
 While the lclk side is in reset its transmitters send electrical idle. The link registers reset
 to ``phy_tx_control_N`` at 001 and ``phy_tx_data_N`` and ``phy_tx_k_N`` at 0, and the PHY port
-registers take these values as soon as the reset is asserted, through a reset synchronizer of
-their own on the port root, so no lclk edge is needed. The pins hold them until lclk runs again.
+registers take these values as soon as the reset is asserted, because the lclk side's
+synchronized reset clears them asynchronously and falls with lclk_reset_n, so no lclk edge is
+needed. The pins hold them until lclk runs again. The port root carries the port registers alone.
 Outside reset ``phy_tx_control_N`` follows ``CONTROL_N`` through one register.
 
 Scan

@@ -349,8 +349,7 @@ module harleston_ssa #(
   for (genvar n = 0; n < 4; n++) begin : g_port
     ssa_phy_port u_phy_port (
       .clk_port       (lclk_port),
-      .lclk_reset_n   (lclk_reset_n),
-      .test_mode      (test_mode),
+      .rst_n          (lclk_rst_n),
       .rx_data_pin    (phy_rx_data[n]),
       .rx_k_pin       (phy_rx_k[n]),
       .rx_status_pin  (phy_rx_status[n]),

@@ -1,7 +1,6 @@
 module ssa_phy_port (
   input  logic        clk_port,
-  input  logic        lclk_reset_n,
-  input  logic        test_mode,
+  input  logic        rst_n,
   input  logic [15:0] rx_data_pin,
   input  logic [1:0]  rx_k_pin,
   input  logic [3:0]  rx_status_pin,
@@ -16,25 +15,16 @@ module ssa_phy_port (
   input  logic [2:0]  tx_control
 );
 
-  logic tx_rst_n;
-
-  // lclk stops in reset, so the transmit registers take electrical idle
-  // from an asynchronous reset of their own on the port branch
-  ssa_reset_sync u_reset_sync (
-    .clk       (clk_port),
-    .rst_in_n  (lclk_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (tx_rst_n)
-  );
-
   always_ff @(posedge clk_port) begin
     rx_data   <= rx_data_pin;
     rx_k      <= rx_k_pin;
     rx_status <= rx_status_pin;
   end
 
-  always_ff @(posedge clk_port or negedge tx_rst_n) begin
-    if (!tx_rst_n) begin
+  // lclk stops in reset, so the transmit registers take electrical idle from the
+  // domain reset, which falls with lclk_reset_n
+  always_ff @(posedge clk_port or negedge rst_n) begin
+    if (!rst_n) begin
       tx_data_pin    <= '0;
       tx_k_pin       <= '0;
       tx_control_pin <= 3'b001;
