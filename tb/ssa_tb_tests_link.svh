@@ -351,7 +351,7 @@
     ports[0].rrdy_delay = 0;
     host_send(0, make_host_frame(45 - length));
 
-    // only sync ends the escape, so the drive keeps it up for a round trip before its x_rdy
+    // the drive's own frame, announced 8 dwords later
     if (drive_frame) begin
       frame = make_register_d2h(8'h50);
       frame.gap_before = 8;
