@@ -308,3 +308,42 @@ hold run took 1.0 to 1.4 s before and 1.6 s after, and the link run 2.2 to 3.4 s
 The sign-off's bench, coverage and mutant checks then ran on commit 1ab1f71, which holds both
 tests. Mutants 23 and 103 were caught there, which gives 27 of 30 (90.0%) and 16 of 20 (80.0%),
 and the other seven survived as above. Tests for the two timing-only mutants were not written.
+
+Handshakes after the adapter's own SYNC escape
+----------------------------------------------
+
+Two more defects followed an emulator reset that ends a host frame with the adapter's SYNC
+escape. A drive that keeps its SYNCp run going under CONTp sent the adapter no new primitive
+dword, and the escape waited for one for good. And an R_RDYp that the drive had sent before it
+saw the escape still started the next host frame, which the drive's answer to the escape then
+ended with status 10. Both were mended in the link state machine (an answer counts from the
+fourth dword received after the adapter's primitive began, and the drive's X_RDYp ends the
+escape as well). The drive model's SOFp check now takes any R_RDYp dword sent after the drive
+received the X_RDYp, a run continued by CONTp included, and a port setting lets the drive drop a
+late answer when the X_RDYp is withdrawn.
+
+Both tests were written from the specification by someone other than the author of the mend.
+Each ran in the four-state simulator on the RTL of commit f85456c (the RTL of release 3.0) and on
+the mended RTL. Each failed on the first and passed on the second:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - First failure on the RTL of release 3.0
+   * - escape_continued_sync
+     - ``escape_continued_sync at Gen2, X_RDY + 2 dwords, 1 ns pulse, drive frame 0: no status
+       for the new host frame within 10 us, STATUS_0.link_state 12`` (Gen1 the same)
+   * - escape_stale_ready
+     - ``lane 0: SOF after X_RDY without my R_RDY answering this X_RDY (X_RDY at word 949, my
+       R_RDY since none, last R_RDY run from word 933, SOF at word 953)``, 40 failures in 13 of 18
+       rounds
+
+escape_continued_sync runs four rounds at each rate, with host frames of 5 to 38 dwords, the
+drive not ready for 60 to 90 dwords, and emulator resets of 1 to 30 ns from 2 to 20 dwords after
+the X_RDYp. In two rounds of each rate the drive also announces a frame of its own, which must
+reach the emulator. escape_stale_ready runs nine rounds at each rate, with the reset 8 to 10
+dwords after frame A's X_RDYp and pulses of 13 to 25 ns. Both run in the eleventh run after
+escape_handshake. On the mended RTL all twelve runs pass in the four-state simulator, and the
+eleventh passes in the sign-off's two-state build (878 checks, 0 failures).
