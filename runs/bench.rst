@@ -337,8 +337,8 @@ the mended RTL. Each failed on the first and passed on the second:
        for the new host frame within 10 us, STATUS_0.link_state 12`` (Gen1 the same)
    * - escape_stale_ready
      - ``lane 0: SOF after X_RDY without my R_RDY answering this X_RDY (X_RDY at word 949, my
-       R_RDY since none, last R_RDY run from word 933, SOF at word 953)``, 40 failures in 13 of 18
-       rounds
+       R_RDY since none, last R_RDY run from word 933, SOF at word 953)``, in 7 of 9 rounds at
+       Gen1 and 3 of the first 4 at Gen2, where the test stops at 40 failures
 
 escape_continued_sync runs four rounds at each rate, with host frames of 5 to 38 dwords, the
 drive not ready for 60 to 90 dwords, and emulator resets of 1 to 30 ns from 2 to 20 dwords after
@@ -346,4 +346,4 @@ the X_RDYp. In two rounds of each rate the drive also announces a frame of its o
 reach the emulator. escape_stale_ready runs nine rounds at each rate, with the reset 8 to 10
 dwords after frame A's X_RDYp and pulses of 13 to 25 ns. Both run in the eleventh run after
 escape_handshake. On the mended RTL all twelve runs pass in the four-state simulator, and the
-eleventh passes in the sign-off's two-state build (878 checks, 0 failures).
+eleventh passes in the sign-off's two-state build too (878 checks, 0 failures, in both).
