@@ -20,11 +20,13 @@ HOLD_LOG ?=
 
 .PHONY: checks checks-bad check-x check-x-layout check-x-rtl check-x-bad check-scan check-scan-bad \
   check-rate check-rate-rtl check-rate-bad check-clock-tree check-clock-tree-bad check-clock-tree-pending-bad \
-  check-hold check-hold-bad check-slack-bad check-reset-probes
+  check-hold check-hold-bad check-slack-bad check-reset-probes check-netlist
 
 checks: check-x check-x-layout check-scan check-rate check-clock-tree check-hold check-reset-probes
 
 checks-bad: check-x-bad check-scan-bad check-rate-bad check-clock-tree-bad check-clock-tree-pending-bad check-hold-bad
+
+check-netlist: $(CHECK_NETLIST)
 
 $(CHECK_NETLIST): $(CHECK_DEF)
 	mkdir -p $(CHECKS_BUILD)

@@ -61,6 +61,36 @@ section "clock trees"
 make -j 2 check-clock-tree check-clock-tree-bad CLOCK_TREE_PENDING=signoff/pending > $out/ci_clock_tree.log 2>&1 &
 clock_trees=$!
 
+# the project's own checks on the routed netlist, in two lanes beside the rest;
+# one that fails must stand in signoff/pending under its row, and each must
+# fail on its bad input
+own_check() {
+  if ! make $1; then
+    if grep -q "^$2 " signoff/pending; then
+      echo "$1: failed, listed in signoff/pending as $2"
+    else
+      echo "$1: failed, and signoff/pending has no row $2"
+      exit 1
+    fi
+  fi
+}
+section "own checks"
+make check-netlist
+(
+  own_check check-x x_check
+  own_check check-x-layout x_check
+  own_check check-scan scan_shift
+  make check-x-bad check-scan-bad
+) > $out/ci_own_checks_1.log 2>&1 &
+own_checks_1=$!
+(
+  own_check check-rate rate_switch
+  own_check check-hold hold_bound
+  own_check check-reset-probes reset_probes
+  make check-rate-bad check-clock-tree-pending-bad check-hold-bad
+) > $out/ci_own_checks_2.log 2>&1 &
+own_checks_2=$!
+
 # the bench's verdict
 section "bench wait"
 if ! wait $bench; then
@@ -84,27 +114,15 @@ if ! wait $equivalence; then
 fi
 tail -20 $out/ci_equivalence.log
 
-# the project's own checks on the routed netlist; one that fails must stand in
-# signoff/pending under its row, and each must fail on its bad input
-own_check() {
-  if ! make $1; then
-    if grep -q "^$2 " signoff/pending; then
-      echo "$1: failed, listed in signoff/pending as $2"
-    else
-      echo "$1: failed, and signoff/pending has no row $2"
-      exit 1
-    fi
+section "own checks wait"
+for lane in 1 2; do
+  pid_name=own_checks_$lane
+  if ! wait ${!pid_name}; then
+    cat $out/ci_own_checks_$lane.log
+    exit 1
   fi
-}
-section "own checks"
-own_check check-x x_check
-own_check check-x-layout x_check
-own_check check-scan scan_shift
-own_check check-rate rate_switch
-own_check check-hold hold_bound
-own_check check-reset-probes reset_probes
-
-make check-x-bad check-scan-bad check-rate-bad check-clock-tree-pending-bad check-hold-bad
+  cat $out/ci_own_checks_$lane.log
+done
 
 # the clock-tree check reads its rows by group and figure itself
 section "clock trees wait"
