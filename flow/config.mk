@@ -40,7 +40,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # placement
-export PLACE_DENSITY = 0.68
+# At 0.68 the first layout of the mended link handshakes had 27% of the die over
+# what detailed routing can fill, in the strip north of the SRAM band, and the
+# router stalled near 130 violations after 90 minutes.
+export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
