@@ -95,8 +95,8 @@ clocks must run during a rate switch and whenever the lclk side leaves reset. lc
 mode ``gen2`` and pclk_g1 in mode ``gen1``, and the mux never gives it a phase shorter than
 3.333 ns.
 
-The mux drives two roots. The port root clocks only the 172 PHY port registers and the 8 stages of
-their reset synchronizers, so that the PHY sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
+The mux drives two roots. The port root clocks only the 172 PHY port registers, so that the PHY
+sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
 SRAMs. Latency is counted from the PHY clock's pin of the block. The figures below were measured on
 run AX's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
 

@@ -779,7 +779,7 @@ test muxes, and the clock muxes of the select synchronizers.
      - Insertion limit (ns)
      - Skew limit (ns)
    * - lclk port
-     - PHY port registers of all four lanes (172) and their reset synchronizers (8)
+     - PHY port registers of all four lanes (172)
      - 1.1
      - 0.5
    * - lclk core
