@@ -110,10 +110,13 @@ dict for {leaf_name iterms} $groups {
   set center_x [expr {$sum_x / [llength $iterms]}]
   set center_y [expr {$sum_y / [llength $iterms]}]
 
+  # only the leaf's own tree, since reset trees are clock nets too and are kept
+  regexp {^clknet_leaf_\d+_(.*)$} $leaf_name -> tree
   set best ""
   set best_distance 0
   foreach pair $parents {
     lassign $pair net driver
+    if {![string match "*_$tree" [$net getName]] || [$net isDoNotTouch]} continue
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -122,7 +125,7 @@ dict for {leaf_name iterms} $groups {
     }
   }
   if {$best eq ""} {
-    error "no clock net above the leaves has a free load for $leaf_name"
+    error "no clock net above the leaves of $tree has a free load for $leaf_name"
   }
   set parents [lsearch -all -inline -not -exact -index 0 $parents $best]
   puts "leaf: $leaf_name gives [llength $iterms] registers to a new leaf under [$best getName],\
