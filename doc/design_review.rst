@@ -319,7 +319,7 @@ no column stage, so the rows below record the review and why none of its fixes w
 Results on the release layout
 =============================
 
-Release 3.0 (run AX, ``runs/release.rst``) gives the following for the cases above that are
+Release 3.1 (run BA, ``runs/release.rst``) gives the following for the cases above that are
 judged by the layout. The bench cases pass in the whole sign-off, with ``+test=flush`` covering
 case C5.
 
@@ -327,16 +327,16 @@ case C5.
    :header-rows: 1
 
    * - Case
-     - Result on run AX
+     - Result on run BA
    * - R10, scan_clk skew
-     - 0.526 ns against 0.6 over all scan flops at the slow corner (insertion 2.444 ns against
+     - 0.531 ns against 0.6 over all scan flops at the slow corner (insertion 2.385 ns against
        2.7), met
    * - R11, lclk insertion at the PHY port registers
-     - 1.189 ns against 1.1 (skew 0.190 ns), not met and listed. The port root now also clocks
-       the 8 stages of the port registers' own reset synchronizers.
+     - 1.085 ns against 1.1 (skew 0.154 ns), met. The port root clocks the 172 port registers
+       alone.
    * - C6, the grant loop across the band
-     - met in ``gen2`` at the slow corner by 0.074 ns in the whole sign-off, on the path from
-       port 0's write-buffer head (``head_page[5]``) to bank 5's ``addr_q[7]``. Release 2.3 had
-       112 failing ends (-0.262 ns) and release 2.4 had 162 (-0.198 ns). Release 3.0 changed the
-       RTL and kept the flow, and why its layout meets setup was not traced (``runs/closure.rst``,
-       run AX).
+     - not met in ``gen2`` at the slow corner: -0.130 ns on 57 ends in the whole sign-off, worst
+       on the read return (``read_select_q[37]`` to ``rd_data[202]``), with others on the
+       write path into bank 11, replay and the router's current tag. Release 3.0 met it by
+       0.074 ns. Release 3.1 changed the RTL and the placement density, and why its routed ECO
+       starts 0.39 ns further behind was not traced (``runs/closure.rst``, runs AZ and BA).

@@ -9,7 +9,9 @@ the north edge, AHB-Lite is on the west edge and the scan ports are on the east 
 and registers are specified in *Harleston-SSA interface*.
 
 The block is not signed off. The timing, clock, scan and power figures below are those of run
-AX, the layout of release 3.0, and the items that it misses are listed under Open items. The
+AX, the layout of release 3.0, and were not measured again on run BA, the layout of release 3.1,
+whose RTL and placement differ. Run BA's sign-off figures are in the README and in the release
+record, and the items that it misses are listed under Open items. The
 views of run AX were not built; the figures in the table of views under Layers were read from the
 views of run Y (release 1.0) and have not been read again.
 
@@ -415,29 +417,24 @@ The views built from run Y hold the figures below.
 Open items
 ==========
 
-Run AX's whole sign-off fails one check, clocks, on the clock slew of three registers. Every
-other check of the sign-off passed, and setup, hold, recovery and removal are met in every mode.
-The items below are open, and each stands with its figure in ``signoff/pending``.
+Release 3.1 (run BA) is the layout to integrate. Its whole sign-off leaves one check open,
+slack, on setup in ``gen2`` at the slow corner. Every other check of the sign-off passed, and
+hold, recovery and removal are met in every mode. The items below are open, and each stands with
+its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
 
    * - Item
-     - Run AX
+     - Run BA
      - Effect on the chip
-   * - clock slew at register pins, typical corner
-     - 192.96 ps against 150 ps on 3 of 23,474 pins, read-return registers whose leaf also clocks
-       registers of bank 7 across the SRAM band
-     - none at the boundary. The sign-off times their paths with this slew, and they are met.
-       The flow now gives them a leaf of their own after the routed ECO (run AY), on which the
-       sign-off's clocks check passes.
-   * - lclk port root insertion
-     - 1.189 ns against 1.1 at the slow corner (skew 0.190 ns, within 0.5)
-     - none beyond the timing above, which the sign-off measured with this insertion, and PHY
-       output setup is met by 0.231 ns
+   * - setup in ``gen2``, slow corner
+     - -0.130 ns on 57 of 48,592 ends inside the block, worst on the read return
+     - the slow corner needs a period about 0.13 ns longer than 6.666 ns inside the block.
+       Every boundary path is met, PHY output setup by 0.024 ns.
    * - global routing
-     - 854 tracks over the layers' reserve, all within the free tracks. Detailed routing
+     - 1,038 tracks over the layers' reserve, all within the free tracks. Detailed routing
        finishes with no violation.
      - none
 

@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 3.1 (run BA)
+--------------------
+
+Run BA is the layout of commit e70b12e, the RTL of release 3.0 with the link handshake mends
+and the PHY transmit registers on the lclk side's synchronized reset (``runs/bench.rst``), placed
+at density 0.66 (``runs/closure.rst``, runs AZ and BA). The commits after it change the
+records, CI's pending rows and no input of the layout. The layout was built on 8 threads (cores 0
+to 7) in a scratch clone whose RTL, constraints, tools and flow scripts equal those of commit
+e70b12e but for a comment in ``flow/config.mk``. There the clock leaf step first stopped on the
+fault that commit e70b12e mends, and it was run again by hand with that commit's script on the
+shift pass's database before the GDS was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis
+     - 22 s (116,024 cells, 23,470 registers)
+   * - floorplan, placement
+     - 20 s, 111 s
+   * - clock trees and scan balance
+     - 194 s
+   * - global route, with the late-net layers and the setup repair on settled routes
+     - 248 s (1,038 tracks over the reserve, none over free tracks)
+   * - detailed route
+     - 239 s (0 violations)
+   * - routed ECO, gen2, gen2 hold and shift passes, clock leaf step
+     - 538 s, 328 s, 207 s and 117 s (0 violations)
+   * - finish and GDS
+     - 74 s
+
+On the routed layout the project's checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - X after reset, synthesized and routed netlists
+     - pass
+   * - scan shift through the 16 chains
+     - pass
+   * - rate switch, shortest lclk phase
+     - pass, 3.333 ns at the core and port roots
+   * - HOLD bound
+     - pass, 8 lclk on every port (bound 10)
+   * - reset probes on the RTL
+     - pass (28,169 lclk-side and 306 emulator-side changes watched)
+   * - clock trees, slow corner
+     - pass: lclk port 1.085 / 0.154 ns, lclk core 2.454 / 0.764 ns, scan_clk 2.385 / 0.531 ns,
+       emu_clk 1.237 / 0.196 ns, hclk 1.746 / 0.242 ns
+
+Whole sign-off
+~~~~~~~~~~~~~~
+
+The sign-off command ran from a clone of commit 0d172fe on that GDS and final DEF (``signoff run
+signoff/harleston_ssa.toml -j 10 -D layout=build/harleston_ssa/final.def --record``, 66 minutes on
+cores 0 to 11, with the project's checks above on cores 12 to 14):
+
+.. code-block:: text
+
+   OPEN  slack        62 of 63 items passed, 2034 s
+         fail setup/gen2/slow_1p08V_125C: -0.12977 ns (at least 0), u_page_buffer.read_select_q[37]$_DFF_PP0_/Q
+         to u_page_buffer.rd_data[202]$_DFF_P_/D; 57 of 48592 endpoints miss, by 3.295 ns in all [open: ...]
+   PASS  mutants      2 of 2 items passed, 3363 s
+   PASS  routing      6 of 6 items passed, 3832 s
+   PASS  rtl          7 of 7 items passed, 3964 s
+   figures: ... power_mw=200.3 period_ns=6.666 setup_slack_ns=-0.12977 hold_slack_ns=0.083729 ...
+   SIGNOFF OPEN harleston_ssa (not signed off): 27 passed; open: slack; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
+
+Every other check passed: design, size, structure, bench, grid, equiv, antenna, coverage (98.30%
+of lines, 97.94% of branches), placement, crossings, macros, power (200.3 mW on the workload),
+electrical, parasitics, corners, ir (0.158% on VDD, 0.153% on VSS), gatesim (every run on the
+synthesized and final netlists from four start states), lvs, exceptions, constrained, clocks
+(worst register clock slew 65.6 ps at the typical corner), sdc, drc (0 markers of 590 rules),
+mutants (27 of 30 and 16 of 20, with the seven survivors of ``runs/bench.rst``), routing, rtl and
+goals. The lock check was not applicable in that clone. The five worst setup paths in ``gen2``
+end on the read return (``rd_data[202]``, ``rd_data[178]``), port 1's replay checksum, bank 11's
+write data and port 3's current tag. Setup in ``gen1`` is +1.274 ns and in ``shift`` +8.550 ns,
+hold +0.084 ns or more, PHY output setup +0.024 ns (``phy_tx_control_1[2]``), recovery +1.037 ns,
+removal +0.139 ns, and the least pulse-width margin 2.919 ns (``gen2``) and 3.069 ns (``gen1``).
+``runs/signoff.csv`` holds the run's figures.
+
 Release 3.0 (run AX)
 --------------------
 

@@ -62,3 +62,5 @@ AV,TAG_COUNT 10 (run AT with the 700 long nets of the worst paths on Metal5 and 
 AW,TAG_COUNT 10 (run AT with replay reading two words ahead),global route,global-route estimate (stage report),-0.635,,0.056,968,,5752995,closure.rst
 AX,TAG_COUNT 10 (release 3.0 layout at 389fad1; the mended port logic with replay reading two words ahead),routed ECO; GDS and whole sign-off (SIGNOFF FAIL: clocks),sign-off extraction (whole sign-off),0.074,0,0.091,854,0,5752995,release.rst
 AY,TAG_COUNT 10 (run AX with a clock leaf of their own for three read-return registers after the routed ECO),routed ECO with the clock leaf step (sign-off parasitics; clocks; slack and electrical only),sign-off extraction (parasitics and slack checks),0.074,0,0.091,854,0,5752995,closure.rst
+AZ,TAG_COUNT 10 (the mended link handshakes and the PHY transmit registers on the synchronized lclk reset; placement density 0.68),detailed route (stopped at 126 to 152 violations after 90 minutes),global-route estimate (stage report),-0.974,,0.024,1185,,5752995,closure.rst
+BA,TAG_COUNT 10 (release 3.1 layout at e70b12e; run AZ's RTL at placement density 0.66),routed ECO with the clock leaf step; GDS and whole sign-off (SIGNOFF OPEN: slack),sign-off extraction (whole sign-off),-0.130,-3.295,0.084,1038,0,5752995,release.rst
