@@ -347,3 +347,7 @@ reach the emulator. escape_stale_ready runs nine rounds at each rate, with the r
 dwords after frame A's X_RDYp and pulses of 13 to 25 ns. Both run in the eleventh run after
 escape_handshake. On the mended RTL all twelve runs pass in the four-state simulator, and the
 eleventh passes in the sign-off's two-state build too (878 checks, 0 failures, in both).
+
+In the whole sign-off of release 3.1 the bench passed all twelve runs in 344 s, coverage was
+98.30% of lines and 97.94% of branches, and the mutant check caught 27 of 30 and 16 of 20, with
+the same seven survivors as in Surviving mutants above.
