@@ -86,6 +86,19 @@ hold +0.084 ns or more, PHY output setup +0.024 ns (``phy_tx_control_1[2]``), re
 removal +0.139 ns, and the least pulse-width margin 2.919 ns (``gen2``) and 3.069 ns (``gen1``).
 ``runs/signoff.csv`` holds the run's figures.
 
+CI rehearsal
+~~~~~~~~~~~~
+
+A clean clone of commit 0d172fe ran ``.ci/run`` with an empty environment in 68 minutes 6
+seconds and reached its end (``== end at 4086 s``), while the whole sign-off above ran on cores 0
+to 11 for its first 50 minutes. Its flow reached the end of routing at 3,141 s and wrote a routed
+DEF equal byte for byte to run BA's (sha256 290627a2e86c...). The routed ECO's passes took 491 s,
+335 s, 182 s and 109 s. The steps after routing then ran side by side and all passed: the
+sign-off's bench, coverage and mutant checks (PASS), routed slack (OPEN on the listed gen2 setup
+row, 62 of 63 items), the equivalence proof of the routed layout (EQUIVALENT in both jobs), the
+project's own checks in their two lanes with every bad input failing, and the clock-tree check
+(CLOCK TREE PASS).
+
 Release 3.0 (run AX)
 --------------------
 
