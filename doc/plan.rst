@@ -510,11 +510,15 @@ with R_OKp or R_ERRp, X_RDYp returns the link to idle as SYNCp does. After the a
 escape of a host frame, SYNCp or the drive's X_RDYp returns the link to idle.
 
 The receiver still shows what the drive sent before it could see a new primitive of the adapter,
-so R_RDYp after X_RDYp, and SYNCp or X_RDYp after the escape, count only from the fourth dword
-received after the adapter's primitive began. That dword is the first that the drive can have
-sent after seeing the primitive, which reaches ``phy_tx_data_N`` two lclk cycles after it begins
-and whose answer reaches the state machine five cycles after ``phy_rx_data_N``. A primitive
-continued by CONTp counts as received for as long as the junk lasts.
+and a drive behind PHY and cable latency keeps showing it for up to the 20-dword round trip that
+the run-on rule allows. R_RDYp after X_RDYp, SYNCp or X_RDYp after the escape, and SYNCp after a
+loss of lock therefore count only from the 24th dword received after the adapter's primitive
+began. That is four dwords of the adapter's own pipeline (the primitive reaches
+``phy_tx_data_N`` two lclk cycles after it begins, and an answer reaches the state machine five
+cycles after ``phy_rx_data_N``) and 20 of round trip. The count restarts whenever the state
+changes and for as long as the receiver is not locked, so a primitive received before the loss
+of lock or in an earlier state never answers the new one. A primitive continued by CONTp counts
+as received for as long as the junk lasts.
 
 HOLD response path
 ------------------

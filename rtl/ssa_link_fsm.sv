@@ -48,7 +48,7 @@ module ssa_link_fsm
   logic [3:0] base;
   logic [3:0] state_next;
   logic       open_q;
-  logic [2:0] heard_count_q;
+  logic [4:0] heard_count_q;
   logic       heard;
   logic       announced_q;
   logic       sending;
@@ -58,22 +58,28 @@ module ssa_link_fsm
   logic [1:0] end_drive_code;
 
   // rx_code still shows what the drive sent before it could see a new primitive of the adapter.
-  // The fourth dword received after request_started is the first that can answer it (two cycles
-  // to phy_tx_data, five from phy_rx_data), and a primitive continued by cont still counts.
+  // The 24th dword received after request_started is the first that a drive keeping to the
+  // 20-dword round trip can have sent after seeing it: four dwords of the adapter's own pipeline
+  // (two cycles to phy_tx_data, five from phy_rx_data) and 20 of PHY, cable and drive. The count
+  // also restarts when the state changes and while the receiver is not locked, so neither a count
+  // left from an earlier state nor a primitive held across a loss of lock answers a new state. A
+  // primitive continued by cont still counts.
+  localparam logic [4:0] HEARD_DWORDS = 5'd24;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      heard_count_q <= 3'd0;
+      heard_count_q <= 5'd0;
       announced_q   <= 1'b0;
     end else begin
-      if (request_started)
-        heard_count_q <= 3'd0;
+      if (request_started || state_next != state_q || !rx_locked)
+        heard_count_q <= 5'd0;
       else if (rx_received && !heard)
         heard_count_q <= heard_count_q + 1'b1;
       announced_q <= sent_code == CODE_X_RDY;
     end
   end
 
-  assign heard = heard_count_q == 3'd4;
+  assign heard = heard_count_q == HEARD_DWORDS;
 
   assign drive_hold = rx_code == CODE_HOLD;
   assign drive_sync = rx_code == CODE_SYNC;
@@ -88,7 +94,7 @@ module ssa_link_fsm
       DOWN:
         base = WAIT;
       WAIT:
-        if (drive_sync)
+        if (drive_sync && heard)
           base = IDLE;
       IDLE:
         if (rx_code == CODE_X_RDY) begin
