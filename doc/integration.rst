@@ -146,7 +146,8 @@ negotiation completes.
 2. Write ``RATE`` (1 for Gen2, 0 for Gen1).
 3. Read ``RATE_STATUS`` until the new leg reads live (0x1 for Gen2, 0x2 for Gen1). Both bits read
    0 during the gap of the switch.
-4. Set ``link_enable`` on each port in use. ``STATUS_N[8]`` shows the link up once SYNCp arrives.
+4. Set ``link_enable`` on each port in use. ``STATUS_N[8]`` shows the link up once the drive's SYNCp
+   or X_RDYp arrives.
 
 A new value of ``RATE`` reaches the mux only once the previous switch has finished, so one switch
 is made at a time. The shortest lclk phase over four switches was 3.333 ns at both roots in the

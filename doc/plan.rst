@@ -466,7 +466,8 @@ The link follows SATA's primitives, scrambler and CRC. A dword is two PHY words,
 being bits [15:0], and dword alignment is taken from the K character in byte 0. The transmitter
 sends an ALIGN pair at least every 256 dwords and uses CONT for repeated primitives. With
 ``link_enable`` at 0 it sends ALIGNp and the link is down. With ``link_enable`` at 1 it sends SYNCp
-when idle, and the link is up once SYNCp is received from the drive.
+when idle, and the link is up once SYNCp or X_RDYp is received from the drive, counted as in
+`Primitives out of turn`_.
 
 The rules below are those that verification checks. One dword takes two lclk cycles at either
 rate, so every bound is given in lclk cycles. "Uncontended" means that no ALIGN insertion is
@@ -511,8 +512,8 @@ escape of a host frame, SYNCp or the drive's X_RDYp returns the link to idle.
 
 The receiver still shows what the drive sent before it could see a new primitive of the adapter,
 and a drive behind PHY and cable latency keeps showing it for up to the 20-dword round trip that
-the run-on rule allows. R_RDYp after X_RDYp, SYNCp or X_RDYp after the escape, and SYNCp after a
-loss of lock therefore count only from the 24th dword received after the adapter's primitive
+the run-on rule allows. R_RDYp after X_RDYp, and SYNCp or X_RDYp after the escape or a loss of
+lock, therefore count only from the 24th dword received after the adapter's primitive
 began. That is four dwords of the adapter's own pipeline (the primitive reaches
 ``phy_tx_data_N`` two lclk cycles after it begins, and an answer reaches the state machine five
 cycles after ``phy_rx_data_N``) and 20 of round trip. The count restarts whenever the state

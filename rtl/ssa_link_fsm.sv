@@ -94,7 +94,7 @@ module ssa_link_fsm
       DOWN:
         base = WAIT;
       WAIT:
-        if (drive_sync && heard)
+        if ((drive_sync || rx_code == CODE_X_RDY) && heard)
           base = IDLE;
       IDLE:
         if (rx_code == CODE_X_RDY) begin
