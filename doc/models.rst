@@ -254,7 +254,8 @@ The models fix the rules below, which the specification states as the design's.
   model X_RDYp from the adapter ends the drive's SYNC escape as well as SYNCp does. The drive model
   counts an R_RDYp as the answer to an X_RDYp only when it was sent after that X_RDYp was received,
   a run continued by CONTp included, and an SOFp must reach it at least two words after the first
-  such R_RDYp.
+  such R_RDYp. With PHY and cable latency set, a primitive is received and sent at the drive's end
+  of the delay, and the SOFp must also leave the adapter after that R_RDYp has reached its pins.
 * A DMA Setup with a good CRC and a tag at or above ``TAG_COUNT`` is counted in ``BAD_TAG_N`` and
   leaves the current tag unchanged, so the next Data FIS goes to that tag. This is the design's
   rule, and the buffer model has no bad tags. The reference model follows it.

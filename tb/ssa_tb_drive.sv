@@ -21,7 +21,29 @@ module ssa_tb_drive #(
   link_state_t state;
   longint word_index = 0;
 
-  // phy
+  // phy and wire
+  typedef struct {
+    logic [15:0] data;
+    logic [1:0] k;
+    longint index;
+    int serial;
+    bit answered;
+    bit first;
+  } line_word_t;
+
+  line_word_t to_drive[$];
+  line_word_t from_drive[$];
+  line_word_t seen;
+  line_word_t seen_first;
+  line_word_t seen_pair[2];
+  line_word_t sent_pair[2];
+  logic [15:0] pin_previous = '0;
+  logic [1:0] pin_previous_k = '0;
+  logic [31:0] pin_primitive = '0;
+  int pin_xrdy_serial = 0;
+  int pin_answer_serial = -1;
+  bit locked = 0;
+  int lock_loss_left = 0;
   bit cominit_seen = 0;
   bit comwake_seen = 0;
   int decode_error_left = 0;
@@ -43,6 +65,7 @@ module ssa_tb_drive #(
   longint xrdy_received_index = -1;
   longint rrdy_answer_index = -1;
   longint last_align_index = 0;
+  int xrdy_serial_received = 0;
 
   // receive frame
   bit receiving = 0;
@@ -55,6 +78,8 @@ module ssa_tb_drive #(
   logic [31:0] send_dword = '0;
   bit send_primitive = 0;
   bit second_word = 0;
+  line_word_t sent;
+  int send_answer_serial = -1;
   logic [31:0] last_primitive = '0;
   int repeat_count = 0;
   int align_counter = 0;
@@ -109,6 +134,19 @@ module ssa_tb_drive #(
     random_seed = 32'h5EED_0000 + LANE * 977;
     last_primitive = 32'h0;
     host_primitive = 32'h0;
+    to_drive.delete();
+    from_drive.delete();
+    pin_previous = '0;
+    pin_previous_k = '0;
+    pin_primitive = '0;
+    pin_xrdy_serial = 0;
+    pin_answer_serial = -1;
+    xrdy_serial_received = 0;
+    send_answer_serial = -1;
+    lock_loss_left = 0;
+    seen_pair[0] = '{data: PRIM_ALIGN[15:0], k: 2'b01, index: 0, serial: 0, answered: 0, first: 1};
+    seen_pair[1] = '{data: PRIM_ALIGN[31:16], k: 2'b00, index: 0, serial: 0, answered: 0, first: 0};
+    sent_pair = seen_pair;
   endfunction
 
   initial begin
@@ -200,16 +238,22 @@ module ssa_tb_drive #(
     return int'(next_random(random_seed) % 32'(limit));
   endfunction
 
-  // phy model
+  // phy model, with lock loss at the adapter's receiver alone
   always @(negedge clock) begin
+    if (port != null && port.lock_loss > 0) begin
+      lock_loss_left = port.lock_loss;
+      port.lock_loss = 0;
+    end
     if (tx_control[1]) begin
       cominit_seen = 1;
       comwake_seen = 0;
     end else if (tx_control[2] && cominit_seen) begin
       comwake_seen = 1;
     end
-    rx_status = {decode_error_left > 0, comwake_seen, cominit_seen,
-                 comwake_seen && !tx_control[0] && !tx_control[2] && unlock_left == 0};
+    locked = comwake_seen && !tx_control[0] && !tx_control[2] && unlock_left == 0;
+    rx_status = {decode_error_left > 0, comwake_seen, cominit_seen, locked && lock_loss_left == 0};
+    if (lock_loss_left > 0)
+      lock_loss_left--;
     if (decode_error_left > 0)
       decode_error_left--;
     if (unlock_left > 0)
@@ -225,31 +269,98 @@ module ssa_tb_drive #(
   always @(negedge clock) begin
     if (port != null) begin
       word_index++;
+      delay_to_drive();
       receive_word();
       transmit_word();
+      delay_from_drive();
       port.word_index = word_index;
       port.second_word = second_word;
     end
   end
+
+  // PHY and cable latency each way, in whole dwords. A change of latency repeats or drops whole
+  // dwords at the head of the line, so it is made only while the link is idle or down.
+  task automatic delay_to_drive();
+    line_word_t word;
+    logic [31:0] code;
+    int depth;
+    word = '{data: tx_data, k: tx_k, index: word_index, serial: 0, answered: 0, first: 0};
+
+    // x_rdy runs at the pins, and whether the drive's answer to the latest has arrived
+    word.answered = pin_xrdy_serial > 0 && pin_answer_serial == pin_xrdy_serial;
+    code = {tx_data, pin_previous};
+    if (pin_previous_k == 2'b01 && tx_k == 2'b00 && code != PRIM_ALIGN && code != PRIM_CONT &&
+        (pin_previous[7:0] == 8'hBC || pin_previous[7:0] == 8'h7C)) begin
+      if (code == PRIM_X_RDY && pin_primitive != PRIM_X_RDY)
+        pin_xrdy_serial++;
+      pin_primitive = code;
+    end
+    word.serial = pin_xrdy_serial;
+    pin_previous = tx_data;
+    pin_previous_k = tx_k;
+
+    to_drive.push_back(word);
+    depth = 2 * port.latency_to_drive + 1;
+    if (!have_first) begin
+      while (to_drive.size() > depth) begin
+        void'(to_drive.pop_front());
+        void'(to_drive.pop_front());
+      end
+      while (to_drive.size() < depth) begin
+        to_drive.push_front(seen_pair[1]);
+        to_drive.push_front(seen_pair[0]);
+      end
+    end
+    seen = to_drive.pop_front();
+    if (have_first)
+      seen_pair = '{seen_first, seen};
+  endtask
+
+  task automatic delay_from_drive();
+    int depth;
+    from_drive.push_back(sent);
+    depth = 2 * port.latency_from_drive + 1;
+    if (from_drive[0].first) begin
+      while (from_drive.size() > depth) begin
+        void'(from_drive.pop_front());
+        void'(from_drive.pop_front());
+      end
+      while (from_drive.size() < depth) begin
+        from_drive.push_front(sent_pair[1]);
+        from_drive.push_front(sent_pair[0]);
+      end
+    end
+    sent = from_drive.pop_front();
+    rx_data = sent.data;
+    rx_k = sent.k;
+    if (sent.first)
+      sent_pair[0] = sent;
+    else
+      sent_pair[1] = sent;
+    if (sent.serial > 0)
+      pin_answer_serial = sent.serial;
+  endtask
 
   task automatic receive_word();
     logic [31:0] dword = '0;
     if (verbose > 1 && LANE == verbose_lane && $realtime >= verbose_from && $realtime < verbose_from + 2000.0)
       $display("%t lane %0d: adapter %04h k %02b control %03b, drive %04h k %02b status %04b, %s", $realtime, LANE,
                tx_data, tx_k, tx_control, rx_data, rx_k, rx_status, state.name());
-    if (tx_k[0] && (tx_data[7:0] == 8'hBC || tx_data[7:0] == 8'h7C)) begin
-      first_word = tx_data;
-      first_k = tx_k;
+    if (seen.k[0] && (seen.data[7:0] == 8'hBC || seen.data[7:0] == 8'h7C)) begin
+      first_word = seen.data;
+      first_k = seen.k;
       first_word_index = word_index;
+      seen_first = seen;
       have_first = 1;
     end else if (have_first) begin
-      dword = {tx_data, first_word};
+      dword = {seen.data, first_word};
       have_first = 0;
       receive_dword(dword, first_k[0], first_word_index);
     end else begin
-      first_word = tx_data;
-      first_k = tx_k;
+      first_word = seen.data;
+      first_k = seen.k;
       first_word_index = word_index;
+      seen_first = seen;
       have_first = 1;
     end
   endtask
@@ -282,6 +393,9 @@ module ssa_tb_drive #(
                           LANE, primitive_name(previous_primitive), xrdy_received_index,
                           rrdy_answer_index < 0 ? "none" : $sformatf("word %0d", rrdy_answer_index),
                           rrdy_started_index, index));
+          check(seen_first.answered,
+                $sformatf("lane %0d: SOF left the adapter at pin word %0d before my R_RDY for its X_RDY had reached the adapter",
+                          LANE, seen_first.index));
           receiving = 1;
           receive_done = 0;
           receive_aborted = 0;
@@ -336,6 +450,7 @@ module ssa_tb_drive #(
     end
     if (dword == PRIM_X_RDY) begin
       xrdy_received_index = index;
+      xrdy_serial_received = seen.serial;
       rrdy_answer_index = -1;
     end
     if (dword == PRIM_R_RDY && state == SEND_X_RDY && xrdy_first) begin
@@ -367,16 +482,21 @@ module ssa_tb_drive #(
   endtask
 
   task automatic transmit_word();
+    sent.index = word_index;
     if (!second_word) begin
+      send_answer_serial = -1;
       next_dword();
-      rx_data = send_dword[15:0];
-      rx_k = {1'b0, send_primitive};
+      sent.data = send_dword[15:0];
+      sent.k = {1'b0, send_primitive};
+      sent.first = 1;
+      sent.serial = send_answer_serial;
       if (error_word == 0)
         rx_status[3] <= 1'b1;
       second_word = 1;
     end else begin
-      rx_data = send_dword[31:16];
-      rx_k = 2'b00;
+      sent.data = send_dword[31:16];
+      sent.k = 2'b00;
+      sent.first = 0;
       if (error_word == 1)
         rx_status[3] <= 1'b1;
       error_word = -1;
@@ -396,6 +516,8 @@ module ssa_tb_drive #(
     if (code == PRIM_R_RDY && rrdy_answer_index < 0 && xrdy_received_index >= 0 &&
         word_index > xrdy_received_index)
       rrdy_answer_index = word_index;
+    if (code == PRIM_R_RDY && rrdy_answer_index >= 0)
+      send_answer_serial = xrdy_serial_received;
 
     if (port.cont_enable && code == last_primitive && code != PRIM_SOF && code != PRIM_EOF &&
         code != PRIM_HOLD && code != PRIM_HOLDA) begin
@@ -433,7 +555,7 @@ module ssa_tb_drive #(
       put_primitive(PRIM_ALIGN);
       return;
     end
-    if (!rx_status[0]) begin
+    if (!locked) begin
       if (state != NOCOMM)
         link_down();
       put_primitive(PRIM_ALIGN);
@@ -523,6 +645,11 @@ module ssa_tb_drive #(
 
       SEND_X_RDY: begin
         if (host_primitive == PRIM_R_RDY) begin
+          // the phy status flags are not delayed with the words
+          check(port.latency_from_drive == 0 ||
+                (frame.decode_error_at < 0 && frame.eof_error_word < 0 && frame.unlock_at < 0),
+                $sformatf("lane %0d: %s carries a decode error or a lock loss, which need latency 0", LANE,
+                          frame.name));
           put_primitive(PRIM_SOF);
           send_scrambler = 16'hFFFF;
           send_crc = 32'h52325032;

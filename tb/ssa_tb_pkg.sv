@@ -261,6 +261,9 @@ package ssa_tb_pkg;
     int rrdy_delay = 0;
     int rrdy_hold = 0;
     bit late_rrdy_kept = 1;
+    int latency_to_drive = 0;
+    int latency_from_drive = 0;
+    int lock_loss = 0;
     ssa_random data_source;
 
     // drive results
