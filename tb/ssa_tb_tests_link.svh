@@ -459,9 +459,97 @@
     finish_checks();
   endtask
 
+  // word 0 is the first word of the X_RDYp at the pins, and wait_tx_primitive ends in word 1
+  task automatic wait_words(int words);
+    repeat (words) @(posedge drive_clock);
+    #1.3;
+  endtask
+
+  task automatic set_latency(int p, int to_drive, int from_drive);
+    ports[p].latency_to_drive = to_drive;
+    ports[p].latency_from_drive = from_drive;
+    repeat (4 * (to_drive + from_drive) + 16) @(posedge drive_clock);
+  endtask
+
+  // emulator reset while the drive's late R_RDYp for frame a is on its way back through the cable
+  task automatic latency_reset_round(string rate, int to_drive, int from_drive, int ready_wait, int reset_word);
+    int failures_before;
+    int statuses;
+    int good;
+    int drive_errors;
+    int errors;
+    int errors_after;
+    realtime limit;
+    string round;
+    round = $sformatf("latency_emu_reset at %s, %0d/%0d dwords each way, R_RDY after %0d dwords, reset at word %0d",
+                      rate, to_drive, from_drive, ready_wait, reset_word);
+    failures_before = failures;
+    set_latency(0, to_drive, from_drive);
+    ports[0].rrdy_delay = ready_wait;
+    read_counter(0, REG_TX_ERROR, errors);
+    drive_errors = ports[0].host_frames_error + ports[0].host_frames_sync;
+    host_send(0, make_host_frame(12));
+    wait_tx_primitive(0, PRIM_X_RDY, 4000);
+    wait_words(reset_word - 1);
+    emulator_reset_pulse(5.0);
+
+    // frame b in the third emu_clk cycle after the release
+    statuses = ports[0].statuses_seen;
+    good = ports[0].host_frames_good;
+    repeat (2) @(posedge emu_clk);
+    host_send(0, make_host_frame(20));
+    limit = $realtime + 10000.0;
+    while (ports[0].statuses_seen == statuses && $realtime < limit)
+      @(posedge emu_clk);
+    check(ports[0].statuses_seen > statuses, $sformatf("%s: no status for frame B within 10 us", round));
+    check(ports[0].host_frames_good == good + 1,
+          $sformatf("%s: the drive acknowledged %0d frames with R_OK, expected 1", round,
+                    ports[0].host_frames_good - good));
+
+    // a failed round leaves expectations that no later frame meets
+    if (failures > failures_before) begin
+      ports[0].expect_h2d.delete();
+      ports[0].expect_status.delete();
+    end
+    wait_quiet(20);
+    read_counter(0, REG_TX_ERROR, errors_after);
+    drive_errors = ports[0].host_frames_error + ports[0].host_frames_sync - drive_errors;
+    check(errors_after - errors == drive_errors,
+          $sformatf("%s: TX_ERROR_0 rose by %0d, the drive ended %0d frames with R_ERR or SYNC", round,
+                    errors_after - errors, drive_errors));
+    ports[0].rrdy_delay = 0;
+  endtask
+
+  // The reset lands while the R_RDYp run is between the drive and the adapter, at a point of the
+  // run that moves with the latency.
+  task automatic latency_reset_rounds(string rate, int rounds);
+    logic [31:0] seed;
+    int to_drive;
+    int from_drive;
+    int ready_wait;
+    seed = 32'h1A7E_0000 + 32'(rounds);
+    for (int round = 0; round < rounds; round++) begin
+      to_drive = 2 + int'(next_random(seed) % 6);
+      from_drive = 2 + int'(next_random(seed) % 6);
+      ready_wait = 2 + int'(next_random(seed) % 4);
+      latency_reset_round(rate, to_drive, from_drive, ready_wait,
+                          2 * to_drive + 2 * ready_wait + 4 + int'(next_random(seed) % (2 * from_drive + 2)));
+    end
+  endtask
+
+  task automatic test_latency_emu_reset();
+    start_links(1);
+    latency_reset_round("Gen2", 7, 7, 4, 28);
+    latency_reset_rounds("Gen2", 8);
+    set_latency(0, 0, 0);
+    start_links(0);
+    latency_reset_rounds("Gen1", 4);
+    finish_checks();
+  endtask
+
   function automatic bit link_test_known(string name);
     return name inside {"link_loss", "link_disable", "fifo_full_end", "fifo_threshold", "eof_decode_error",
-                        "escape_handshake", "escape_continued_sync", "escape_stale_ready"};
+                        "escape_handshake", "escape_continued_sync", "escape_stale_ready", "latency_emu_reset"};
   endfunction
 
   `SSA_TEST("link_loss", test_link_loss)
@@ -472,3 +560,4 @@
   `SSA_TEST("escape_handshake", test_escape_handshake)
   `SSA_TEST("escape_continued_sync", test_escape_continued_sync)
   `SSA_TEST("escape_stale_ready", test_escape_stale_ready)
+  `SSA_TEST("latency_emu_reset", test_latency_emu_reset)
