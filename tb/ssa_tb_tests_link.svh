@@ -547,9 +547,114 @@
     finish_checks();
   endtask
 
+  // rx_locked lost at lane 1 while frame a is announced, with frame b queued behind it and the
+  // drive's late R_RDYp for a still to come through the cable
+  task automatic latency_lock_round(string rate, int latency, int ready_wait, int loss_word, int loss_words,
+                                    bit drive_frame, output bit hung);
+    ssa_frame frame_a;
+    ssa_frame frame;
+    ssa_status_expect aborted;
+    int failures_before;
+    int statuses;
+    int good;
+    int frames;
+    int drive_errors;
+    int errors;
+    int errors_after;
+    logic [31:0] status;
+    realtime limit;
+    string round;
+    round = $sformatf("latency_lock_loss at %s, %0d dwords each way, R_RDY after %0d dwords, lock lost at word %0d for %0d words, drive frame %0d",
+                      rate, latency, ready_wait, loss_word, loss_words, drive_frame);
+    failures_before = failures;
+    set_latency(1, latency, latency);
+    ports[1].rrdy_delay = ready_wait;
+    read_counter(1, REG_TX_ERROR, errors);
+    drive_errors = ports[1].host_frames_error + ports[1].host_frames_sync;
+    statuses = ports[1].statuses_seen;
+    good = ports[1].host_frames_good;
+    frames = ports[1].frames_good;
+
+    // a ends with status 11 when the link goes down
+    aborted = new;
+    aborted.status = STATUS_ABORTED;
+    aborted.name = "frame A announced before the loss of lock";
+    ports[1].expect_status.push_back(aborted);
+    frame_a = make_host_frame(9);
+    host_send(1, frame_a);
+    host_send(1, make_host_frame(17));
+    wait_tx_primitive(1, PRIM_X_RDY, 4000);
+
+    // a never reaches the drive, which passes over it as over a frame from before an emulator reset
+    frame_a.epoch = ports[1].epoch - 1;
+    wait_words(loss_word - 1);
+    ports[1].lock_loss = loss_words;
+
+    // the drive's own frame, announced once it has answered a and seen the escape
+    if (drive_frame) begin
+      wait_words(4 * latency + 2 * ready_wait + 6 - loss_word);
+      frame = make_register_d2h(8'h50);
+      frame.gap_before = 5;
+      ports[1].drive_tx.push_back(frame);
+    end
+
+    limit = $realtime + 10000.0;
+    while (ports[1].statuses_seen < statuses + 2 && $realtime < limit)
+      @(posedge emu_clk);
+    hung = ports[1].statuses_seen < statuses + 2;
+    if (hung) begin
+      reg_read(port_register(1, REG_STATUS), status);
+      fail($sformatf("%s: %0d statuses for frames A and B within 10 us, expected 2, STATUS_1 %08h (link_state %0d)",
+                     round, ports[1].statuses_seen - statuses, status, status[15:12]));
+    end
+    check(ports[1].host_frames_good == good + 1,
+          $sformatf("%s: the drive acknowledged %0d frames with R_OK, expected 1", round,
+                    ports[1].host_frames_good - good));
+    if (failures > failures_before) begin
+      ports[1].expect_h2d.delete();
+      ports[1].expect_status.delete();
+    end
+    wait_quiet(20);
+    check(ports[1].frames_good == frames + int'(drive_frame),
+          $sformatf("%s: %0d drive frames acknowledged, expected %0d", round, ports[1].frames_good - frames,
+                    int'(drive_frame)));
+    read_counter(1, REG_TX_ERROR, errors_after);
+    drive_errors = ports[1].host_frames_error + ports[1].host_frames_sync - drive_errors;
+    check(errors_after - errors == drive_errors,
+          $sformatf("%s: TX_ERROR_1 rose by %0d, the drive ended %0d frames with R_ERR or SYNC", round,
+                    errors_after - errors, drive_errors));
+    ports[1].rrdy_delay = 0;
+  endtask
+
+  // a round that leaves the link hung ends the test, because every later round would fail on it
+  task automatic latency_lock_rounds(string rate, int latency, int ready_wait, bit drive_frame, inout bit hung);
+    for (int loss_word = 13; loss_word <= 25 && !hung; loss_word += 4)
+      latency_lock_round(rate, latency, ready_wait, loss_word, 8 + (loss_word - 13) / 2, drive_frame, hung);
+  endtask
+
+  // rounds without the drive's own frame come first, so that they run whatever the others do
+  task automatic test_latency_lock_loss();
+    bit hung;
+    hung = 0;
+    start_links(1);
+    latency_lock_rounds("Gen2", 4, 9, 0, hung);
+    latency_lock_rounds("Gen2", 6, 5, 0, hung);
+    set_latency(1, 0, 0);
+    start_links(0);
+    latency_lock_rounds("Gen1", 4, 9, 0, hung);
+    set_latency(1, 0, 0);
+    start_links(1);
+    if (!hung)
+      latency_lock_round("Gen2", 4, 9, 19, 14, 1, hung);
+    latency_lock_rounds("Gen2", 4, 9, 1, hung);
+    if (!hung)
+      finish_checks();
+  endtask
+
   function automatic bit link_test_known(string name);
     return name inside {"link_loss", "link_disable", "fifo_full_end", "fifo_threshold", "eof_decode_error",
-                        "escape_handshake", "escape_continued_sync", "escape_stale_ready", "latency_emu_reset"};
+                        "escape_handshake", "escape_continued_sync", "escape_stale_ready", "latency_emu_reset",
+                        "latency_lock_loss"};
   endfunction
 
   `SSA_TEST("link_loss", test_link_loss)
@@ -561,3 +666,4 @@
   `SSA_TEST("escape_continued_sync", test_escape_continued_sync)
   `SSA_TEST("escape_stale_ready", test_escape_stale_ready)
   `SSA_TEST("latency_emu_reset", test_latency_emu_reset)
+  `SSA_TEST("latency_lock_loss", test_latency_lock_loss)
