@@ -1422,7 +1422,8 @@ Verification figures
 ====================
 
 The testbench runs listed below are named as ``+test=NAME``. Each drive model is connected at the
-PHY pins with no delay.
+PHY pins with no delay, except in the tests ``latency_emu_reset`` and ``latency_lock_loss``, which
+put 2 to 7 dwords of PHY and cable latency each way between the drive and the pins.
 
 .. list-table::
    :header-rows: 1
