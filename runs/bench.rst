@@ -351,3 +351,61 @@ eleventh passes in the sign-off's two-state build too (878 checks, 0 failures, i
 In the whole sign-off of release 3.1 the bench passed all twelve runs in 344 s, coverage was
 98.30% of lines and 97.94% of branches, and the mutant check caught 27 of 30 and 16 of 20, with
 the same seven survivors as in Surviving mutants above.
+
+Answers from a drive behind PHY and cable latency
+-------------------------------------------------
+
+The fourth dword after the adapter's primitive is the first that a drive at the pins can have
+sent after seeing it. A drive behind PHY and cable latency keeps showing what it sent before for
+up to the 20-dword round trip that the run-on rule allows, so its R_RDYp for a frame that an
+emulator reset had aborted, or its idle SYNCp from before a loss of lock, still started the next
+host frame. The count was also cleared only by the new primitive's start, a cycle after ESCAPE
+was entered, so the escape could end in its first cycle on the count left from the X_RDYp. The
+link state machine now counts an answer from the 24th dword received after the primitive began,
+and the count restarts on a change of state and while the receiver is not locked. State 1 also
+leaves on the drive's X_RDYp, since a drive that regains lock may send SYNCp for a dword and then
+announce a frame of its own: with the SYNCp alone, three existing tests (link_loss, link_disable
+and registers) hung in state 1 on the first form of the mend.
+
+The drive model now has a latency of whole dwords each way, 0 by default, as delay lines between
+the adapter's pins and the drive. It checks that an SOFp leaves the adapter only after the
+drive's own R_RDYp for that X_RDYp has reached the pins, and a drive that gets an unanswered
+SOFp keeps sending SYNCp, as a SATA drive would. A frame with a decode error or a loss of lock
+fails its check when latency is set, because those PHY status bits are not delayed with the
+words.
+
+Both tests were written from the specification by someone other than the author of the mend.
+They run as the thirteenth run. Each ran in the four-state simulator on the RTL of commit 7851bb3
+(release 3.1) and on the mended RTL, and failed on the first and passed on the second:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - First failure on the RTL of release 3.1
+   * - latency_emu_reset
+     - ``lane 0: SOF left the adapter at pin word 563 before my R_RDY for its X_RDY had reached
+       the adapter``, then status 10 for frame B and ``TX_ERROR_0 rose by 1, the drive ended 0
+       frames with R_ERR or SYNC``, in 5 Gen2 and 3 Gen1 rounds before the 40-failure stop
+   * - latency_lock_loss
+     - ``lane 1: SOF after X_RDY without my R_RDY answering this X_RDY (X_RDY at word 513, my
+       R_RDY since none, last R_RDY run from word 505, SOF at word 529)``, in the rounds with the
+       loss at words 13, 17 and 21 before the 40-failure stop
+
+latency_emu_reset starts with the reported case (Gen2, lane 0, 7 dwords each way, the emulator
+reset at word 28 of frame A) and runs 8 Gen2 and 4 Gen1 rounds with the latency drawn from 2 to 7
+dwords each way and the reset placed while the drive's R_RDYp is on its way to the adapter.
+latency_lock_loss runs on lane 1 with frame B queued behind A and ``rx_locked`` low from word 13,
+17, 21 or 25 for 8 to 14 words, at 4 and 6 dwords each way at Gen2 and 4 at Gen1, then the
+reported case (4 dwords, loss from word 19 for 14 words) and four rounds in which the drive
+announces a frame of its own. Every round checks that frame B gets a status and R_OKp from the
+drive, that no SOFp comes without the drive's own R_RDYp, and that ``TX_ERROR_N`` rises only for
+frames that the drive itself ended.
+
+Some rounds of each test pass on the RTL of release 3.1 as well. The reported case of loss of
+lock is one of them, which the report gives as failing about one attempt in six. The latency is
+changed only while the port is quiet, and in the lock-loss rounds the drive's own frame is queued
+at a word worked out from the latency and the drive's R_RDYp delay rather than from the drive's
+state. On the mended RTL all thirteen runs pass in the four-state simulator, and the two tests
+pass in the sign-off's two-state build with the same check counts and end times.
