@@ -52,7 +52,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 # Extracted load on the long nets of run Q was 1.18 times the global-route
 # estimate at the median and 1.27 at the upper quartile.
 export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+# Repair before routing aims at 1.0 ns of slew, 40% of the library's 2.5 ns.
+# On run BC's routed layout after the ECO, the worst write path into bank 0 had
+# an a22oi_1 driving 0.171 pF at 2.2 ns of slew, 1.7 ns of its stage delay, and
+# run BA's worst band crossings had stages at 0.65 to 1.38 ns.
+export SLEW_MARGIN = 60
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

@@ -4,5 +4,5 @@
 # nets of run Q routed 1.24 to 1.62 times their half-perimeter, so wires are
 # cut at 1000 um, under the 1376 um that the buffers' own limits give.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 1000 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
