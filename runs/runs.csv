@@ -64,3 +64,8 @@ AX,TAG_COUNT 10 (release 3.0 layout at 389fad1; the mended port logic with repla
 AY,TAG_COUNT 10 (run AX with a clock leaf of their own for three read-return registers after the routed ECO),routed ECO with the clock leaf step (sign-off parasitics; clocks; slack and electrical only),sign-off extraction (parasitics and slack checks),0.074,0,0.091,854,0,5752995,closure.rst
 AZ,TAG_COUNT 10 (the mended link handshakes and the PHY transmit registers on the synchronized lclk reset; placement density 0.68),detailed route (stopped at 126 to 152 violations after 90 minutes),global-route estimate (stage report),-0.974,,0.024,1185,,5752995,closure.rst
 BA,TAG_COUNT 10 (release 3.1 layout at e70b12e; run AZ's RTL at placement density 0.66),routed ECO with the clock leaf step; GDS and whole sign-off (SIGNOFF OPEN: slack),sign-off extraction (whole sign-off),-0.130,-3.295,0.084,1038,0,5752995,release.rst
+BB,TAG_COUNT 10 (the answer counted from the 24th dword; placement density 0.66),detailed route (stopped at 932 violations after 37 minutes),global-route estimate (stage report),-1.080,,0.102,692,,5752995,closure.rst
+BC,TAG_COUNT 10 (run BB's RTL at placement density 0.64),routed ECO gen2 pass (stopped),flow extraction (routed ECO),-0.499,-26.076,0.104,1986,0,5752995,closure.rst
+BD,TAG_COUNT 10 (run BB with a partial blockage over each corridor's upper end),placement (stopped),,,,,,,5752995,closure.rst
+BF,TAG_COUNT 10 (run BB's RTL at density 0.65 with repair aimed at 1.0 ns of slew),global route (failed),,,,,,,5752995,closure.rst
+BG,TAG_COUNT 10 (run BC with the routed ECO's slew margin at 60%),routed ECO gen2 pass (stopped),flow extraction (routed ECO),-0.499,-26.076,0.104,1986,0,5752995,closure.rst
