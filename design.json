@@ -109,8 +109,7 @@
       "+test=cut",
       "+test=registers,flush",
       "+test=link_loss,link_disable,fifo_full_end,eof_decode_error,escape_handshake,escape_continued_sync,escape_stale_ready",
-      "+test=latency_emu_reset,latency_lock_loss",
-      "+test=reset_switch_pins,reset_emu_crossing,reset_lclk_crossing,reset_ahb_error,discard,drain"
+      "+test=reset_switch_pins,reset_emu_crossing,reset_lclk_crossing,reset_ahb_error,discard,drain,latency_emu_reset,latency_lock_loss"
     ],
     "timescale": "1ns/1ps"
   },
