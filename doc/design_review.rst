@@ -319,7 +319,7 @@ no column stage, so the rows below record the review and why none of its fixes w
 Results on the release layout
 =============================
 
-Release 3.1 (run BA, ``runs/release.rst``) gives the following for the cases above that are
+Release 3.2 (run BE, ``runs/release.rst``) gives the following for the cases above that are
 judged by the layout. The bench cases pass in the whole sign-off, with ``+test=flush`` covering
 case C5.
 
@@ -327,16 +327,15 @@ case C5.
    :header-rows: 1
 
    * - Case
-     - Result on run BA
+     - Result on run BE
    * - R10, scan_clk skew
-     - 0.531 ns against 0.6 over all scan flops at the slow corner (insertion 2.385 ns against
-       2.7), met
+     - 0.627 ns against 0.6 over all scan flops at the slow corner (insertion 2.595 ns against
+       2.7), not met and listed. Release 3.1 had 0.531 ns.
    * - R11, lclk insertion at the PHY port registers
-     - 1.085 ns against 1.1 (skew 0.154 ns), met. The port root clocks the 172 port registers
-       alone.
+     - 1.373 ns against 1.1 (skew 0.202 ns), not met and listed. The port root clocks the 172
+       port registers alone. Release 3.1 had 1.085 ns.
    * - C6, the grant loop across the band
-     - not met in ``gen2`` at the slow corner: -0.130 ns on 57 ends in the whole sign-off, worst
-       on the read return (``read_select_q[37]`` to ``rd_data[202]``), with others on the
-       write path into bank 11, replay and the router's current tag. Release 3.0 met it by
-       0.074 ns. Release 3.1 changed the RTL and the placement density, and why its routed ECO
-       starts 0.39 ns further behind was not traced (``runs/closure.rst``, runs AZ and BA).
+     - not met in ``gen2`` at the slow corner: -0.321 ns on 14 ends in the whole sign-off, worst
+       into ``rd_data[60]``, a read-return register whose clock the clock leaf step brought
+       0.168 ns earlier, and -0.052 ns or less on the others, on the read return and the bank
+       address registers from replay (``runs/closure.rst``, runs BB to BG).

@@ -8,12 +8,9 @@ and south. The PHY lanes and the PHY clocks enter on the south edge, the emulato
 the north edge, AHB-Lite is on the west edge and the scan ports are on the east edge. The ports
 and registers are specified in *Harleston-SSA interface*.
 
-The block is not signed off. The timing, clock, scan and power figures below are those of run
-AX, the layout of release 3.0, and were not measured again on run BA, the layout of release 3.1,
-whose RTL and placement differ. Run BA's sign-off figures are in the README and in the release
-record, and the items that it misses are listed under Open items. The
-views of run AX were not built; the figures in the table of views under Layers were read from the
-views of run Y (release 1.0) and have not been read again.
+The block is not signed off. The timing, clock, scan, power and view figures below are those of
+run BE, the layout of release 3.2, and its whole sign-off. The items that it misses are listed
+under Open items.
 
 
 Outline and pins
@@ -100,7 +97,7 @@ mode ``gen2`` and pclk_g1 in mode ``gen1``, and the mux never gives it a phase s
 The mux drives two roots. The port root clocks only the 172 PHY port registers, so that the PHY
 sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
 SRAMs. Latency is counted from the PHY clock's pin of the block. The figures below were measured on
-run AX's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
+run BE's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
 
 .. list-table::
    :header-rows: 1
@@ -112,28 +109,29 @@ run AX's routed and extracted layout, and they are the same in ``gen2`` and ``ge
      - Slow skew (ns)
      - Fast corner (ns)
      - Fast skew (ns)
-   * - lclk port root, 180 registers
+   * - lclk port root, 172 registers
      - 1.1, skew 0.5
-     - 1.189
-     - 0.190
-     - 0.512
-     - 0.081
-   * - lclk core root, 20,513 registers and 12 SRAMs
+     - 1.373
+     - 0.202
+     - 0.607
+     - 0.098
+   * - lclk core root, 20,525 registers and 12 SRAMs
      - 3.0, skew 0.8
-     - 2.602
-     - 0.745
-     - 1.221
-     - 0.364
+     - 2.527
+     - 0.743
+     - 1.201
+     - 0.404
 
-At the slow corner the port root is 0.089 ns over its insertion limit, and the core root is
-within both of its limits. The SRAM clock pins of the core root arrive at 1.857 to 2.152 ns and
-its registers at 2.063 to 2.602 ns. The port root's miss is listed under Open items.
+At the slow corner the port root is 0.273 ns over its insertion limit, and the core root is
+within both of its limits. The SRAM clock pins of the core root arrive at 1.784 to 2.147 ns and
+its registers at 2.060 to 2.527 ns. The port root's miss is listed under Open items.
 
 The PHY's clock-to-output and setup (4.3 ns each) are absolute and count from the PHY clock at the
 block's pin, at both rates. The chip must therefore route ``pclk_g2``, ``pclk_g1`` and the lane
-signals so that their relation at the block's pins is the PHY's own. In run AX every PHY output
-meets its budget, with 0.231 ns of setup at the slow corner in ``gen2``. Hold at the fast corner
-is met with 0.161 ns or more over all outputs. The chip has little margin to add skew between the PHY clock and the lane
+signals so that their relation at the block's pins is the PHY's own. In run BE two PHY outputs
+miss their budget by 0.006 ns at the slow corner in ``gen2`` (``phy_tx_data_2[10]`` the worst),
+because the port root's insertion is 1.373 ns. Hold at the fast corner is met with 0.152 ns
+or more over all outputs. The chip has no margin to add skew between the PHY clock and the lane
 wires.
 
 Rate switch
@@ -151,7 +149,7 @@ negotiation completes.
 
 A new value of ``RATE`` reaches the mux only once the previous switch has finished, so one switch
 is made at a time. The shortest lclk phase over four switches was 3.333 ns at both roots in the
-simulation of run AX's routed netlist.
+simulation of run BE's routed netlist.
 
 
 Resets
@@ -246,7 +244,7 @@ Test
 
 The block has full scan in 16 chains. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
 Each chain holds the registers of one clock root, and chain 15 holds the synchronizers. The
-lengths below are those of run AX's stitched layout (23,474 registers in all).
+lengths below are those of run BE's stitched layout (23,478 registers in all).
 
 .. list-table::
    :header-rows: 1
@@ -257,13 +255,13 @@ lengths below are those of run AX's stitched layout (23,474 registers in all).
      - Length
    * - 0 to 10
      - lclk core root
-     - 1,857 to 1,867
+     - 1,859 to 1,868
    * - 11 and 12
      - emu_clk root
-     - 1,324 and 1,326
+     - 1,326 and 1,324
    * - 13
      - lclk port root
-     - 180
+     - 172
    * - 14
      - hclk root
      - 117
@@ -272,9 +270,9 @@ lengths below are those of run AX's stitched layout (23,474 registers in all).
      - 14
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and scan_clk runs at 50 MHz, so a full load
-takes 1,867 cycles (37.3 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
+takes 1,868 cycles (37.4 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
 minimum on the inputs and 8.0 ns maximum and 0 ns minimum on the outputs, against scan_clk. test_mode
-forces both PHY legs of lclk off at both roots. The shift simulation of run AX's routed netlist
+forces both PHY legs of lclk off at both roots. The shift simulation of run BE's routed netlist
 passed through every chain with both PHY clocks toggling and with both held high. A PHY clock held
 low during shift was not simulated. In the functional modes the chip must hold ``test_mode`` and
 ``scan_en`` at 0 and may leave ``scan_clk`` stopped.
@@ -291,10 +289,10 @@ run east to west across the block and drop a TopVia2 array wherever it crosses a
 net.
 
 The specification limits static IR drop to 3% per rail. The drops of the levels add, so the chip
-shares that limit between its grid and the block. The sign-off of run AX measured the block's own
-static drop with ideal sources on every TopMetal1 strap: 0.170% (2.04 mV) on VDD and 0.157%
-(1.88 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.83% of 1.20 V
-(34 mV) on each rail. The same sign-off gives the block's power as 200.8 mW on the workload test in
+shares that limit between its grid and the block. The sign-off of run BE measured the block's own
+static drop with ideal sources on every TopMetal1 strap: 0.167% (2.00 mV) on VDD and 0.166%
+(1.99 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.83% of 1.20 V
+(34 mV) on each rail. The same sign-off gives the block's power as 202.5 mW on the workload test in
 mode ``gen2`` at the typical corner.
 
 
@@ -382,60 +380,65 @@ the budgets given against the clock port instead. The clocks are propagated only
 variable ``::clock_tree_built`` is 1, which must be set before the files are read on the routed
 block, as it was for the timing views.
 
-The views built from run Y hold the figures below.
+The views built from run BE, with the SPEF files of its whole sign-off, hold the figures below.
+Clock-to-output and the input checks are the first entries of their tables (the least clock
+slew and load).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - View
-     - Run Y
+     - Run BE
    * - GDS
-     - 243.2 MB, top cell ``harleston_ssa``, twelve SRAM instances with their full layout
-       (2.70 million shapes each), no shape on TopMetal2 or TopVia2
+     - 251.1 MB, top cell ``harleston_ssa``
    * - LEF
      - 605 pins, size 2937.6 x 1958.4, obstructions on Metal1 to TopMetal1, none on TopMetal2
    * - Liberty
-     - 603 pins and 1,109 timing groups in each of the four views. The 290 outputs have
-       clock-to-output arcs. The data inputs have setup and hold arcs, the two asynchronous resets
-       setup arcs, and the four functional clocks pulse width and period. No arcs are given for 34
-       AHB inputs that nothing in the block reads (``ahb_trans[0]``, ``ahb_burst``, ``ahb_prot``,
-       ``ahb_wdata[31:6]``) and for the 19 test inputs, which are held by case analysis in the
-       functional modes.
+     - 603 pins and 1,107 timing groups in each of the four views. Which inputs have no arcs was
+       not read again on these views (on the views of run Y: 34 AHB inputs that nothing in the
+       block reads and the 19 test inputs, which are held by case analysis in the functional
+       modes).
    * - Liberty, PHY outputs
-     - clock-to-output 1.71 to 1.94 ns at the slow corner and 0.73 to 0.79 ns at the fast corner
-       in ``gen2`` (zero clock slew, 5.3 fF). Every one of the 290 outputs is faster at the fast
-       corner in both modes.
+     - clock-to-output 1.80 to 1.98 ns at the slow corner and 0.75 to 0.81 ns at the fast corner
+       in ``gen2``, so every output is faster at the fast corner
    * - Liberty, PHY inputs
-     - setup -0.34 to -0.15 ns and hold 0.41 to 0.55 ns at the slow corner in ``gen2``
+     - setup -0.24 to 0.09 ns and hold 0.24 to 0.51 ns at the slow corner in ``gen2``
    * - netlists
-     - 145,355 instances without fill. The netlist with supplies also keeps the 478,023 fill
+     - 150,211 instances without fill. The netlist with supplies also keeps the 462,717 fill
        cells.
    * - SPEF
-     - 214.8 MB at each corner
+     - 223.2 MB at each corner
 
 
 Open items
 ==========
 
-Release 3.1 (run BA) is the layout to integrate. Its whole sign-off leaves one check open,
-slack, on setup in ``gen2`` at the slow corner. Every other check of the sign-off passed, and
-hold, recovery and removal are met in every mode. The items below are open, and each stands with
-its figure in ``signoff/pending``.
+Release 3.2 (run BE) is the layout to integrate. Its whole sign-off fails one check, slack, on
+setup in ``gen2`` at the slow corner inside the block and on PHY output setup. Every other check of
+the sign-off passed, and hold, recovery and removal are met in every mode. The items below are
+open, and each stands with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
 
    * - Item
-     - Run BA
+     - Run BE
      - Effect on the chip
    * - setup in ``gen2``, slow corner
-     - -0.130 ns on 57 of 48,592 ends inside the block, worst on the read return
-     - the slow corner needs a period about 0.13 ns longer than 6.666 ns inside the block.
-       Every boundary path is met, PHY output setup by 0.024 ns.
+     - -0.321 ns on 14 of 48,608 ends inside the block, worst into the read-return register
+       ``rd_data[60]``, and -0.052 ns or less on the others
+     - the slow corner needs a period about 0.33 ns longer than 6.666 ns inside the block
+   * - PHY output setup in ``gen2``, slow corner
+     - -0.006 ns on 2 of 290 outputs (``phy_tx_data_2[10]`` the worst), with lclk port insertion
+       at 1.373 ns against 1.1
+     - the PHY's setup at those two pins is short by 6 ps at the slow corner
+   * - scan_clk skew
+     - 0.627 ns against 0.6 at the slow corner
+     - none; shift timing is met with +6.671 ns of setup and +0.093 ns of hold or more
    * - global routing
-     - 1,038 tracks over the layers' reserve, all within the free tracks. Detailed routing
+     - 1,157 tracks over the layers' reserve, all within the free tracks. Detailed routing
        finishes with no violation.
      - none
 

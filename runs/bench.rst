@@ -375,7 +375,8 @@ fails its check when latency is set, because those PHY status bits are not delay
 words.
 
 Both tests were written from the specification by someone other than the author of the mend.
-They run as the thirteenth run. Each ran in the four-state simulator on the RTL of commit 7851bb3
+They run at the end of the twelfth run, after the reset tests, since the sign-off takes at most
+twelve runs. Each ran in the four-state simulator on the RTL of commit 7851bb3
 (release 3.1) and on the mended RTL, and failed on the first and passed on the second:
 
 .. list-table::
@@ -407,5 +408,7 @@ Some rounds of each test pass on the RTL of release 3.1 as well. The reported ca
 lock is one of them, which the report gives as failing about one attempt in six. The latency is
 changed only while the port is quiet, and in the lock-loss rounds the drive's own frame is queued
 at a word worked out from the latency and the drive's R_RDYp delay rather than from the drive's
-state. On the mended RTL all thirteen runs pass in the four-state simulator, and the two tests
-pass in the sign-off's two-state build with the same check counts and end times.
+state. On the mended RTL every run passed in the four-state simulator, first with the two tests
+as a thirteenth run and then with the twelfth run holding them (3,018 checks, 0 failures), and
+the two tests passed in the sign-off's two-state build with the same check counts and end times
+as in the four-state simulator.

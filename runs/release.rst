@@ -1,6 +1,113 @@
 Releases
 ========
 
+Release 3.2 (run BE)
+--------------------
+
+Run BE is the layout of commit d57de78: the RTL of release 3.1 with the answer to the adapter's
+own primitive counted from the 24th dword (``runs/bench.rst``, Answers from a drive behind PHY and
+cable latency), placed at density 0.66 with repair before routing aimed at 1.0 ns of slew
+(``runs/closure.rst``, runs BB to BG). The commits after it change the bench's run list, the
+records and the pending list, and no input of the layout. The layout was built on 8 threads
+(cores 0 to 7) in a scratch clone whose RTL, constraints, tools and flow scripts equal those of
+commit d57de78 but for a comment in ``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis
+     - 21 s (116,378 cells)
+   * - floorplan, placement
+     - 23 s, 125 s
+   * - clock trees and scan balance
+     - 620 s
+   * - global route, with the late-net layers and the setup repair on settled routes
+     - 300 s (1,157 tracks over the reserve, none over free tracks)
+   * - detailed route
+     - 315 s (0 violations)
+   * - routed ECO, gen2, gen2 hold and shift passes, clock leaf step
+     - 6,183 s, 151 s, 198 s and 126 s (0 violations)
+   * - finish and GDS
+     - 62 s
+
+The routed DEF's sha256 begins 92dec6ef1625.
+
+On the routed layout the project's checks gave (``make checks`` on cores 12 to 14 beside the
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - X after reset, synthesized and routed netlists
+     - pass
+   * - scan shift through the 16 chains
+     - pass (23,478 registers on chains)
+   * - rate switch, shortest lclk phase
+     - pass, 3.333 ns at the core and port roots
+   * - HOLD bound
+     - pass, 8 lclk on every port (bound 10)
+   * - reset probes on the RTL
+     - pass (27,536 lclk-side and 316 emulator-side changes watched)
+   * - clock trees, slow corner
+     - FAIL without the pending rows, OPEN with them: lclk port 1.373 / 0.202 ns (insertion
+       over 1.1), lclk core 2.527 / 0.743 ns, scan_clk 2.595 / 0.627 ns (skew over 0.6),
+       emu_clk 1.240 / 0.202 ns, hclk 1.368 / 0.176 ns
+
+Whole sign-off
+~~~~~~~~~~~~~~
+
+The sign-off command ran from a clone of commit 7058b19, whose layout inputs equal those of commit
+d57de78, on that GDS and final DEF (``signoff run signoff/harleston_ssa.toml -j 10 -D
+layout=build/harleston_ssa/final.def --record``, 68 minutes on cores 0 to 11, with the project's
+checks above on cores 12 to 14). Its pending list did not yet hold the row for PHY output setup:
+
+.. code-block:: text
+
+   FAIL  slack        61 of 63 items passed, 1759 s
+         fail output_setup/gen2/slow_1p08V_125C: -0.005715 ns (at least 0),
+         g_port[2].u_phy_port.tx_data_pin[10]$_DFF_PP0_/Q to phy_tx_data_2[10]; 2 of 290 endpoints miss
+         fail setup/gen2/slow_1p08V_125C: -0.32061 ns (at least 0), u_page_buffer.read_select_q[1]$_DFF_PP0_/Q
+         to u_page_buffer.rd_data[60]$_DFF_P_/D; 14 of 48608 endpoints miss, by 0.5902 ns in all [open: ...]
+   PASS  mutants      2 of 2 items passed, 3084 s
+   PASS  rtl          7 of 7 items passed, 3599 s
+   SIGNOFF FAIL harleston_ssa (not signed off): 27 passed; failed: slack; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
+
+Every other check passed: design, size, structure, bench (all twelve runs), coverage (98.30% of
+lines, 97.94% of branches), equiv, crossings, placement, antenna, parasitics, electrical,
+corners, grid, power (202.5 mW on the workload), gatesim, macros, ir (0.167% on VDD, 0.166% on
+VSS), lvs, drc, mutants (27 of 30 and 16 of 20), constrained, exceptions, clocks (worst register
+clock slew 114.7 ps at the typical corner), sdc, rtl, routing and goals. The lock check was not
+applicable in that clone. The five worst setup ends in ``gen2`` are ``rd_data[60]`` (-0.321 ns),
+``rd_data[203]`` (-0.052 ns), ``rd_data[204]`` (-0.045 ns) and bank 10's and bank 8's address
+registers from replay (-0.032 and -0.031 ns). Setup in ``gen1`` is +1.391 ns and in ``shift``
++6.671 ns, hold +0.093 ns or more, PHY output setup -0.006 ns (``phy_tx_data_2[10]``), recovery
++2.168 ns, removal +0.141 ns, and the least pulse-width margin 2.919 ns (``gen2``) and 3.091 ns
+(``gen1``). ``runs/signoff.csv`` holds the run's figures. ``make views`` and ``make picture`` ran
+on the same build, the views with this run's SPEF files.
+
+CI rehearsal
+~~~~~~~~~~~~
+
+A clean clone of commit d57de78 ran ``.ci/run`` with an empty environment. Its flow reached the
+end of routing, the routed ECO included, at about 140 minutes (routed ECO gen2 pass 5,999 s, hold
+157 s, shift 208 s, clock leaf step 141 s) and wrote a routed DEF equal byte for byte to run BE's
+(sha256 92dec6ef1625...). Its bench job had failed on the sign-off's design check, which took at
+most twelve runs where the commit had thirteen (commit 7058b19 mends it), so the script was stopped
+there. The steps after routing were then run from the script on the same tree, updated to
+commit 340eb6b, with an empty environment, in 19 minutes 18 seconds: route checks pass, routed
+slack OPEN on the two listed rows (61 of 63 items), the equivalence proof EQUIVALENT in both
+jobs, the project's own checks pass with every bad input failing, and the clock-tree check OPEN
+on its two listed rows. A whole CI run of the final commit therefore takes about 160 minutes,
+against the 180-minute limit and the 30-minute aim. The bench, coverage and mutant checks of the
+final commit were not rehearsed inside CI; the whole sign-off above ran the same checks on the
+same tree and passed them.
+
+
 Release 3.1 (run BA)
 --------------------
 

@@ -67,5 +67,6 @@ BA,TAG_COUNT 10 (release 3.1 layout at e70b12e; run AZ's RTL at placement densit
 BB,TAG_COUNT 10 (the answer counted from the 24th dword; placement density 0.66),detailed route (stopped at 932 violations after 37 minutes),global-route estimate (stage report),-1.080,,0.102,692,,5752995,closure.rst
 BC,TAG_COUNT 10 (run BB's RTL at placement density 0.64),routed ECO gen2 pass (stopped),flow extraction (routed ECO),-0.499,-26.076,0.104,1986,0,5752995,closure.rst
 BD,TAG_COUNT 10 (run BB with a partial blockage over each corridor's upper end),placement (stopped),,,,,,,5752995,closure.rst
+BE,TAG_COUNT 10 (release 3.2 layout at d57de78; run BB with repair aimed at 1.0 ns of slew),routed ECO with the clock leaf step; GDS and whole sign-off (SIGNOFF FAIL: slack),sign-off extraction (whole sign-off),-0.321,-0.590,0.093,1157,0,5752995,release.rst
 BF,TAG_COUNT 10 (run BB's RTL at density 0.65 with repair aimed at 1.0 ns of slew),global route (failed),,,,,,,5752995,closure.rst
 BG,TAG_COUNT 10 (run BC with the routed ECO's slew margin at 60%),routed ECO gen2 pass (stopped),flow extraction (routed ECO),-0.499,-26.076,0.104,1986,0,5752995,closure.rst
