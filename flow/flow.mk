@@ -105,10 +105,14 @@ route: grt
 
 # The last setup misses are repaired on the routed and filled database, and the
 # result stands in as the stage's database for the finish.
-# Setup, slew and hold are repaired in gen2, then hold in gen2 and in shift,
-# whose paths between the roots' scan feeds gen2 does not time. Each pass
-# extracts with the kit's rules scaled to its corner. Register clock pins still
-# over the slew limit then get a leaf of their own.
+# Register clock pins over the slew limit first get a leaf of their own, so that
+# the timing passes see the final clock tree. In run BE the leaf came last and
+# gave four read-return registers their clock 0.168 ns earlier, which took the
+# sign-off's gen2 setup from about -0.15 ns to -0.321 ns.
+# Setup, slew and hold are then repaired in gen2, then hold in gen2 and in
+# shift, whose paths between the roots' scan feeds gen2 does not time. Each pass
+# extracts with the kit's rules scaled to its corner. A last look at the clock
+# pins adds a leaf only where a pass has pushed a pin over the limit again.
 ECO_RULES_DIR = $(FLOW_BUILD)/rules
 KIT_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
@@ -120,19 +124,49 @@ $(ECO_RULES_DIR)/fast.rules: flow/corner_rules.py
 	mkdir -p $(ECO_RULES_DIR)
 	flow/corner_rules.py --rules $(KIT_RULES) --scale 0.88 --output $@
 
-$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT) flow/clock_leaf.tcl $(ECO_RULES_DIR)/slow.rules \
-  $(ECO_RULES_DIR)/fast.rules
-	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DRC_REPORT=$(FLOW_BUILD)/eco_gen2_drc.rpt \
-	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_gen2.log 2>&1
-	$(ECO_HOLD_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_gen2.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_hold.odb \
-	  ECO_DRC_REPORT=$(FLOW_BUILD)/eco_hold_drc.rpt $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_hold.log 2>&1
-	$(ECO_SHIFT_VARS) ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_hold.odb ECO_DB_OUT=$(ORFS_RESULTS)/5_4_eco_shift.odb \
-	  ECO_DRC_REPORT=$(FLOW_BUILD)/eco_shift_drc.rpt $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_shift.log 2>&1
+# An ECO pass is redone when the content of its script, rules or settings
+# changes, as the stages before it are.
+define eco_inputs
+$(ORFS_RESULTS)/5_4_$(1).sum: $(2) FORCE
+	mkdir -p $(ORFS_RESULTS)
+	{ cat $(2); echo '$(3)'; } | md5sum > $$@.new
+	cmp -s $$@.new $$@ || mv $$@.new $$@
+	rm -f $$@.new
+endef
+$(eval $(call eco_inputs,leaf,flow/clock_leaf.tcl))
+$(eval $(call eco_inputs,eco_gen2,$(ECO_SCRIPT) $(ECO_RULES_DIR)/slow.rules,$(ECO_VARS)))
+$(eval $(call eco_inputs,eco_hold,$(ECO_SCRIPT) $(ECO_RULES_DIR)/fast.rules,$(ECO_HOLD_VARS)))
+$(eval $(call eco_inputs,eco_shift,$(ECO_SCRIPT) $(ECO_RULES_DIR)/fast.rules,$(ECO_SHIFT_VARS)))
+$(eval $(call eco_inputs,eco,flow/clock_leaf.tcl))
+
+ECO_DB = $(ORFS_RESULTS)/5_4
+
+$(ECO_DB)_leaf.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_DB)_leaf.sum
 	rm -f $(FLOW_BUILD)/eco_leaf_drc.rpt
-	ECO_DB_IN=$(ORFS_RESULTS)/5_4_eco_shift.odb ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_leaf_drc.rpt \
+	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_leaf_drc.rpt \
 	  $(STAGE_TIME) $(PNR_RUN) flow/clock_leaf.tcl > $(FLOW_BUILD)/eco_leaf.log 2>&1
-	grep "^eco " $(FLOW_BUILD)/eco_gen2.log $(FLOW_BUILD)/eco_hold.log $(FLOW_BUILD)/eco_shift.log
 	grep "^leaf: " $(FLOW_BUILD)/eco_leaf.log
+
+$(ECO_DB)_eco_gen2.odb: $(ECO_DB)_leaf.odb $(ECO_DB)_eco_gen2.sum
+	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_gen2_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_gen2.log 2>&1
+	grep "^eco " $(FLOW_BUILD)/eco_gen2.log
+
+$(ECO_DB)_eco_hold.odb: $(ECO_DB)_eco_gen2.odb $(ECO_DB)_eco_hold.sum
+	$(ECO_HOLD_VARS) ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_hold_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_hold.log 2>&1
+	grep "^eco " $(FLOW_BUILD)/eco_hold.log
+
+$(ECO_DB)_eco_shift.odb: $(ECO_DB)_eco_hold.odb $(ECO_DB)_eco_shift.sum
+	$(ECO_SHIFT_VARS) ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_shift_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_shift.log 2>&1
+	grep "^eco " $(FLOW_BUILD)/eco_shift.log
+
+$(ECO_DB)_eco.odb: $(ECO_DB)_eco_shift.odb $(ECO_DB)_eco.sum
+	rm -f $(FLOW_BUILD)/eco_leaf_last_drc.rpt
+	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_leaf_last_drc.rpt \
+	  $(STAGE_TIME) $(PNR_RUN) flow/clock_leaf.tcl > $(FLOW_BUILD)/eco_leaf_last.log 2>&1
+	grep "^leaf: " $(FLOW_BUILD)/eco_leaf_last.log
 	cp $@ $(ORFS_RESULTS)/5_route.odb
 
 gds: route

@@ -43,13 +43,13 @@ make route
 reports=$flow/reports/ihp-sg13g2/harleston_ssa/base
 logs=$flow/logs/ihp-sg13g2/harleston_ssa/base
 scripts/ci_route_drc.py $reports/5_route_drc.rpt $logs/5_2_route.log signoff/pending
-scripts/ci_route_drc.py $flow/eco_gen2_drc.rpt $flow/eco_gen2.log signoff/pending
-scripts/ci_route_drc.py $flow/eco_hold_drc.rpt $flow/eco_hold.log signoff/pending
-scripts/ci_route_drc.py $flow/eco_shift_drc.rpt $flow/eco_shift.log signoff/pending
-# the clock leaf step routes only when some clock pin is over the slew limit
-if [ -f $flow/eco_leaf_drc.rpt ]; then
-  scripts/ci_route_drc.py $flow/eco_leaf_drc.rpt $flow/eco_leaf.log signoff/pending
-fi
+# the clock leaf steps route only when some clock pin is over the slew limit
+for step in leaf gen2 hold shift leaf_last; do
+  if [[ $step == leaf* ]] && [ ! -f $flow/eco_${step}_drc.rpt ]; then
+    continue
+  fi
+  scripts/ci_route_drc.py $flow/eco_${step}_drc.rpt $flow/eco_$step.log signoff/pending
+done
 bad=tests/cases/route_drc_bad
 if scripts/ci_route_drc.py $bad/5_route_drc.rpt $bad/5_2_route.log $bad/pending; then
   echo "ci_route_drc.py passed its bad input"
