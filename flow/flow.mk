@@ -29,7 +29,14 @@ $(SYNTH_DIR)/parameters: FORCE
 
 FORCE:
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) $(SYNTH_DIR)/parameters
+# Synthesis is redone when the content of its sources changes, not their dates.
+$(SYNTH_DIR)/inputs.sum: FORCE
+	mkdir -p $(SYNTH_DIR)
+	cat $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) | md5sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum $(SYNTH_DIR)/parameters
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=$(DESIGN) TAG_COUNT=$(TAG_COUNT) \
 	  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/gen2.sdc \
@@ -48,7 +55,7 @@ $(FLOW_BUILD)/utilization.txt: $(SYNTH_NETLIST) flow/utilization.py flow/config.
 # layout stages
 # The stock flow is told that its own synthesis outputs are up to date, so a
 # new netlist restarts it by removing the first database.
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_BUILD)/utilization.txt
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) | $(FLOW_BUILD)/utilization.txt
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $@
 	cp constraints/gen2.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
