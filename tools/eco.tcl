@@ -38,7 +38,12 @@ puts "eco before: setup [format %.3f [worst_slack -max]] hold [format %.3f [wors
 # 10.5 minutes and ended at -0.286 ns. The placement and global-route repairs
 # keep the setting.
 set_opt_config -close_reachable 0
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
+
+# No rounds beyond ECO_ROUNDS: on run BE's layout the two extra rounds of
+# -more_rounds changed no cell and were undone (2,222 s), and so was the late-net
+# step that followed them (950 s); without them the gen2 pass took 2,819 s on
+# run BI and ended at the same slack.
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20] \
   -extract_args [list -ext_model_file $rules] \
