@@ -44,7 +44,7 @@ reports=$flow/reports/ihp-sg13g2/harleston_ssa/base
 logs=$flow/logs/ihp-sg13g2/harleston_ssa/base
 scripts/ci_route_drc.py $reports/5_route_drc.rpt $logs/5_2_route.log signoff/pending
 # the clock leaf steps route only when some clock pin is over the slew limit
-for step in leaf gen2 hold shift leaf_last; do
+for step in leaf port gen2 hold shift leaf_last; do
   if [[ $step == leaf* ]] && [ ! -f $flow/eco_${step}_drc.rpt ]; then
     continue
   fi
