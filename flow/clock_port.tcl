@@ -95,7 +95,10 @@ puts [format "port: before %d registers under %s through %s, latest %.3f ns, ear
   [llength $sinks] [$port_root getName] $masters $latest $earliest]
 
 # register groups, west to east
-set group_size 22
+# The library's fanout limit of 8 holds for clock pins too, so a leaf drives
+# at most 8 registers and a mid inverter at most 8 leaves.
+set fanout_limit 8
+set group_size $fanout_limit
 set group_gap 100000
 set placed {}
 foreach iterm $sinks {
@@ -134,7 +137,7 @@ foreach net $tree_nets {
 # new tree
 # The root is an sg13g2_or3_1, whose delay grows by about 4 ps for every fF
 # it drives, so the tree starts with an sg13g2_inv_4 and an sg13g2_inv_16 at
-# the root. Two mid inverters then drive the west and east leaves, four
+# the root. Mid inverters then drive the leaves from west to east, four
 # inverting stages in all. With a buffer at the root and buffer leaves the
 # port registers came no earlier than 1.09 ns.
 set new_insts {}
@@ -183,9 +186,16 @@ foreach group $groups {
 }
 set leaves [lsort -real -index 0 $leaves]
 
-set half [expr {([llength $leaves] + 1) / 2}]
+set mid_count [expr {([llength $leaves] + $fanout_limit - 1) / $fanout_limit}]
+set sides {}
+for {set mid 0} {$mid < $mid_count} {incr mid} {
+  set first [expr {$mid * [llength $leaves] / $mid_count}]
+  set last [expr {($mid + 1) * [llength $leaves] / $mid_count - 1}]
+  lappend sides [lrange $leaves $first $last]
+}
 set index 0
-foreach side [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] name {west east} {
+set name 0
+foreach side $sides {
   set sum_x 0.0
   set sum_y 0.0
   foreach leaf $side {
@@ -202,6 +212,7 @@ foreach side [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half e
     }
     incr index
   }
+  incr name
 }
 set touched [list $root_net]
 

@@ -116,10 +116,10 @@ route: grt
 # the timing passes see the final clock tree. In run BE the leaf came last and
 # gave four read-return registers their clock 0.168 ns earlier, which took the
 # sign-off's gen2 setup from about -0.15 ns to -0.321 ns.
-# The PHY port registers' tree and the scan_clk feeds are then rebuilt from the
-# routed wires (flow/clock_port.tcl).
-# Setup, slew and hold are then repaired in gen2, then hold in gen2 and in
-# shift, whose paths between the roots' scan feeds gen2 does not time. Each pass
+# Setup, slew and hold are then repaired in gen2. The PHY port registers' tree
+# and the scan_clk feeds are then rebuilt from the routed wires
+# (flow/clock_port.tcl), and hold is repaired in gen2 and in shift, whose paths
+# between the roots' scan feeds gen2 does not time. Each pass
 # extracts with the kit's rules scaled to its corner. A last look at the clock
 # pins adds a leaf only where a pass has pushed a pin over the limit again.
 ECO_RULES_DIR = $(FLOW_BUILD)/rules
@@ -157,18 +157,18 @@ $(ECO_DB)_leaf.odb: $(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_DB)_leaf.sum
 	  $(STAGE_TIME) $(PNR_RUN) flow/clock_leaf.tcl > $(FLOW_BUILD)/eco_leaf.log 2>&1
 	grep "^leaf: " $(FLOW_BUILD)/eco_leaf.log
 
-$(ECO_DB)_port.odb: $(ECO_DB)_leaf.odb $(ECO_DB)_port.sum
+$(ECO_DB)_port.odb: $(ECO_DB)_eco_gen2.odb $(ECO_DB)_port.sum
 	rm -f $(FLOW_BUILD)/eco_port_drc.rpt
 	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_port_drc.rpt \
 	  $(STAGE_TIME) $(PNR_RUN) flow/clock_port.tcl > $(FLOW_BUILD)/eco_port.log 2>&1
 	grep "^port: " $(FLOW_BUILD)/eco_port.log
 
-$(ECO_DB)_eco_gen2.odb: $(ECO_DB)_port.odb $(ECO_DB)_eco_gen2.sum
+$(ECO_DB)_eco_gen2.odb: $(ECO_DB)_leaf.odb $(ECO_DB)_eco_gen2.sum
 	$(ECO_VARS) ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_gen2_drc.rpt \
 	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_gen2.log 2>&1
 	grep "^eco " $(FLOW_BUILD)/eco_gen2.log
 
-$(ECO_DB)_eco_hold.odb: $(ECO_DB)_eco_gen2.odb $(ECO_DB)_eco_hold.sum
+$(ECO_DB)_eco_hold.odb: $(ECO_DB)_port.odb $(ECO_DB)_eco_hold.sum
 	$(ECO_HOLD_VARS) ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_DRC_REPORT=$(FLOW_BUILD)/eco_hold_drc.rpt \
 	  $(STAGE_TIME) $(PNR_RUN) $(ECO_SCRIPT) > $(FLOW_BUILD)/eco_hold.log 2>&1
 	grep "^eco " $(FLOW_BUILD)/eco_hold.log
