@@ -319,7 +319,7 @@ no column stage, so the rows below record the review and why none of its fixes w
 Results on the release layout
 =============================
 
-Release 3.2 (run BE, ``runs/release.rst``) gives the following for the cases above that are
+Release 3.3 (run BK, ``runs/release.rst``) gives the following for the cases above that are
 judged by the layout. The bench cases pass in the whole sign-off, with ``+test=flush`` covering
 case C5.
 
@@ -327,15 +327,15 @@ case C5.
    :header-rows: 1
 
    * - Case
-     - Result on run BE
+     - Result on run BK
    * - R10, scan_clk skew
-     - 0.627 ns against 0.6 over all scan flops at the slow corner (insertion 2.595 ns against
-       2.7), not met and listed. Release 3.1 had 0.531 ns.
+     - 0.497 ns against 0.6 over all scan flops at the slow corner (insertion 2.466 ns against
+       2.7), met. Release 3.2 had 0.627 ns, because the scan feeds had been set on the placement
+       estimate; the port step sets them again on the routed wires.
    * - R11, lclk insertion at the PHY port registers
-     - 1.373 ns against 1.1 (skew 0.202 ns), not met and listed. The port root clocks the 172
-       port registers alone. Release 3.1 had 1.085 ns.
+     - 1.140 ns against 1.1 (skew 0.279 ns), not met and listed, at the one port register placed
+       1 mm east of the rest; the other 171 are within the limit. Release 3.2 had 1.373 ns.
    * - C6, the grant loop across the band
-     - not met in ``gen2`` at the slow corner: -0.321 ns on 14 ends in the whole sign-off, worst
-       into ``rd_data[60]``, a read-return register whose clock the clock leaf step brought
-       0.168 ns earlier, and -0.052 ns or less on the others, on the read return and the bank
-       address registers from replay (``runs/closure.rst``, runs BB to BG).
+     - not met in ``gen2`` at the slow corner: -0.058 ns on 15 ends in the whole sign-off,
+       worst into ``rd_data[203]``, on the read return and the bank address
+       registers from replay (``runs/closure.rst``, runs BB to BG and BH to BK).

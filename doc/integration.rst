@@ -9,7 +9,7 @@ the north edge, AHB-Lite is on the west edge and the scan ports are on the east 
 and registers are specified in *Harleston-SSA interface*.
 
 The block is not signed off. The timing, clock, scan, power and view figures below are those of
-run BE, the layout of release 3.2, and its whole sign-off. The items that it misses are listed
+run BK, the layout of release 3.3, and its whole sign-off. The items that it misses are listed
 under Open items.
 
 
@@ -97,7 +97,7 @@ mode ``gen2`` and pclk_g1 in mode ``gen1``, and the mux never gives it a phase s
 The mux drives two roots. The port root clocks only the 172 PHY port registers, so that the PHY
 sees a short latency at both rates. The core root clocks the rest of the lclk side and the twelve
 SRAMs. Latency is counted from the PHY clock's pin of the block. The figures below were measured on
-run BE's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
+run BK's routed and extracted layout, and they are the same in ``gen2`` and ``gen1``.
 
 .. list-table::
    :header-rows: 1
@@ -111,28 +111,28 @@ run BE's routed and extracted layout, and they are the same in ``gen2`` and ``ge
      - Fast skew (ns)
    * - lclk port root, 172 registers
      - 1.1, skew 0.5
-     - 1.373
-     - 0.202
-     - 0.607
-     - 0.098
+     - 1.140
+     - 0.279
+     - 0.537
+     - 0.162
    * - lclk core root, 20,525 registers and 12 SRAMs
      - 3.0, skew 0.8
-     - 2.527
-     - 0.743
-     - 1.201
-     - 0.404
+     - 2.481
+     - 0.735
+     - 1.185
+     - 0.403
 
-At the slow corner the port root is 0.273 ns over its insertion limit, and the core root is
-within both of its limits. The SRAM clock pins of the core root arrive at 1.784 to 2.147 ns and
-its registers at 2.060 to 2.527 ns. The port root's miss is listed under Open items.
+At the slow corner the port root is 0.040 ns over its insertion limit at one register, port 3's
+``tx_control_pin[0]``, which is placed 1 mm east of the others beside its own pin and has a leaf of
+its own; the other 171 registers are within the limit. The core root is within both of its limits.
+The SRAM clock pins of the core root arrive at 1.746 to 2.106 ns and its registers at 2.022 to
+2.481 ns. The port root's miss is listed under Open items.
 
 The PHY's clock-to-output and setup (4.3 ns each) are absolute and count from the PHY clock at the
 block's pin, at both rates. The chip must therefore route ``pclk_g2``, ``pclk_g1`` and the lane
-signals so that their relation at the block's pins is the PHY's own. In run BE two PHY outputs
-miss their budget by 0.006 ns at the slow corner in ``gen2`` (``phy_tx_data_2[10]`` the worst),
-because the port root's insertion is 1.373 ns. Hold at the fast corner is met with 0.152 ns
-or more over all outputs. The chip has no margin to add skew between the PHY clock and the lane
-wires.
+signals so that their relation at the block's pins is the PHY's own. In run BK every PHY output
+meets its budget at the slow and fast corners. The chip has no
+margin to add skew between the PHY clock and the lane wires.
 
 Rate switch
 -----------
@@ -149,7 +149,7 @@ negotiation completes.
 
 A new value of ``RATE`` reaches the mux only once the previous switch has finished, so one switch
 is made at a time. The shortest lclk phase over four switches was 3.333 ns at both roots in the
-simulation of run BE's routed netlist.
+simulation of run BK's routed netlist.
 
 
 Resets
@@ -244,7 +244,7 @@ Test
 
 The block has full scan in 16 chains. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
 Each chain holds the registers of one clock root, and chain 15 holds the synchronizers. The
-lengths below are those of run BE's stitched layout (23,478 registers in all).
+lengths below are those of run BK's stitched layout (23,478 registers in all).
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ lengths below are those of run BE's stitched layout (23,478 registers in all).
 In shift mode ``test_mode`` and ``scan_en`` are 1 and scan_clk runs at 50 MHz, so a full load
 takes 1,868 cycles (37.4 us). The tester's budgets in shift mode are 6.0 ns maximum and 0 ns
 minimum on the inputs and 8.0 ns maximum and 0 ns minimum on the outputs, against scan_clk. test_mode
-forces both PHY legs of lclk off at both roots. The shift simulation of run BE's routed netlist
+forces both PHY legs of lclk off at both roots. The shift simulation of run BK's routed netlist
 passed through every chain with both PHY clocks toggling and with both held high. A PHY clock held
 low during shift was not simulated. In the functional modes the chip must hold ``test_mode`` and
 ``scan_en`` at 0 and may leave ``scan_clk`` stopped.
@@ -289,11 +289,11 @@ run east to west across the block and drop a TopVia2 array wherever it crosses a
 net.
 
 The specification limits static IR drop to 3% per rail. The drops of the levels add, so the chip
-shares that limit between its grid and the block. The sign-off of run BE measured the block's own
-static drop with ideal sources on every TopMetal1 strap: 0.167% (2.00 mV) on VDD and 0.166%
-(1.99 mV) on VSS. The chip's grid down to the straps may therefore drop up to 2.83% of 1.20 V
-(34 mV) on each rail. The same sign-off gives the block's power as 202.5 mW on the workload test in
-mode ``gen2`` at the typical corner.
+shares that limit between its grid and the block. The sign-off of run BK measured the block's own
+static drop with ideal sources on every TopMetal1 strap: 0.17% on VDD and 0.18% on VSS (2.12 mV at
+worst). The chip's grid down to the straps may therefore drop up to 2.82% of 1.20 V (33 mV) on each
+rail. The sign-off of run BE, with the same cells but for the clock steps, gave the block's power as
+202.5 mW on the workload test in mode ``gen2`` at the typical corner; run BK's was not read out.
 
 
 Layers
@@ -380,7 +380,7 @@ the budgets given against the clock port instead. The clocks are propagated only
 variable ``::clock_tree_built`` is 1, which must be set before the files are read on the routed
 block, as it was for the timing views.
 
-The views built from run BE, with the SPEF files of its whole sign-off, hold the figures below.
+The views built from run BK, with the SPEF files of its whole sign-off, hold the figures below.
 Clock-to-output and the input checks are the first entries of their tables (the least clock
 slew and load).
 
@@ -389,9 +389,9 @@ slew and load).
    :widths: 28 72
 
    * - View
-     - Run BE
+     - Run BK
    * - GDS
-     - 251.1 MB, top cell ``harleston_ssa``
+     - 251.0 MB, top cell ``harleston_ssa``
    * - LEF
      - 605 pins, size 2937.6 x 1958.4, obstructions on Metal1 to TopMetal1, none on TopMetal2
    * - Liberty
@@ -400,12 +400,12 @@ slew and load).
        block reads and the 19 test inputs, which are held by case analysis in the functional
        modes).
    * - Liberty, PHY outputs
-     - clock-to-output 1.80 to 1.98 ns at the slow corner and 0.75 to 0.81 ns at the fast corner
+     - clock-to-output 1.56 to 1.79 ns at the slow corner and 0.66 to 0.77 ns at the fast corner
        in ``gen2``, so every output is faster at the fast corner
    * - Liberty, PHY inputs
-     - setup -0.24 to 0.09 ns and hold 0.24 to 0.51 ns at the slow corner in ``gen2``
+     - setup 0.07 to 0.38 ns and hold -0.09 to 0.17 ns at the slow corner in ``gen2``
    * - netlists
-     - 150,211 instances without fill. The netlist with supplies also keeps the 462,717 fill
+     - 150,079 instances without fill. The netlist with supplies also keeps the 463,187 fill
        cells.
    * - SPEF
      - 223.2 MB at each corner
@@ -414,29 +414,25 @@ slew and load).
 Open items
 ==========
 
-Release 3.2 (run BE) is the layout to integrate. Its whole sign-off fails one check, slack, on
-setup in ``gen2`` at the slow corner inside the block and on PHY output setup. Every other check of
-the sign-off passed, and hold, recovery and removal are met in every mode. The items below are
-open, and each stands with its figure in ``signoff/pending``.
+Release 3.3 (run BK) is the layout to integrate. Every check of its whole sign-off that had ended
+when these notes were written passed except slack, which is open on setup in ``gen2`` at the slow
+corner inside the block; the routing check was still running. The items below are open, and each
+stands with its figure in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 44 28
 
    * - Item
-     - Run BE
+     - Run BK
      - Effect on the chip
    * - setup in ``gen2``, slow corner
-     - -0.321 ns on 14 of 48,608 ends inside the block, worst into the read-return register
-       ``rd_data[60]``, and -0.052 ns or less on the others
-     - the slow corner needs a period about 0.33 ns longer than 6.666 ns inside the block
-   * - PHY output setup in ``gen2``, slow corner
-     - -0.006 ns on 2 of 290 outputs (``phy_tx_data_2[10]`` the worst), with lclk port insertion
-       at 1.373 ns against 1.1
-     - the PHY's setup at those two pins is short by 6 ps at the slow corner
-   * - scan_clk skew
-     - 0.627 ns against 0.6 at the slow corner
-     - none; shift timing is met with +6.671 ns of setup and +0.093 ns of hold or more
+     - -0.058 ns on 15 of 48,608 ends inside the block, worst into the read-return register
+       ``rd_data[203]``
+     - the slow corner needs a period about 0.06 ns longer than 6.666 ns inside the block
+   * - lclk insertion at the PHY port registers, slow corner
+     - 1.140 ns against 1.1 at port 3's ``tx_control_pin[0]``, the other 171 registers within it
+     - none at the PHY pins: PHY output setup is met
    * - global routing
      - 1,157 tracks over the layers' reserve, all within the free tracks. Detailed routing
        finishes with no violation.

@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 3.3 (run BK)
+--------------------
+
+Run BK is the layout of commit b540662: the RTL, placement and routes of release 3.2 (run BE), with
+the routed ECO reordered. The clock leaf step now comes first and the gen2 pass follows it, with no
+rounds beyond three. A new step then rebuilds the PHY port registers' clock tree and sets the
+scan_clk feeds again on the routed wires, and the hold and shift passes follow (``runs/closure.rst``,
+runs BH to BK). The layout was built on 8 threads from run BE's filled routed database, in scratch
+clones whose RTL, constraints, tools and flow scripts equal those of commit b540662 but for
+comments in ``flow/config.mk``, ``tools/eco.tcl`` and ``flow/flow.mk``: the clock leaf step and the
+gen2 pass ran as run BI (cores 7 to 14), the steps after them as run BK (cores 0 to 7). The stages
+before the routed ECO are run BE's (synthesis 116,378 cells, global route 1,157 tracks over the
+reserve, detailed route 0 violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the routed ECO
+     - Wall time
+   * - clock leaf step (seven register clock pins on two new leaves)
+     - 171 s (0 violations)
+   * - gen2 pass, -0.765 to -0.083 ns by the flow's extraction
+     - 2,819 s (0 violations)
+   * - port tree and scan feeds
+     - 245 s (0 violations)
+   * - gen2 hold and shift passes
+     - 229 s and 278 s (0 violations)
+   * - last look at the clock pins (none over the limit)
+     - 81 s
+   * - finish and GDS
+     - 86 s
+
+The routed DEF's sha256 begins 1d96b897a15a.
+
+On the routed layout the project's checks gave (``make checks`` on cores 12 to 14 beside the
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - X after reset, synthesized and routed netlists
+     - pass
+   * - scan shift through the 16 chains
+     - pass (23,478 registers on chains)
+   * - rate switch, shortest lclk phase
+     - pass, 3.333 ns at the core and port roots
+   * - HOLD bound
+     - pass, 8 lclk on every port (bound 10)
+   * - reset probes on the RTL
+     - pass (27,536 lclk-side and 316 emulator-side changes watched)
+   * - clock trees, slow corner
+     - FAIL without the pending row, OPEN with it: lclk port 1.140 / 0.279 ns (insertion over
+       1.1), lclk core 2.481 / 0.735 ns, scan_clk 2.466 / 0.497 ns, emu_clk 1.240 / 0.202 ns,
+       hclk 1.369 / 0.173 ns
+
+Whole sign-off
+~~~~~~~~~~~~~~
+
+The sign-off command ran from a clone of commit b540662 with the pending list of release 3.3, on
+run BK's GDS and final DEF (``signoff run signoff/harleston_ssa.toml -j 12 -D
+layout=build/harleston_ssa/final.def --record``, cores 0 to 14, with the project's checks above on
+cores 12 to 14 for their first 20 minutes). After 62 minutes every check that had ended had
+passed but slack, and the routing check was still running when this record was written:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 2284 s
+   OPEN  slack        62 of 63 items passed, 2301 s
+         fail setup/gen2/slow_1p08V_125C: -0.057531 ns (at least 0), u_page_buffer.read_select_q[40]
+         to u_page_buffer.rd_data[203]; 15 of 48608 endpoints miss, by 0.2954 ns in all [open: ...]
+   PASS  mutants      2 of 2 items passed, 2676 s
+   PASS  ir           2 of 2 items passed, 2705 s
+   PASS  rtl          7 of 7 items passed, 3679 s
+   PASS  lvs          10 of 10 items passed, 3746 s
+   PASS  drc          3 of 3 items passed, 3878 s
+
+The checks lock, design, size, structure, placement, bench, coverage, grid, equiv, crossings,
+antenna, macros, gatesim, power, parasitics, corners, exceptions, constrained, clocks and sdc
+passed as well. The five worst setup ends in ``gen2`` are ``rd_data[203]`` (-0.058 ns),
+``rd_data[204]`` (-0.049 ns), bank 8's address register from replay (-0.034 ns), ``rd_data[57]``
+(-0.027 ns) and ``rd_data[56]`` (-0.026 ns). Setup in ``gen1`` is +1.391 ns and in ``shift``
++7.021 ns, hold +0.077 ns or more (``gen1``, fast corner), and static IR drop 0.17% on VDD and
+0.18% on VSS. The verdict line, ``runs/signoff.csv`` and the figures that only the run's report
+gives (recovery, removal, pulse width, gating, clock slew, coverage and power) were not read, as
+the run had not ended. ``make views`` and ``make picture`` ran on the same build, the views with
+this run's SPEF files.
+
+CI of release 3.2
+~~~~~~~~~~~~~~~~~
+
+CI of the release 3.2 commit (08771f5) failed after 8,308 s, in the clock leaf step at the end of
+the routed ECO, and that commit did not land. The step's log was not kept. The machine's disk had
+4.5 GB free when this was found, because an analysis log of an earlier session had grown to 41 GB
+in the build cache, and a clean build reaches about 8 GB by that step, so a full disk is the likely
+cause. It was not reproduced. The log was removed.
+
+CI rehearsal
+~~~~~~~~~~~~
+
+A clean clone of commit ce53337, run BJ's flow (the port step ahead of the gen2 pass, with
+leaves of up to 22 registers), ran ``.ci/run`` with an empty environment, on a machine shared
+with the whole sign-offs of runs BJ and BK and with run BK's layout steps. It rebuilt run BJ's
+layout: its routed slack read -0.072339 ns in ``gen2`` on 11 ends, equal to run BJ's whole
+sign-off, the equivalence proof of the routed layout was EQUIVALENT, and the project's own checks
+and the clock-tree check passed with every bad input failing. It failed at its end, as it had to,
+on the pending list of that commit, whose row for PHY output setup no longer named a miss. Its
+stages took 1,994 s to the end of global routing, 4,692 s for detailed routing and the routed ECO
+(gen2 pass 3,440 s) and 1,668 s after them, 140 minutes in all. It was paused for a further 21
+minutes while the sign-off of run BJ ran DRC and LVS, after the kernel had killed run BI's
+sign-off for memory. On run BE's rehearsal, with the machine to itself, the steps before detailed
+routing took about 18 minutes and those after the routed ECO 19, so a CI run of release 3.3 on
+its own should take about 115 minutes, against the 180-minute limit and the 30-minute aim. That
+was not measured.
+
 Release 3.2 (run BE)
 --------------------
 
