@@ -414,9 +414,8 @@ slew and load).
 Open items
 ==========
 
-Release 3.3 (run BK) is the layout to integrate. Every check of its whole sign-off that had ended
-when these notes were written passed except slack, which is open on setup in ``gen2`` at the slow
-corner inside the block; the routing check was still running. The items below are open, and each
+Release 3.3 (run BK) is the layout to integrate. Its whole sign-off ended SIGNOFF OPEN: every
+check passed but slack, which is open on setup in ``gen2`` at the slow corner inside the block. The items below are open, and each
 stands with its figure in ``signoff/pending``.
 
 .. list-table::

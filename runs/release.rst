@@ -64,8 +64,8 @@ Whole sign-off
 The sign-off command ran from a clone of commit b540662 with the pending list of release 3.3, on
 run BK's GDS and final DEF (``signoff run signoff/harleston_ssa.toml -j 12 -D
 layout=build/harleston_ssa/final.def --record``, cores 0 to 14, with the project's checks above on
-cores 12 to 14 for their first 20 minutes). After 62 minutes every check that had ended had
-passed but slack, and the routing check was still running when this record was written:
+cores 12 to 14 for their first 20 minutes). It took 76 minutes and ended SIGNOFF OPEN, with 28
+checks passed and slack open:
 
 .. code-block:: text
 
@@ -78,6 +78,9 @@ passed but slack, and the routing check was still running when this record was w
    PASS  rtl          7 of 7 items passed, 3679 s
    PASS  lvs          10 of 10 items passed, 3746 s
    PASS  drc          3 of 3 items passed, 3878 s
+   PASS  routing      6 of 6 items passed, 4534 s
+   SIGNOFF OPEN harleston_ssa (not signed off): 28 passed; open: slack; not applicable: frozen,
+   rebuilt, levels, faults, record
 
 The checks lock, design, size, structure, placement, bench, coverage, grid, equiv, crossings,
 antenna, macros, gatesim, power, parasitics, corners, exceptions, constrained, clocks and sdc
@@ -85,9 +88,9 @@ passed as well. The five worst setup ends in ``gen2`` are ``rd_data[203]`` (-0.0
 ``rd_data[204]`` (-0.049 ns), bank 8's address register from replay (-0.034 ns), ``rd_data[57]``
 (-0.027 ns) and ``rd_data[56]`` (-0.026 ns). Setup in ``gen1`` is +1.391 ns and in ``shift``
 +7.021 ns, hold +0.077 ns or more (``gen1``, fast corner), and static IR drop 0.17% on VDD and
-0.18% on VSS. The verdict line, ``runs/signoff.csv`` and the figures that only the run's report
-gives (recovery, removal, pulse width, gating, clock slew, coverage and power) were not read, as
-the run had not ended. ``make views`` and ``make picture`` ran on the same build, the views with
+0.18% on VSS. ``runs/signoff.csv`` holds the run's figures. The figures that only the run's report
+gives (recovery, removal, pulse width, gating, clock slew, coverage and power) were not read out
+for this record. ``make views`` and ``make picture`` ran on the same build, the views with
 this run's SPEF files.
 
 CI of release 3.2

@@ -73,4 +73,4 @@ BG,TAG_COUNT 10 (run BC with the routed ECO's slew margin at 60%),routed ECO gen
 BH,TAG_COUNT 10 (run BE's routed database with the clock leaf step ahead of the routed ECO),routed ECO gen2 pass (stopped in the late-net step after rounds 4 and 5 were undone),flow extraction (routed ECO),-0.083,-2.707,0.107,1157,0,5752995,closure.rst
 BI,TAG_COUNT 10 (run BH with no routed ECO rounds beyond three),routed ECO and GDS; whole sign-off killed in DRC and LVS (slack OPEN),sign-off extraction (whole sign-off),-0.058,-0.299,,1157,0,5752995,closure.rst
 BJ,TAG_COUNT 10 (run BI's clock leaf database with the port tree and scan feed step ahead of the gen2 pass; leaves of up to 22 registers),routed ECO and GDS; whole sign-off stopped after slack and electrical (electrical FAIL: fanout),sign-off extraction (whole sign-off),-0.072,-0.360,,1157,0,5752995,closure.rst
-BK,TAG_COUNT 10 (release 3.3 layout at b540662; run BI's gen2 database with the port step at leaves of at most 8 and the hold and shift passes after it),routed ECO and GDS; whole sign-off (slack OPEN; routing check still running when recorded),sign-off extraction (whole sign-off),-0.058,-0.295,0.077,1157,0,5752995,release.rst
+BK,TAG_COUNT 10 (release 3.3 layout at b540662; run BI's gen2 database with the port step at leaves of at most 8 and the hold and shift passes after it),routed ECO and GDS; whole sign-off (SIGNOFF OPEN: slack),sign-off extraction (whole sign-off),-0.058,-0.295,0.077,1157,0,5752995,release.rst
